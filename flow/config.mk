@@ -1,0 +1,50 @@
+export DESIGN_NAME     = mimodet
+export DESIGN_NICKNAME = mimodet
+export PLATFORM        = asap7
+
+# NETLIST
+# The synthesized netlist and its constraints are placed in the results folder by flow.mk.
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE      = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# LIBRARIES
+# LVT is the base flavour; RVT and SLVT serve repair. The SRAM has a typical view only.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SRAM_LEF        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# Scan flops are put in by script and clock gates come from the RTL, so repair uses neither;
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform sets this list, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# FLOORPLAN
+FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG)))
+# A first outline from the netlist; floorplan.tcl replaces it with the snapped 2:1 outline.
+export CORE_UTILIZATION   = 63
+export CORE_ASPECT_RATIO  = 0.5
+export CORE_MARGIN        = 0
+export MACRO_ROWS_HALO_X  = 2.0
+export MACRO_ROWS_HALO_Y  = 2.0
+export MACRO_PLACE_HALO   = 2.0 2.0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_stage.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7; M8 and M9 carry the power grid.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export SKIP_REPORT_METRICS    = 0
