@@ -1,0 +1,176 @@
+// The COUNT constellation points nearest to an estimate, nearest first.
+module nearest_points #(
+  parameter int COUNT = 5
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic [25:0]        in_estimate,  // re [12:0], im [25:13]
+  input  logic               in_mod,
+  output logic               out_valid,
+  output logic [6*COUNT-1:0] out_points    // re index [6n+2:6n], im index [6n+5:6n+3]
+);
+
+  localparam int LATENCY = 3;
+  localparam int KEY = 17;
+
+  // WINDOW
+  // Only points of per-dimension ranks i and j with i * j <= COUNT can be
+  // among the COUNT nearest; entries are numbered row by row.
+  function automatic int window_size(int count);
+    int size;
+    size = 0;
+    for (int i = 1; i <= count; i++) begin
+      for (int j = 1; j <= count; j++) begin
+        if (i * j <= count) begin
+          size++;
+        end
+      end
+    end
+    return size;
+  endfunction
+
+  function automatic int window_rank(int count, int entry, bit column);
+    int number;
+    int rank;
+    number = 0;
+    rank = 0;
+    for (int i = 1; i <= count; i++) begin
+      for (int j = 1; j <= count; j++) begin
+        if (i * j <= count) begin
+          if (number == entry) begin
+            rank = column ? j : i;
+          end
+          number++;
+        end
+      end
+    end
+    return rank;
+  endfunction
+
+  localparam int WINDOW = window_size(COUNT);
+
+  // VALID PIPELINE
+  logic [LATENCY-1:0] stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LATENCY-2:0], in_valid};
+    end
+  end
+
+  assign out_valid = stage_valid[LATENCY-1];
+
+  // STAGE 1: LEVEL ORDER PER DIMENSION
+  logic [3*COUNT-1:0]   order_re;
+  logic [3*COUNT-1:0]   order_im;
+  logic [KEY*COUNT-1:0] key_re;
+  logic [KEY*COUNT-1:0] key_im;
+
+  level_order #(.RANKS(COUNT)) u_order_re (
+    .in_estimate (in_estimate[12:0]),
+    .in_mod      (in_mod),
+    .out_index   (order_re),
+    .out_key     (key_re)
+  );
+
+  level_order #(.RANKS(COUNT)) u_order_im (
+    .in_estimate (in_estimate[25:13]),
+    .in_mod      (in_mod),
+    .out_index   (order_im),
+    .out_key     (key_im)
+  );
+
+  logic [3*COUNT-1:0]   first_index_re;
+  logic [3*COUNT-1:0]   first_index_im;
+  logic [KEY*COUNT-1:0] first_key_re;
+  logic [KEY*COUNT-1:0] first_key_im;
+  logic                 first_mod;
+
+  always_ff @(posedge clk) begin
+    first_index_re <= order_re;
+    first_index_im <= order_im;
+    first_key_re <= key_re;
+    first_key_im <= key_im;
+    first_mod <= in_mod;
+  end
+
+  // STAGE 2: PAIRWISE ORDER OF THE WINDOW
+  // Sort key: distance key sum, then re index, then im index. An entry that
+  // is no further in either rank precedes without a compare. Rank 5 does not
+  // exist in 16-QAM, so such entries go last.
+  logic signed [KEY+6:0] sort_key[WINDOW];
+  logic [WINDOW-1:0]     entry_valid;
+  logic [WINDOW-1:0]     order[WINDOW];  // order[f][e]: entry e precedes entry f
+
+  always_comb begin
+    for (int e = 0; e < WINDOW; e++) begin
+      int row;
+      int column;
+      row = window_rank(COUNT, e, 1'b0) - 1;
+      column = window_rank(COUNT, e, 1'b1) - 1;
+      sort_key[e] = {(KEY+1)'(signed'(first_key_re[KEY*row +: KEY]))
+                       + (KEY+1)'(signed'(first_key_im[KEY*column +: KEY])),
+                     first_index_re[3*row +: 3], first_index_im[3*column +: 3]};
+      entry_valid[e] = first_mod || (row < 4 && column < 4);
+    end
+    for (int f = 0; f < WINDOW; f++) begin
+      for (int e = 0; e < WINDOW; e++) begin
+        if (e == f) begin
+          order[f][e] = 1'b0;
+        end else if (window_rank(COUNT, e, 1'b0) <= window_rank(COUNT, f, 1'b0)
+                     && window_rank(COUNT, e, 1'b1) <= window_rank(COUNT, f, 1'b1)) begin
+          order[f][e] = 1'b1;
+        end else if (window_rank(COUNT, f, 1'b0) <= window_rank(COUNT, e, 1'b0)
+                     && window_rank(COUNT, f, 1'b1) <= window_rank(COUNT, e, 1'b1)) begin
+          order[f][e] = 1'b0;
+        end else begin
+          order[f][e] = entry_valid[e] && (!entry_valid[f] || sort_key[e] < sort_key[f]);
+        end
+      end
+    end
+  end
+
+  logic [WINDOW-1:0]  second_order[WINDOW];
+  logic [3*COUNT-1:0] second_index_re;
+  logic [3*COUNT-1:0] second_index_im;
+
+  always_ff @(posedge clk) begin
+    second_order <= order;
+    second_index_re <= first_index_re;
+    second_index_im <= first_index_im;
+  end
+
+  // STAGE 3: RANK AND SELECT
+  logic [6*COUNT-1:0] selected;
+
+  always_comb begin
+    selected = '0;
+    for (int f = 0; f < WINDOW; f++) begin
+      logic [3:0] rank;
+      int         row;
+      int         column;
+      rank = '0;
+      for (int e = 0; e < WINDOW; e++) begin
+        rank = rank + 4'(second_order[f][e]);
+      end
+      row = window_rank(COUNT, f, 1'b0) - 1;
+      column = window_rank(COUNT, f, 1'b1) - 1;
+      for (int n = 0; n < COUNT; n++) begin
+        if (rank == 4'(n)) begin
+          selected[6*n +: 6] = selected[6*n +: 6]
+                             | {second_index_im[3*column +: 3], second_index_re[3*row +: 3]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[1]) begin
+      out_points <= selected;
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+// First-in first-out queue whose head sits in the output register.
+module output_queue #(
+  parameter int WIDTH = 25,
+  parameter int DEPTH = 16,
+  parameter int COUNT_WIDTH = $clog2(DEPTH + 2)
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   in_valid,
+  input  logic [WIDTH-1:0]       in_data,
+  output logic                   out_valid,
+  output logic [WIDTH-1:0]       out_data,
+  input  logic                   out_ready,
+  output logic [COUNT_WIDTH-1:0] free_entries
+);
+
+  localparam int CAPACITY = DEPTH + 1;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
+
+  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   stored;
+
+  // HANDSHAKE
+  // A word that finds the queue full is dropped, so the writer must keep to the credit.
+  logic accept;
+  logic pop;
+  logic load;
+  logic from_storage;
+  logic bypass;
+  logic write;
+
+  assign accept = in_valid && free_entries != '0;
+  assign pop = out_valid && out_ready;
+  assign load = !out_valid || pop;
+  assign from_storage = load && stored != '0;
+  assign bypass = load && stored == '0 && accept;
+  assign write = accept && !bypass;
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (write) begin
+      storage[write_pointer] <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored <= '0;
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer == LAST_SLOT ? '0 : write_pointer + 1'b1;
+      end
+      if (from_storage) begin
+        read_pointer <= read_pointer == LAST_SLOT ? '0 : read_pointer + 1'b1;
+      end
+      stored <= stored + COUNT_WIDTH'(write) - COUNT_WIDTH'(from_storage);
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= from_storage || bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= from_storage ? storage[read_pointer] : in_data;
+    end
+  end
+
+  // CREDIT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_entries <= COUNT_WIDTH'(CAPACITY);
+    end else begin
+      free_entries <= free_entries - COUNT_WIDTH'(accept) + COUNT_WIDTH'(pop);
+    end
+  end
+
+endmodule

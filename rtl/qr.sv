@@ -1,0 +1,487 @@
+// Sorted MMSE QR of the noise-extended channel by modified Gram-Schmidt.
+module qr (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_start,
+  input  logic [383:0] in_matrix,
+  input  logic [11:0]  in_sigma,
+  output logic         out_done,
+  output logic [895:0] out_words
+);
+
+  // SCHEDULE
+  // Each layer starts with a pivot compare (COMPARE_k), followed by twelve digit cycles.
+  // Its first projection issues in the cycle after the last digit (PIVOT_k), when the
+  // scaled pivot column is still on its way into the q registers.
+  localparam int COMPARE_0 = 8;
+  localparam int COMPARE_1 = 40;
+  localparam int COMPARE_2 = 69;
+  localparam int COMPARE_3 = 96;
+  localparam int DIGITS = 12;
+  localparam int PIVOT_0 = COMPARE_0 + DIGITS + 1;
+  localparam int PIVOT_1 = COMPARE_1 + DIGITS + 1;
+  localparam int PIVOT_2 = COMPARE_2 + DIGITS + 1;
+  localparam int PIVOT_3 = COMPARE_3 + DIGITS + 1;
+  localparam int LATENCY = PIVOT_3 + 1;
+
+  // SEQUENCE
+  logic [6:0] cycle;
+  logic       busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      cycle <= '0;
+      out_done <= 1'b0;
+    end else begin
+      out_done <= busy && cycle == 7'(LATENCY - 1);
+      if (in_start) begin
+        busy <= 1'b1;
+        cycle <= 7'd1;
+      end else if (busy) begin
+        cycle <= cycle + 7'd1;
+        if (cycle == 7'(LATENCY - 1)) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  function automatic logic at(input logic [6:0] now, input int first);
+    return int'(now) == first;
+  endfunction
+
+  function automatic logic between(input logic [6:0] now, input int first, input int last);
+    return int'(now) >= first && int'(now) <= last;
+  endfunction
+
+  logic       compare_now;
+  logic [1:0] compare_layer;
+  logic       horner_load;
+  logic       horner_step;
+  logic       horner_round;
+  logic       q_capture;
+  logic       word_capture;
+  logic [1:0] word_layer;
+
+  always_comb begin
+    compare_now = busy && (at(cycle, COMPARE_0) || at(cycle, COMPARE_1) || at(cycle, COMPARE_2)
+                           || at(cycle, COMPARE_3));
+    compare_layer = at(cycle, COMPARE_3) ? 2'd3 : at(cycle, COMPARE_2) ? 2'd2 : at(cycle, COMPARE_1) ? 2'd1 : 2'd0;
+    horner_load = busy && (at(cycle, COMPARE_0 + 1) || at(cycle, COMPARE_1 + 1)
+                           || at(cycle, COMPARE_2 + 1) || at(cycle, COMPARE_3 + 1));
+    horner_step = busy && (between(cycle, COMPARE_0 + 2, PIVOT_0) || between(cycle, COMPARE_1 + 2, PIVOT_1)
+                           || between(cycle, COMPARE_2 + 2, PIVOT_2) || between(cycle, COMPARE_3 + 2, PIVOT_3));
+    horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
+                            || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
+    q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
+    word_capture = busy && (at(cycle, PIVOT_0 + 1) || at(cycle, PIVOT_1 + 1) || at(cycle, PIVOT_2 + 1));
+    word_layer = at(cycle, PIVOT_2 + 1) ? 2'd2 : at(cycle, PIVOT_1 + 1) ? 2'd1 : 2'd0;
+  end
+
+  // ISSUE PROGRAM
+  // A result is ready for the issue four cycles after its own. Three, two and one columns
+  // remain after the pivots of layers 1, 2 and 3.
+  logic       issue_norm;
+  logic       issue_project;
+  logic       issue_update;
+  logic       issue_part;
+  logic       issue_fresh;
+  logic       issue_direct;
+  logic [1:0] issue_position;
+  logic [4:0] offset;
+
+  always_comb begin
+    issue_norm = 1'b0;
+    issue_project = 1'b0;
+    issue_update = 1'b0;
+    issue_part = 1'b0;
+    issue_fresh = 1'b0;
+    issue_direct = 1'b0;
+    issue_position = 2'd0;
+    offset = '0;
+    if (busy && between(cycle, 1, 4)) begin
+      issue_norm = 1'b1;
+      issue_direct = 1'b1;
+    end else if (busy && between(cycle, PIVOT_0, COMPARE_1 - 1)) begin
+      offset = 5'(cycle - 7'(PIVOT_0));
+      case (offset)
+        5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
+          issue_project = 1'b1;
+          issue_part = offset[0];
+          issue_position = 2'(offset[4:1]);
+        end
+        5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11: begin
+          issue_update = 1'b1;
+          issue_part = offset[0];
+          issue_position = 2'(offset[4:1] - 4'd3);
+        end
+        5'd12: begin
+          issue_norm = 1'b1;
+          issue_position = 2'd0;
+        end
+        5'd13: begin
+          issue_norm = 1'b1;
+          issue_position = 2'd1;
+        end
+        5'd15: begin
+          issue_norm = 1'b1;
+          issue_position = 2'd2;
+        end
+        default: ;
+      endcase
+    end else if (busy && between(cycle, PIVOT_1, COMPARE_2 - 1)) begin
+      offset = 5'(cycle - 7'(PIVOT_1));
+      case (offset)
+        5'd0, 5'd1, 5'd2, 5'd3: begin
+          issue_project = 1'b1;
+          issue_part = offset[0];
+          issue_position = 2'(offset[4:1]);
+        end
+        5'd5, 5'd6, 5'd7, 5'd8: begin
+          issue_update = 1'b1;
+          issue_part = !offset[0];
+          issue_position = offset < 5'd7 ? 2'd0 : 2'd1;
+        end
+        5'd10: begin
+          issue_norm = 1'b1;
+          issue_position = 2'd0;
+        end
+        5'd12: begin
+          issue_norm = 1'b1;
+          issue_position = 2'd1;
+        end
+        default: ;
+      endcase
+    end else if (busy && between(cycle, PIVOT_2, COMPARE_3 - 1)) begin
+      offset = 5'(cycle - 7'(PIVOT_2));
+      case (offset)
+        5'd0, 5'd1: begin
+          issue_project = 1'b1;
+          issue_part = offset[0];
+        end
+        5'd5, 5'd6: begin
+          issue_update = 1'b1;
+          issue_part = !offset[0];
+        end
+        5'd10: issue_norm = 1'b1;
+        default: ;
+      endcase
+    end
+    issue_fresh = issue_project && offset == 5'd0;
+  end
+
+  // PIVOT ORDER
+  logic [3:0]  remaining;               // columns not yet pivots, by original index
+  logic [1:0]  position_slot [4];       // remaining columns in ascending order
+  logic [1:0]  pivot_slot;
+  logic [1:0]  layer;
+  logic [1:0]  perm [4];
+  logic [1:0]  issue_slot;
+
+  assign issue_slot = issue_direct ? 2'(cycle - 7'd1) : position_slot[issue_position];
+
+  // NORMS AND COMPARE
+  logic [42:0] norm [4];
+  logic [3:0]  clamp;
+  logic        beats [4][4];            // column i wins over column j
+  logic [3:0]  winner;
+  logic [3:0]  remaining_next;
+  logic [1:0]  winner_slot;
+  logic [42:0] winner_norm;
+  logic        winner_clamp;
+  logic [1:0]  position_next [4];
+  int          placed;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      clamp[j] = norm[j] <= 43'd262144;
+    end
+
+    // equal norms go to the lower original column
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        beats[i][j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        beats[j][i] = norm[j] > norm[i];
+        beats[i][j] = !beats[j][i];
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      winner[j] = remaining[j];
+      for (int i = 0; i < 4; i++) begin
+        if (i != j && remaining[i] && !beats[j][i]) begin
+          winner[j] = 1'b0;
+        end
+      end
+    end
+
+    winner_slot = '0;
+    winner_norm = '0;
+    winner_clamp = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      if (winner[j]) begin
+        winner_slot = 2'(j);
+        winner_norm = norm[j];
+        winner_clamp = clamp[j];
+      end
+    end
+    remaining_next = remaining & ~winner;
+
+    position_next = '{default: 2'd0};
+    placed = 0;
+    for (int j = 0; j < 4; j++) begin
+      if (remaining_next[j] && placed < 3) begin
+        position_next[placed] = 2'(j);
+        placed++;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_start) begin
+      remaining <= 4'b1111;
+    end else if (compare_now) begin
+      remaining <= remaining_next;
+      pivot_slot <= winner_slot;
+      layer <= compare_layer;
+      perm[compare_layer] <= winner_slot;
+      position_slot <= position_next;
+    end
+  end
+
+  // DIAGONAL AND RECIPROCAL
+  logic [1:0]  digit;
+  logic [23:0] reciprocal;
+  logic [14:0] diagonal;
+  logic [23:0] inverse [4];
+  logic [14:0] diag [4];
+
+  qr_rsqrt u_rsqrt (
+    .clk        (clk),
+    .load       (compare_now),
+    .load_norm  (winner_norm),
+    .load_clamp (winner_clamp),
+    .digit      (digit),
+    .value      (reciprocal)
+  );
+
+  qr_sqrt u_sqrt (
+    .clk       (clk),
+    .load      (compare_now),
+    .load_norm (winner_norm),
+    .value     (diagonal)
+  );
+
+  always_ff @(posedge clk) begin
+    if (q_capture) begin
+      inverse[layer] <= reciprocal;
+      diag[layer] <= diagonal;
+    end
+  end
+
+  // SATURATION
+  function automatic logic signed [19:0] sat20(input logic signed [30:0] value);
+    if (value > 31'sd524287) begin
+      return 20'sh7FFFF;
+    end else if (value < -31'sd524288) begin
+      return 20'sh80000;
+    end
+    return value[19:0];
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7FFF;
+    end else if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // ROWS
+  logic [79:0]        load_re [8];
+  logic [79:0]        load_im [8];
+  logic signed [41:0] product [8];
+  logic [31:0]        q_word [8];
+  logic signed [30:0] proj_re [4];     // projection before saturation to 20 bits
+  logic signed [30:0] proj_im [4];
+  logic signed [19:0] issue_proj_re;
+  logic signed [19:0] issue_proj_im;
+  logic               write_valid;
+  logic               write_part;
+  logic [1:0]         write_slot;
+
+  // The projection saturates where it is read, to keep the row sum off the clock's edge.
+  assign issue_proj_re = sat20(proj_re[issue_slot]);
+  assign issue_proj_im = sat20(proj_im[issue_slot]);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        load_re[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+11]}}, in_matrix[24*(4*i+j) +: 12], 4'b0};
+        load_im[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+23]}}, in_matrix[24*(4*i+j)+12 +: 12], 4'b0};
+        load_re[4+i][20*j +: 20] = i == j ? {4'b0, in_sigma, 4'b0} : 20'd0;
+        load_im[4+i][20*j +: 20] = 20'd0;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    qr_row u_row (
+      .clk            (clk),
+      .load           (in_start),
+      .load_re        (load_re[i]),
+      .load_im        (load_im[i]),
+      .horner_load    (horner_load),
+      .pivot          (pivot_slot),
+      .horner_step    (horner_step),
+      .horner_round   (horner_round),
+      .horner_digit   (digit),
+      .q_capture      (q_capture),
+      .issue_norm     (issue_norm),
+      .issue_project  (issue_project),
+      .issue_update   (issue_update),
+      .issue_part     (issue_part),
+      .issue_fresh    (issue_fresh),
+      .issue_slot     (issue_slot),
+      .proj_re        (issue_proj_re),
+      .proj_im        (issue_proj_im),
+      .write_valid    (write_valid),
+      .write_part     (write_part),
+      .write_slot     (write_slot),
+      .product        (product[i]),
+      .q_word         (q_word[i])
+    );
+  end
+
+  // RESULT TAGS
+  // The tag of an issue reaches stage 3 together with its product.
+  logic [2:0] tag_norm;
+  logic [2:0] tag_project;
+  logic [2:0] tag_update;
+  logic [2:0] tag_part;
+  logic [1:0] tag_slot [3];
+  logic [1:0] tag_position [3];
+  logic       store_valid;
+  logic       store_part;
+  logic [1:0] store_slot;
+  logic [1:0] store_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_norm <= '0;
+      tag_project <= '0;
+      tag_update <= '0;
+      store_valid <= 1'b0;
+    end else begin
+      tag_norm <= {tag_norm[1:0], issue_norm};
+      tag_project <= {tag_project[1:0], issue_project};
+      tag_update <= {tag_update[1:0], issue_update};
+      store_valid <= tag_project[2];
+    end
+    tag_part <= {tag_part[1:0], issue_part};
+    tag_slot[0] <= issue_slot;
+    tag_slot[1] <= tag_slot[0];
+    tag_slot[2] <= tag_slot[1];
+    tag_position[0] <= issue_position;
+    tag_position[1] <= tag_position[0];
+    tag_position[2] <= tag_position[1];
+    store_part <= tag_part[2];
+    store_slot <= tag_slot[2];
+    store_position <= tag_position[2];
+  end
+
+  assign write_valid = tag_update[2];
+  assign write_part = tag_part[2];
+  assign write_slot = tag_slot[2];
+
+  // ROW SUM
+  logic signed [44:0] row_sum;
+
+  always_comb begin
+    row_sum = tag_project[2] ? 45'sd8192 : 45'sd0;
+    for (int i = 0; i < 8; i++) begin
+      row_sum = row_sum + 45'(product[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_norm[2]) begin
+      norm[tag_slot[2]] <= row_sum[42:0];
+    end
+    if (tag_project[2]) begin
+      if (tag_part[2]) begin
+        proj_im[tag_slot[2]] <= row_sum[44:14];
+      end else begin
+        proj_re[tag_slot[2]] <= row_sum[44:14];
+      end
+    end
+  end
+
+  // R ENTRIES
+  // Layer k keeps its 3 - k entries by position among the remaining columns, so
+  // entry[k][m] is found again from the pivot order once every pivot is known.
+  logic [15:0]        stored_re [6];
+  logic [15:0]        stored_im [6];
+  logic signed [19:0] stored_projection;
+  logic [2:0]         store_index;
+
+  assign stored_projection = sat20(store_part ? proj_im[store_slot] : proj_re[store_slot]);
+  assign store_index = layer == 2'd0 ? 3'(store_position) : layer == 2'd1 ? 3'd3 + 3'(store_position) : 3'd5;
+
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
+      if (store_part) begin
+        stored_im[store_index] <= sat16(18'((21'(stored_projection) + 21'sd4) >>> 3));
+      end else begin
+        stored_re[store_index] <= sat16(18'((21'(stored_projection) + 21'sd4) >>> 3));
+      end
+    end
+  end
+
+  // OUTPUT WORDS
+  logic [127:0] q_words [3];
+
+  always_ff @(posedge clk) begin
+    if (word_capture) begin
+      q_words[word_layer] <= {q_word[3], q_word[2], q_word[1], q_word[0]};
+    end
+  end
+
+  function automatic logic [31:0] entry(input logic [2:0] index, input logic [1:0] here,
+                                        input logic [1:0] other0, input logic [1:0] other1,
+                                        input logic [15:0] entries_re [6], input logic [15:0] entries_im [6]);
+    logic [2:0] position;
+    position = index + 3'(other0 < here) + 3'(other1 < here);
+    return {entries_im[position], entries_re[position]};
+  endfunction
+
+  logic [31:0] entry01;
+  logic [31:0] entry02;
+  logic [31:0] entry03;
+  logic [31:0] entry12;
+  logic [31:0] entry13;
+  logic [31:0] entry23;
+
+  // The position is the count of other columns left at that layer with a lower original
+  // index. Layer 2 has one other column, so the column itself fills the second place.
+  assign entry01 = entry(3'd0, perm[1], perm[2], perm[3], stored_re, stored_im);
+  assign entry02 = entry(3'd0, perm[2], perm[1], perm[3], stored_re, stored_im);
+  assign entry03 = entry(3'd0, perm[3], perm[1], perm[2], stored_re, stored_im);
+  assign entry12 = entry(3'd3, perm[2], perm[3], perm[2], stored_re, stored_im);
+  assign entry13 = entry(3'd3, perm[3], perm[2], perm[3], stored_re, stored_im);
+  assign entry23 = {stored_im[5], stored_re[5]};
+
+  assign out_words[127:0] = q_words[0];
+  assign out_words[255:128] = q_words[1];
+  assign out_words[383:256] = q_words[2];
+  assign out_words[511:384] = {q_word[3], q_word[2], q_word[1], q_word[0]};
+  assign out_words[639:512] = {entry02, entry01, 1'b0, diag[3], 1'b0, diag[2], 1'b0, diag[1], 1'b0, diag[0]};
+  assign out_words[767:640] = {entry23, entry13, entry12, entry03};
+  assign out_words[895:768] = {24'd0, perm[3], perm[2], perm[1], perm[0], inverse[3], inverse[2], inverse[1], inverse[0]};
+
+endmodule

@@ -1,0 +1,221 @@
+// One row of the extended channel: working columns, scaled pivot entry and product unit.
+module qr_row (
+  input  logic               clk,
+
+  input  logic               load,
+  input  logic [79:0]        load_re,        // column j at [20j+19:20j]
+  input  logic [79:0]        load_im,
+
+  input  logic               horner_load,
+  input  logic [1:0]         pivot,
+  input  logic               horner_step,
+  input  logic               horner_round,
+  input  logic [1:0]         horner_digit,
+  input  logic               q_capture,
+
+  input  logic               issue_norm,
+  input  logic               issue_project,
+  input  logic               issue_update,
+  input  logic               issue_part,     // 0 real, 1 imaginary
+  input  logic               issue_fresh,    // q is taken from the last pivot step
+  input  logic [1:0]         issue_slot,
+  input  logic signed [19:0] proj_re,
+  input  logic signed [19:0] proj_im,
+
+  input  logic               write_valid,
+  input  logic               write_part,
+  input  logic [1:0]         write_slot,
+
+  output logic signed [41:0] product,
+  output logic [31:0]        q_word          // {im, re}
+);
+
+  function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      return 16'sh7FFF;
+    end else if (value < -17'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [19:0] sat20(input logic signed [27:0] value);
+    if (value > 28'sd524287) begin
+      return 20'sh7FFFF;
+    end else if (value < -28'sd524288) begin
+      return 20'sh80000;
+    end
+    return value[19:0];
+  endfunction
+
+  // COLUMNS
+  logic signed [19:0] column_re [4];
+  logic signed [19:0] column_im [4];
+  logic signed [19:0] written;
+
+  assign written = sat20(product[41:14]);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (load) begin
+        column_re[j] <= load_re[20*j +: 20];
+        column_im[j] <= load_im[20*j +: 20];
+      end else if (write_valid && write_slot == 2'(j)) begin
+        if (write_part) begin
+          column_im[j] <= written;
+        end else begin
+          column_re[j] <= written;
+        end
+      end
+    end
+  end
+
+  // PIVOT ENTRY TIMES THE RECIPROCAL
+  // The accumulators take one digit of the reciprocal per cycle, most significant first.
+  // The round-half-up constant 2^18 enters as a carry of 1 at the third digit, since
+  // nine more shifts by two bits follow it. The product stays below 2^33 in magnitude
+  // because v*v*n <= 2^66 and every entry squared is at most n.
+  logic signed [19:0] pivot_re;
+  logic signed [19:0] pivot_im;
+  logic signed [21:0] pivot3_re;
+  logic signed [21:0] pivot3_im;
+  logic signed [35:0] acc_re;
+  logic signed [35:0] acc_im;
+  logic signed [35:0] acc_re_next;
+  logic signed [35:0] acc_im_next;
+  logic signed [21:0] term_re;
+  logic signed [21:0] term_im;
+  logic signed [15:0] q_re;
+  logic signed [15:0] q_im;
+  logic signed [15:0] q_re_next;
+  logic signed [15:0] q_im_next;
+
+  assign pivot_re = column_re[pivot];
+  assign pivot_im = column_im[pivot];
+
+  always_comb begin
+    case (horner_digit)
+      2'd1: begin
+        term_re = 22'(pivot_re);
+        term_im = 22'(pivot_im);
+      end
+      2'd2: begin
+        term_re = 22'(pivot_re) <<< 1;
+        term_im = 22'(pivot_im) <<< 1;
+      end
+      2'd3: begin
+        term_re = pivot3_re;
+        term_im = pivot3_im;
+      end
+      default: begin
+        term_re = '0;
+        term_im = '0;
+      end
+    endcase
+    acc_re_next = (acc_re <<< 2) + 36'(term_re) + 36'(horner_round);
+    acc_im_next = (acc_im <<< 2) + 36'(term_im) + 36'(horner_round);
+    q_re_next = sat16(acc_re_next[35:19]);
+    q_im_next = sat16(acc_im_next[35:19]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (horner_load) begin
+      pivot3_re <= 22'(pivot_re) + (22'(pivot_re) <<< 1);
+      pivot3_im <= 22'(pivot_im) + (22'(pivot_im) <<< 1);
+      acc_re <= '0;
+      acc_im <= '0;
+    end else if (horner_step) begin
+      acc_re <= acc_re_next;
+      acc_im <= acc_im_next;
+    end
+    if (q_capture) begin
+      q_re <= q_re_next;
+      q_im <= q_im_next;
+    end
+  end
+
+  assign q_word = {q_im, q_re};
+
+  // OPERANDS
+  logic signed [19:0] selected_re;
+  logic signed [19:0] selected_im;
+  logic signed [15:0] q_re_use;
+  logic signed [15:0] q_im_use;
+  logic signed [19:0] x1;
+  logic signed [19:0] y1;
+  logic signed [19:0] x2;
+  logic signed [19:0] y2;
+  logic               base_valid;
+  logic signed [19:0] base;
+  logic signed [16:0] q_re_negated;
+  logic signed [16:0] q_im_negated;
+  logic signed [19:0] x1_q;
+  logic signed [19:0] y1_q;
+  logic signed [19:0] x2_q;
+  logic signed [19:0] y2_q;
+  logic               base_valid_q;
+  logic signed [19:0] base_q;
+
+  assign selected_re = column_re[issue_slot];
+  assign selected_im = column_im[issue_slot];
+  assign q_re_use = issue_fresh ? q_re_next : q_re;
+  assign q_im_use = issue_fresh ? q_im_next : q_im;
+  assign q_re_negated = -17'(q_re);
+  assign q_im_negated = -17'(q_im);
+
+  always_comb begin
+    x1 = selected_re;
+    y1 = selected_re;
+    x2 = selected_im;
+    y2 = selected_im;
+    base_valid = 1'b0;
+    base = selected_re;
+    if (issue_project && !issue_part) begin
+      y1 = 20'(q_re_use);
+      y2 = 20'(q_im_use);
+    end else if (issue_project) begin
+      x1 = selected_im;
+      y1 = 20'(q_re);
+      x2 = selected_re;
+      y2 = 20'(q_im_negated);
+    end else if (issue_update && !issue_part) begin
+      // a - rhu(p, 14) is formed as floor((a * 2^14 - p + 2^13 - 1) / 2^14)
+      x1 = proj_re;
+      y1 = 20'(q_re_negated);
+      x2 = proj_im;
+      y2 = 20'(q_im);
+      base_valid = 1'b1;
+    end else if (issue_update) begin
+      x1 = proj_im;
+      y1 = 20'(q_re_negated);
+      x2 = proj_re;
+      y2 = 20'(q_im_negated);
+      base_valid = 1'b1;
+      base = selected_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_norm || issue_project || issue_update) begin
+      x1_q <= x1;
+      y1_q <= y1;
+      x2_q <= x2;
+      y2_q <= y2;
+      base_valid_q <= base_valid;
+      base_q <= base;
+    end
+  end
+
+  // PRODUCTS
+  qr_mac u_mac (
+    .clk           (clk),
+    .in_x1         (x1_q),
+    .in_y1         (y1_q),
+    .in_x2         (x2_q),
+    .in_y2         (y2_q),
+    .in_base_valid (base_valid_q),
+    .in_base       (base_q),
+    .out_sum       (product)
+  );
+
+endmodule

@@ -1,0 +1,138 @@
+// Rotation of a received vector by the conjugate transpose of Q1.
+module rotate
+  import mimodet_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic [95:0]  in_y,
+  input  logic [511:0] in_q,
+  output logic         out_valid,
+  output logic [159:0] out_ytilde
+);
+
+  localparam int LATENCY = 6;
+  localparam int PRODUCT = 29;
+  localparam int SUM = 32;
+
+  // VALID PIPELINE
+  logic [LATENCY-1:0] stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LATENCY-2:0], in_valid};
+    end
+  end
+
+  assign out_valid = stage_valid[LATENCY-1];
+
+  // SAMPLE OPERANDS
+  // Each conj(q) * y takes three products: t1 = c (a - b), t2 = a (d - c) and
+  // t3 = b (c + d), with re = t1 + t3 and im = t1 + t2 (q = a + jb, y = c + jd).
+  logic signed [11:0] sample_re  [4];
+  logic signed [12:0] sample_sum [4];  // c + d
+  logic signed [12:0] sample_diff[4];  // d - c
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      for (int i = 0; i < 4; i++) begin
+        sample_re[i] <= in_y[24*i +: 12];
+        sample_sum[i] <= 13'(signed'(in_y[24*i +: 12])) + 13'(signed'(in_y[24*i+12 +: 12]));
+        sample_diff[i] <= 13'(signed'(in_y[24*i+12 +: 12])) - 13'(signed'(in_y[24*i +: 12]));
+      end
+    end
+  end
+
+  // WEIGHT OPERANDS
+  // One layer per cycle: layer 0 comes from the input, layers 1 to 3 shift
+  // out of the held copy in the three cycles after.
+  logic [127:0] held_q[3];
+  logic [127:0] column;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      held_q[0] <= in_q[255:128];
+      held_q[1] <= in_q[383:256];
+      held_q[2] <= in_q[511:384];
+    end else begin
+      held_q[0] <= held_q[1];
+      held_q[1] <= held_q[2];
+    end
+  end
+
+  assign column = in_valid ? in_q[127:0] : held_q[0];
+
+  logic signed [15:0] weight_a [4];
+  logic signed [15:0] weight_b [4];
+  logic signed [16:0] weight_ab[4];  // a - b
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      weight_a[i] <= column[32*i +: 16];
+      weight_b[i] <= column[32*i+16 +: 16];
+      weight_ab[i] <= 17'(signed'(column[32*i +: 16])) - 17'(signed'(column[32*i+16 +: 16]));
+    end
+  end
+
+  // MULTIPLIERS
+  logic signed [PRODUCT-1:0] product_common[4];  // t1
+  logic signed [PRODUCT-1:0] product_im    [4];  // t2
+  logic signed [PRODUCT-1:0] product_re    [4];  // t3
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      product_common[i] <= PRODUCT'(sample_re[i]) * PRODUCT'(weight_ab[i]);
+      product_im[i] <= PRODUCT'(weight_a[i]) * PRODUCT'(sample_diff[i]);
+      product_re[i] <= PRODUCT'(weight_b[i]) * PRODUCT'(sample_sum[i]);
+    end
+  end
+
+  // LAYER SUM, ROUNDING AND SATURATION
+  function automatic logic [ROTATED_WIDTH-1:0] saturate(logic signed [SUM-1:0] value);
+    logic signed [SUM-1:0] high;
+    logic signed [SUM-1:0] low;
+    high = SUM'((1 << (ROTATED_WIDTH - 1)) - 1);
+    low = -SUM'(1 << (ROTATED_WIDTH - 1));
+    if (value > high) begin
+      return high[ROTATED_WIDTH-1:0];
+    end
+    if (value < low) begin
+      return low[ROTATED_WIDTH-1:0];
+    end
+    return value[ROTATED_WIDTH-1:0];
+  endfunction
+
+  logic signed [SUM-1:0] total_re;
+  logic signed [SUM-1:0] total_im;
+  logic [39:0] layer;
+
+  always_comb begin
+    total_re = SUM'(128);
+    total_im = SUM'(128);
+    for (int i = 0; i < 4; i++) begin
+      total_re = total_re + SUM'(product_common[i]) + SUM'(product_re[i]);
+      total_im = total_im + SUM'(product_common[i]) + SUM'(product_im[i]);
+    end
+    layer = {saturate(total_im >>> 8), saturate(total_re >>> 8)};
+  end
+
+  // LAYERS 0 TO 2 WAIT FOR LAYER 3
+  logic [39:0] staged[3];
+
+  always_ff @(posedge clk) begin
+    if (|stage_valid[3:1]) begin
+      staged[2] <= layer;
+      staged[1] <= staged[2];
+      staged[0] <= staged[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[4]) begin
+      out_ytilde <= {layer, staged[2], staged[1], staged[0]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+// Single-port 256 x 128 SRAM whose clock runs only in access cycles.
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic macro_clk;
+
+  // The macro draws clock power on every edge, so it sees only the edges of its own accesses.
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(ce),
+    .test_enable(scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+import mimodet_model as model  # noqa: E402
+
+DEFAULT_OUT = "/var/cache/mimodet-build/units/lanes"
+
+# BUNDLE LAYOUT (low bits first)
+FIELDS = (("points2", 18), ("points3", 24), ("points4", 30), ("s1", 880), ("s2", 880),
+          ("d34", 400), ("p12", 120), ("p22", 120), ("r11", 16), ("mod", 1))
+BUNDLE_BITS = sum(width for _, width in FIELDS)
+
+
+def field(value, bits):
+    if value < -(1 << (bits - 1)) or value >= (1 << bits):
+        raise ValueError(f"{value} does not fit {bits} bits")
+    return value & ((1 << bits) - 1)
+
+
+def level_code(level):
+    return (level + 7) // 2
+
+
+def point_code(point):
+    return level_code(point[0]) | (level_code(point[1]) << 3)
+
+
+def pack_points(points):
+    return sum(point_code(p) << (6 * n) for n, p in enumerate(points))
+
+
+def pack_complex(values, part_bits):
+    word = 0
+    for n, (re, im) in enumerate(values):
+        word |= (field(re, part_bits) | (field(im, part_bits) << part_bits)) << (2 * part_bits * n)
+    return word
+
+
+def pack_bundle(r, shared, modulation):
+    points2, points3, points4 = shared["points"]
+    entries = [(i3, i4) for i3 in range(4) for i4 in range(5)]
+    values = {
+        "points2": pack_points(points2),
+        "points3": pack_points(points3),
+        "points4": pack_points(points4),
+        "s1": pack_complex([shared["s1"][i3][i4] for i3, i4 in entries], 22),
+        "s2": pack_complex([shared["s2"][i3][i4] for i3, i4 in entries], 22),
+        "d34": sum(field(shared["d34"][i3][i4], 20) << (20 * e) for e, (i3, i4) in enumerate(entries)),
+        "p12": pack_complex([model.cmul_exact(r[0][1], p) for p in points2], 20),
+        "p22": pack_complex([model.cmul_exact(r[1][1], p) for p in points2], 20),
+        "r11": field(shared["r11"], 16),
+        "mod": modulation,
+    }
+    word = 0
+    offset = 0
+    for name, width in FIELDS:
+        word |= values[name] << offset
+        offset += width
+    return word
+
+
+def expected(r, shared, modulation):
+    words = []
+    for index in range(60):
+        distance, x1, (p2, p3, p4) = model.candidate(r, shared, index, modulation)
+        levels = point_code(x1) | (point_code(p2) << 6) | (point_code(p3) << 12) | (point_code(p4) << 18)
+        words.append(distance | (levels << 20))
+    return words
+
+
+# VECTOR SOURCES
+def random_points(rng, count, modulation):
+    top = model.max_level(modulation)
+    levels = list(range(-top, top + 1, 2))
+    return [(rng.choice(levels), rng.choice(levels)) for _ in range(count)]
+
+
+def detection_case(rng, modulation):
+    spread = rng.choice((128, 256, 512, 900))
+    channel = [[(max(-2048, min(2047, round(rng.gauss(0, spread)))),
+                 max(-2048, min(2047, round(rng.gauss(0, spread))))) for _ in range(4)] for _ in range(4)]
+    noise_var = min((1 << 24) - 1, int(2 ** rng.uniform(0, 20)))
+    top = model.max_level(modulation)
+    levels = list(range(-top, top + 1, 2))
+    symbols = [(rng.choice(levels), rng.choice(levels)) for _ in range(4)]
+    noise = rng.choice((0.5, 2, 8, 40))
+    y = []
+    for i in range(4):
+        re = sum(channel[i][j][0] * symbols[j][0] - channel[i][j][1] * symbols[j][1] for j in range(4)) / 32
+        im = sum(channel[i][j][0] * symbols[j][1] + channel[i][j][1] * symbols[j][0] for j in range(4)) / 32
+        y.append((max(-2048, min(2047, round(re + rng.gauss(0, noise)))),
+                  max(-2048, min(2047, round(im + rng.gauss(0, noise))))))
+    matrix = model.sorted_qr(channel, noise_var)
+    ytilde = model.rotate(matrix["q"], y)
+    estimates = model.back_substitute(matrix["r"], matrix["inv"], ytilde, modulation)
+    shared = model.expand(matrix["r"], ytilde, estimates, modulation)
+    return matrix["r"], shared
+
+
+def crafted_case(rng, modulation, r11, r12, r22, s1, s2, d34):
+    r = [[(0, 0)] * 4 for _ in range(4)]
+    r[0][0] = (r11, 0)
+    r[0][1] = r12
+    r[1][1] = (r22, 0)
+    shared = {
+        "points": (random_points(rng, 3, modulation), random_points(rng, 4, modulation),
+                   random_points(rng, 5, modulation)),
+        "s1": [[s1[i3 * 5 + i4] for i4 in range(5)] for i3 in range(4)],
+        "s2": [[s2[i3 * 5 + i4] for i4 in range(5)] for i3 in range(4)],
+        "d34": [[d34[i3 * 5 + i4] for i4 in range(5)] for i3 in range(4)],
+        "r11": r11,
+    }
+    return r, shared
+
+
+def sweep_cases(rng, modulation, r11, values):
+    """Layer-1 inputs z = s1 with r12 = 0, real part ascending and imaginary part descending."""
+    cases = []
+    for start in range(0, len(values), 20):
+        chunk = values[start:start + 20]
+        chunk = chunk + [chunk[-1]] * (20 - len(chunk))
+        reverse = values[::-1][start:start + 20]
+        reverse = reverse + [reverse[-1]] * (20 - len(reverse))
+        s1 = list(zip(chunk, reverse))
+        s2 = [(rng.randint(-4000, 4000), rng.randint(-4000, 4000)) for _ in range(20)]
+        d34 = [rng.randint(0, 5000) for _ in range(20)]
+        cases.append(crafted_case(rng, modulation, r11, (0, 0), rng.randint(0, 32767), s1, s2, d34))
+    return cases
+
+
+def slicer_cases(rng, modulation):
+    cases = []
+    for r11 in (1000, 0, 1, 2, 3, 77, 4097):
+        span = max(8 * r11, 40)
+        cases += sweep_cases(rng, modulation, r11, list(range(-span, span + 1)))
+    r11 = 32767
+    edges = sorted({m * r11 + d for m in range(-8, 9) for d in range(-20, 21)})
+    cases += sweep_cases(rng, modulation, r11, edges)
+    return cases
+
+
+def extreme(rng, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return rng.choice((low, high, low + 1, high - 1, rng.randint(low, high), rng.randint(low // 8, high // 8)))
+
+
+def saturation_case(rng, modulation):
+    r11 = rng.choice((0, 1, 32767, rng.randint(0, 32767), rng.randint(0, 2000)))
+    r12 = (extreme(rng, 16), extreme(rng, 16))
+    r22 = rng.choice((0, 32767, rng.randint(0, 32767)))
+    s1 = [(extreme(rng, 22), extreme(rng, 22)) for _ in range(20)]
+    s2 = [(extreme(rng, 22), extreme(rng, 22)) for _ in range(20)]
+    d34 = [rng.choice((0, model.DIST_MAX, model.DIST_MAX - 1, rng.randint(0, model.DIST_MAX)))
+           for _ in range(20)]
+    return crafted_case(rng, modulation, r11, r12, r22, s1, s2, d34)
+
+
+# DECISION MAPPING CASES
+def decision_cases(rng, count):
+    lines = []
+    for _ in range(count):
+        modulation = rng.randint(0, 1)
+        layers = random_points(rng, 4, modulation)
+        perm = list(range(4))
+        rng.shuffle(perm)
+        decisions = [None] * 4
+        for k in range(4):
+            decisions[perm[k]] = layers[k]
+        word = model.pack_decision(decisions, modulation)
+        levels = sum(point_code(p) << (6 * k) for k, p in enumerate(layers))
+        perm_word = sum(perm[k] << (2 * k) for k in range(4))
+        lines.append(levels | (perm_word << 24) | (modulation << 32) | (word << 33))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--random", type=int, default=4000, help="detection vectors")
+    parser.add_argument("--saturating", type=int, default=1000)
+    parser.add_argument("--decisions", type=int, default=4000)
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    cases = []
+    for number in range(args.random):
+        modulation = number % 2
+        cases.append((modulation,) + detection_case(rng, modulation))
+    for modulation in (1, 0):
+        cases += [(modulation,) + case for case in slicer_cases(rng, modulation)]
+    for number in range(args.saturating):
+        modulation = number % 2
+        cases.append((modulation,) + saturation_case(rng, modulation))
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    digits = (BUNDLE_BITS + 3) // 4
+    with open(out / "lane_bundles.hex", "w") as bundles, open(out / "lane_expected.hex", "w") as results:
+        for modulation, r, shared in cases:
+            bundles.write(f"{pack_bundle(r, shared, modulation):0{digits}x}\n")
+            for word in expected(r, shared, modulation):
+                results.write(f"{word:011x}\n")
+    (out / "lane_count.hex").write_text(f"{len(cases):08x}\n")
+
+    lines = decision_cases(rng, args.decisions)
+    (out / "decout_cases.hex").write_text("".join(f"{line:015x}\n" for line in lines))
+    (out / "decout_count.hex").write_text(f"{len(lines):08x}\n")
+    print(f"{len(cases)} lane vectors, {len(lines)} decision cases in {out}")
+
+
+if __name__ == "__main__":
+    main()
