@@ -1,0 +1,523 @@
+=====================
+mimodet specification
+=====================
+
+mimodet detects the symbols of a 4x4 MIMO link with 16-QAM or 64-QAM on every layer. It is
+hardened as one flat ASAP7 macro, top module and level ``mimodet``, that runs at 1.35 GHz at the
+slow corner (SS, 0.63 V, 100 C). For every pair of subcarriers it takes a channel matrix and
+computes a sorted QR decomposition of the noise-extended channel. Each received vector is then
+rotated by Q, given a linear MMSE estimate by back-substitution, and decided as the nearest of 60
+candidate vectors. The algorithm is the one of "A Highly Parallelized MIMO Detector for
+Vector-Based Reconfigurable Architectures" (sections III-A to III-C), with the layer order below.
+
+The reference model (``model/mimodet_model.py``) is bit-exact. It defines every word length,
+rounding and tie rule, and the RTL must match it in every bit. The ports, beat formats and stream
+rules are in the interface specification (``interface.rst``).
+
+
+Data flow
+=========
+
+::
+
+   chan_* --> ingest --> channel buffer (3 SRAM) --> qr (sorted QR, 120 cycles a matrix)
+                                                        |
+                                                        v
+                                       bank A / bank B (7 + 7 SRAM, ping-pong)
+                                                        |
+   vec_* --> vector FIFO (1 SRAM) --> rotate --> backsub --> expand --> lanes --> minsearch --> decout --> dec_*
+
+- Work comes in chunks of up to 512 subcarriers, so up to 256 matrices. A chunk takes 13 received
+  vectors per subcarrier, one for each data symbol of a slot, in the order symbol 0 subcarriers 0
+  to L-1, then symbol 1, and so on. Subcarrier n uses matrix n/2 (rounded down).
+- qr fills one bank with a chunk's Q, R and diagonal reciprocals while detection reads the other.
+  The banks swap when both sides have finished their chunk.
+- Detection issues one vector every P = 60/LANES cycles. Each lane evaluates P of the 60
+  candidates, one a cycle.
+
+LANES is the sizing parameter of the top. It may be 4, 5, 6, 10 or 12 (P = 15, 12, 10, 6 or 5).
+It is 10 until the first synthesis and is then set to the value whose netlist comes nearest to
+82,000 cells.
+
+============================  =========  ========
+Sizing                        planned    built
+============================  =========  ========
+LANES                         10         pending
+standard cells                82,000     pending
+standard-cell area (um2)      12,000     pending
+============================  =========  ========
+
+The modem places four copies in a row. Eight 100 MHz carriers at 30 kHz spacing have 8 x 3276
+subcarriers, and a 0.5 ms slot carries 13 data symbols, so the row must detect 681 M vectors/s, or
+170 M/s per copy. At 10 lanes a copy detects 1.35 GHz / 6 = 225 M vectors/s, a load of 76%. The
+same copy needs 6.6 M matrices/s from qr, which delivers 11.25 M/s at 120 cycles a matrix.
+
+
+Detection
+=========
+
+Layer order
+-----------
+
+At each of its four steps qr picks the remaining column of [H; sigma I] with the largest norm (the
+extended norm). Layer 1 is therefore the strongest and layer 4 the weakest. Detection starts from
+the weakest layer and gives it the widest expansion:
+
+==============  ===================  ===========================================================
+Layer           Points kept          How they are found
+==============  ===================  ===========================================================
+4 (weakest)     5                    nearest points to its MMSE estimate
+3               4                    nearest points to its MMSE estimate
+2               3                    nearest points to its MMSE estimate
+1 (strongest)   1 per candidate      successive partial expansion against multiples of r11
+==============  ===================  ===========================================================
+
+This gives 5 x 4 x 3 = 60 candidates. Candidate c = 12 i4 + 3 i3 + i2, where i_k ranks the point
+on layer k (0 is the nearest).
+
+For each candidate the strongest layer is found by successive partial expansion. The value
+z = y~1 - r12 x2 - r13 x3 - r14 x4 is compared, per real and imaginary part, with the boundaries
+b r11 for b = 0, +-2, +-4, +-6 (b = 0, +-2 for 16-QAM). The level is the odd level between two
+boundaries, -M + 2 times the number of boundaries at or below z, so it is clamped to +-M (M = 7 or
+3). There is no divide.
+
+The paper sorts its layers so that the weakest stream becomes layer 1, and applies successive
+partial expansion to that layer ("A Highly Parallelized MIMO Detector for Vector-Based
+Reconfigurable Architectures", section III-C, subsections 1 and 2). We sort the other way and
+apply it to the strongest layer, because the requirements ask for it. The slice of the strongest
+layer is also the most reliable single decision, while the weakest layer, detected first, gets
+the five-point expansion where an error would otherwise propagate to every other layer. The sort
+key differs as well. The paper ranks layers by the post-detection SNR of its equation (10), and we
+rank by the extended column norm during the QR, which needs no matrix inverse.
+
+Ties
+----
+
+One total order settles every tie:
+
+- QR pivot: equal extended norms pick the lower original column.
+- Nearest points: in each dimension the levels rank by distance to the estimate, the lower level
+  first on a tie. Points rank by squared distance, then lower real level, then lower imaginary
+  level. Only a point (a_i, b_j) with i j <= K (ranks from 1) can be among the K nearest, because
+  every point of lower or equal rank in both dimensions precedes it. The search therefore covers
+  at most 5, 8 and 10 points for K = 3, 4 and 5.
+- Slicer: a value on a boundary takes the upper level.
+- Minimum: equal distances pick the lower candidate index, in the lane tree and in the running
+  minimum.
+- Rescale: round half up.
+
+
+Arithmetic
+==========
+
+Constellation levels are the odd integers. H, y and the noise variance are scaled to that unit, so
+that y = H x + n holds with x at the levels. The noise variance field carries N0/Es in H units
+squared, as the interface specification states.
+
+A rescale by s bits is rhu(v, s) = (v + 2^(s-1)) >> s with an arithmetic shift. It rounds a tie
+towards plus infinity, so -2.5 becomes -2. A complex product is summed in full (ac - bd) and
+rounded once per part. sat_w clips to the signed range of w bits.
+
+Word lengths
+------------
+
+=======================  ======  =======  ============================================================
+Quantity                 Bits    LSB      Why the width is enough
+=======================  ======  =======  ============================================================
+H (re, im)               12 s    2^-9     input, gains below 4
+y (re, im)               12 s    2^-4     input, samples below 128
+noise variance n0        24 u    2^-18    input, below 64
+sigma = isqrt(n0)        12 u    2^-9     square root of 24 bits
+QR working column        20 s    2^-13    a column norm is at most sqrt(4 x 32 + 64) = 13.9, below
+                                          2^17 LSB, and a projection never lengthens a column, so the
+                                          spare bits only absorb rounding
+column norm n            34 u    2^-26    at most 192, below 2^34 LSB
+Q1                       16 s    2^-14    entries of a unit vector
+R                        16 s    2^-10    bounded by the column norm, below 2^14 LSB. r_kk is at most
+                                          14,187, so its clamp at 2^15 - 1 never acts
+reciprocal inv_k         24 u    2^-20    exact for norms above 1/16, saturated below
+rotated vector y~        20 s    2^-10    no larger than the norm of y, at most 362, below 2^19 LSB
+back-substitution t      22 s    2^-10    at most 2^19 + 2 x 2^19 for any 16-bit R and clamped estimate
+MMSE estimate            13 s    2^-8     clamped to +-(M+1), so at most 2048
+r x level (p12, p22)     20 s    2^-10    at most 2 x 2^15 x 7, below 2^19
+s1, s2, z and residuals  22 s    2^-10    at most 2^19 + 3 x 7 x 2^16, below 2^21
+residual for squaring    12 s    2^-5     the least width at which clipping never changes a distance:
+                                          a part of 1024 or more saturates the distance by itself,
+                                          while 11 bits would clip 1500 to 1023 and 1023^2 < 2^20 - 1
+squared distance         20 u    2^-10    saturating at 2^20 - 1 (1024 level units squared)
+=======================  ======  =======  ============================================================
+
+The model keeps s1, s2, z, t and the residuals unsaturated. The widths above hold them exactly for
+any 16-bit R and 20-bit y~, so the RTL needs no saturation there either.
+
+Steps
+-----
+
+Model function names are given in parentheses.
+
+- sigma = isqrt(n0). Column j starts as H column j shifted left by 4, over a lower half that holds
+  sigma shifted left by 4 in row 4 + j and zero elsewhere.
+- QR step k (``sorted_qr``): the exact norms n of the remaining columns, the pivot as in Ties, then
+  r_kk = min(isqrt(n >> 6), 2^15 - 1), which is floor(sqrt(n/64)), and inv_k = the largest v below
+  2^24 with v^2 n <= 2^66 (2^24 - 1 for n = 0).
+- q = sat_16(rhu(a inv_k, 19)) on all eight rows. Only rows 0 to 3 (Q1) are stored.
+- For each remaining column: p = sat_20(rhu(q^H a, 14)) at the working LSB, the stored
+  r = sat_16(rhu(p, 3)), and a = sat_20(a - rhu(q p, 14)) per entry. Note that r is rounded
+  twice, which is not the same as one rescale by 17 bits.
+- Rotation (``rotate``): y~_k = sat_20(rhu(q_k^H y, 8)).
+- Back-substitution (``back_substitute``): x4 = est(y~4, inv4), t3 = y~3 - rhu(r34 x4, 8),
+  x3 = est(t3, inv3), t2 = y~2 - rhu(r23 x3, 8) - rhu(r24 x4, 8), x2 = est(t2, inv2), where
+  est(t, v) clamps rhu(t v, 22) to +-256 (M+1) per part.
+- Expansion (``expand``): the nearest points p2, p3, p4, then e4 = y~4 - r44 p4,
+  e3 = y~3 - r33 p3 - r34 p4, d34 = min(2^20 - 1, sq(e3) + sq(e4)), s2 = y~2 - r23 p3 - r24 p4 and
+  s1 = y~1 - r13 p3 - r14 p4, for every (i3, i4). Products of R and a level are exact.
+- Lane (``candidate``): z = s1 - r12 p2, e2 = s2 - r22 p2, x1 = slice(z), e1 = z - r11 x1, and the
+  distance min(2^20 - 1, d34 + sq(e2) + sq(e1)).
+- sq(e) = sat_12(rhu(Re e, 5))^2 + sat_12(rhu(Im e, 5))^2.
+
+Every term of a distance is non-negative, so saturating each partial sum at 20 bits gives the same
+result as saturating the total.
+
+
+Units
+=====
+
+================  ============  ==================================================================
+Instance          Module        Function
+================  ============  ==================================================================
+u_reset_sync      reset_sync    two synchroniser flops, bypassed in test_mode
+u_ctrl            ctrl          chain registers, lock-up latches u_lockup_0 to 7, chunk sequencing,
+                                issue, bank swap
+u_ingest          ingest        channel stream, configuration, sigma, matrix assembly
+u_chanbuf         chanbuf       channel buffer, u_ram_0 to u_ram_2
+u_qr              qr            sorted QR in at most 120 cycles a matrix, behind its own clock gate
+u_bank            bank          u_ram_a0 to a6 (bank A), u_ram_b0 to b6 (bank B), bank select,
+                                read registers
+u_vecfifo         vecfifo       vector FIFO, u_ram and its write stage
+u_rotate          rotate        y~ = Q1^H y
+u_backsub         backsub       x4, then x3, then x2
+u_expand          expand        nearest points, shared partial sums, broadcast register
+g_lane[i].u_lane  lane          one candidate a cycle, each lane behind its own clock gate
+u_minsearch       minsearch     compare-select tree across the lanes, running minimum
+u_decout          decout        antenna order, output queue, status beats
+================  ============  ==================================================================
+
+Every detection unit is a fixed-latency pipeline that takes at most one input every P cycles and
+holds its outputs until its next result. It exposes its latency as the localparam ``LATENCY``.
+The wrappers are ``sram_256x128`` (macro instance ``u_macro``, clock gated by its access enable),
+``clock_gate`` (ICGx1_ASAP7_75t_L, with SE tied to scan_en) and ``reset_sync``.
+
+Inside the block a level L travels as the 3-bit index (L + 7)/2 for both modulations, with the
+real index in the low three bits of a 6-bit point. The decision beat uses a different index and
+the opposite order (interface specification, Decision stream).
+
+
+Memories
+========
+
+All 18 memories are ``fakeram_256x128`` (256 words of 128 bits, 16.72 x 84.0 um, pins on one long
+edge on M4, typical-only Liberty with 218 ps clock to output and 50 ps setup and hold). Timing
+figures that rest on this view are estimates. Every SRAM output is registered directly, and every
+SRAM clock is gated by its access enable, because the kit's view charges clock energy on every
+edge.
+
+===============  ======  ===========================  ============================================
+Memory           Macros  Word                         Access
+===============  ======  ===========================  ============================================
+channel buffer   3       one matrix, 16 x 24 bits     each macro written once per matrix, one read
+                                                      per matrix
+bank A, bank B   7 each  one matrix, words 0 to 6     qr writes one bank, detection reads the other
+vector FIFO      1       one 96-bit vector            at most one write a cycle into the stage, one
+                                                      read every P cycles
+===============  ======  ===========================  ============================================
+
+The fakeram has no write mask and a matrix takes two 192-bit beats, so each channel buffer macro
+is written once per matrix: beat 1 bits [127:0] to u_ram_0, beat 1 bits [191:128] held and written
+with beat 2 bits [63:0] to u_ram_1, and beat 2 bits [191:64] to u_ram_2. Matrix m of the open
+chunk sits at address m.
+
+A bank holds matrix m of its chunk at address m in all seven macros:
+
+====  ====================================================================================
+Word  Content (layer k+1 is index k, and a complex R entry has re in its low 16 bits)
+====  ====================================================================================
+0-3   word k is Q1 column of layer k+1: [32i+15:32i] re q(i,k), [32i+31:32i+16] im q(i,k),
+      receive row i = 0 to 3
+4     [15:0] r11, [31:16] r22, [47:32] r33, [63:48] r44, [95:64] r12, [127:96] r13
+5     [31:0] r14, [63:32] r23, [95:64] r24, [127:96] r34
+6     [23:0] inv1, [47:24] inv2, [71:48] inv3, [95:72] inv4, [97+2k:96+2k] perm[k] (the
+      antenna of layer k+1), [127:104] zero
+====  ====================================================================================
+
+A chunk's descriptor (modulation, length, chunk index and status flags) does not fit in these
+words. It is held in a register beside each bank.
+
+
+Sequencing
+==========
+
+Ingest and qr
+-------------
+
+Ingest frames the channel stream by count, as the interface specification describes, and writes
+each matrix to the channel buffer. It keeps the open chunk's descriptor. qr reads one matrix,
+decomposes it and writes its seven words to the bank it is filling. When it
+writes the chunk's last matrix, every channel-side flag of the chunk is final, and qr copies the
+descriptor into that bank's register. A chunk of length zero passes through qr at once.
+
+A configuration beat applies only to later matrices. After accepting a configuration beat that
+opens a chunk, ingest accepts nothing more until qr has finished every earlier matrix. The channel
+buffer therefore holds the matrices of one configuration at a time, and modulation, length, chunk
+index and flags travel with the chunk from ingest through the bank to the status beat. The channel
+stream then waits at each chunk boundary until qr has drained. This costs no throughput, because
+qr and the bank swap, not the channel stream, set the pace of the matrices.
+
+Bank swap and issue
+-------------------
+
+The banks swap in the cycle after both qr has finished chunk k+1 and detection has issued the last
+vector of chunk k, whichever comes last. At the start there is no chunk k, so the first swap
+follows qr alone.
+
+Detection issues a vector when all of these hold:
+
+- at least P cycles have passed since the previous issue,
+- the FIFO holds a vector and the detection bank holds its chunk,
+- the output queue has more free entries than vectors in flight plus one,
+- the registered stall is low.
+
+The FIFO read and the bank read of matrix n/2 happen in the issue cycle, and both arrive
+registered at rotate two cycles later. R, the reciprocals, the permutation, the modulation and the
+chunk-end marks travel beside the vector in small in-order queues. Detection counts the vectors of
+the chunk and adds the vec_tlast flag to its descriptor.
+
+Output queue and status beats
+-----------------------------
+
+Decisions leave through an output queue whose head is the dec_tdata register. The issue rule keeps
+one free entry beyond the needs of every vector in flight, so dec_tready low never loses or repeats
+a decision and never has to reach the pipeline within a cycle.
+
+A chunk's status beat enters the queue after the chunk's last decision and before the next chunk's
+first. It waits in its own register until an entry is free, and the reserved entry guarantees one.
+Because issues are at least P cycles apart, the status beat has at least P - 1 cycles to enter
+before the next decision arrives.
+
+For the reserve not to slow issue while dec_tready stays high, the queue must hold at least
+floor(D/P) + 2 entries, counting the head register, where D is the latency from FIFO read to
+output register. With the budgets below (D = 33 + P) that is 8 entries at 10 lanes and 9 at 12
+lanes. The queue has at least 8 entries at every lane count.
+
+Where two requests meet on one address or resource, the outcome is given in the interface
+specification (Requests that meet).
+
+
+Latency and throughput
+======================
+
+The decision latency D, from FIFO read to output register, is
+2 + 4 + 12 + 7 + (P - 1) + 5 + 2 + 2 = 33 + P cycles with the unit budgets below. In the form
+front end + (60/LANES - 1) + lane depth + tree + 2, the front end (FIFO, rotate, backsub and
+expand) takes 25 cycles.
+The limit is 40 cycles at the built lane count without backpressure. It holds at 10 and 12 lanes
+(39 and 38). At 6, 5 or 4 lanes the budgets give 43, 45 and 48, so a smaller lane count must take
+its extra cycles out of rotate, backsub or expand.
+
+=================================================  ==============  ========
+Stage                                              Budget          Measured
+=================================================  ==============  ========
+FIFO read and register                             2               pending
+rotate                                             4               pending
+backsub (three dependent steps)                    12              pending
+expand (points, products, broadcast register)      7               pending
+lanes, first candidate to last result, (P-1) + 5   10 at P = 6     pending
+lane tree                                          2               pending
+running minimum and output register                2               pending
+total (limit 40)                                   39 at P = 6     pending
+=================================================  ==============  ========
+
+The lane depth is exactly 5 cycles at every lane count, because the tree takes the results of all
+lanes in the same cycle. The matrix is read from its bank in the issue cycle, so bank reads add no
+latency.
+
+D counts the rising edges from the one that starts the FIFO read cycle (edge r) to the one that
+loads the decision into the output register, so dec_tvalid is first sampled high at edge r + D + 1.
+The testbench counts from the edge a at which the probe vector transfers, with the FIFO empty and
+the pipeline idle, to the first edge that samples dec_tvalid high. It must therefore subtract the
+fixed offset r - a + 1, which vecfifo sets (the testbench's ``READ_OFFSET``, pending with the
+vecfifo RTL). The measured column comes from each unit's ``LATENCY`` and the workload run's
+``FIGURE latency_cycles``.
+
+Sustained throughput is one vector every P cycles, so 1000 P cycles per thousand vectors. The goal
+allows 1% more (cycles per thousand vectors times LANES at most 60,600). It holds while the FIFO
+has vectors, dec_tready is high and no stall is seen. Detection spends 13 x 2 x P >= 130 cycles
+on a matrix, which covers qr's 120. A chunk of odd length L has one half-used matrix and needs
+120 (L+1)/2 cycles of qr against 13 L P of detection, which still holds for every L of at least 12
+at every lane count. Shorter odd chunks can be limited by qr.
+
+
+Clocks and modes
+================
+
+- One clock, ``clk``. Mode ``func`` runs it at 740.7 ps (1.35 GHz). Mode ``shift`` runs it at
+  5.0 ns with scan_en held at 1. Both modes have 22 ps setup and 8 ps hold uncertainty.
+- Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV derates on cells and nets and
+  10% on the typical-only SRAM.
+- After clock to output, setup, uncertainty and OCV, a cycle leaves about 600 ps for logic and
+  wire. We expect a 16x16 multiply to take two stages. Long paths are fixed in the RTL during the
+  trial netlist until placed slack at SS, with scan, clock gates, OCV and uncertainty, is within 5%
+  of the period.
+- Insertion delay is at most 380 ps at SS, and the registers on port paths lie within 30 ps of the
+  mean clock arrival, against which the port budgets count.
+- Vt: LVT is the base, and SLVT is used on at most 32% of instances.
+- rst_n enters through the two-flop synchroniser u_reset_sync. Everything behind it uses a
+  synchronous reset, because the ASAP7 scan flops have no asynchronous one. Control state, valid
+  bits and counters take the reset, and datapath registers do not. Each clock gate's enable is its
+  functional enable or the reset, so gated flops see every reset cycle, and no enable is computed
+  inside its own gated domain. What the ports do in and after reset is in the interface
+  specification.
+- The chain registers sit beside the east edge, so the east outputs leave from short paths and the
+  west inputs cross the block. Two abutted copies then need the input path of one and the output
+  path of the other to fit in 740.7 - 22 ps, which the flat timing of two copies checks.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle twice as wide as tall, at 63% utilisation of standard cells and
+SRAMs together, so H = sqrt((A + 25,281 um2) / (2 x 0.63)) and W = 2H for a standard-cell area A.
+The floorplan script recomputes it from the synthesized netlist. It snaps the width so that the
+centre of the south edge lies on an M5 track and the width is whole sites, and the height so that
+the flipped SRAM pins land on M4 tracks.
+
+======================================  ==============================  ===============
+Item                                    Planned                         From synthesis
+======================================  ==============================  ===============
+SRAM area (18 x 16.72 x 84.0)           25,281 um2                      same
+standard-cell area A                    12,000 um2                      pending
+outline W x H                           344 x 172 um                    pending
+macro band width                        300.96 um of macros + 9 pin     same
+                                        channels, 84.0 um tall
+pin channel (W - 300.96) / 9            4.78 um                         pending
+south band below the band and halo      86 um                           pending
+cell density in the south band          41%                             pending
+======================================  ==============================  ===============
+
+Macro band
+----------
+
+All 18 macros stand upright in one band flush with the north edge. Only R0, R180, MX and MY are
+allowed, because a FinFET kit fixes the fin and gate direction for the whole die (the LEF's
+SYMMETRY line would accept R90, so the floorplan check enforces this). The band is nine facing
+pairs. The left macro of each pair is R180, with its pins on its east edge, and the right macro is
+MX, with its pins on its west edge. Both have clk, addr, ce and we at their south end. Pairs abut
+back to back, and the end macros are flush with the west and east edges, so the band spans the
+whole width and its nine channels share what the macros leave.
+
+Pairs, west to east, follow the data flow and the south pin order:
+
+====  ===============================  ===============================  =====================
+Pair  Left (R180)                      Right (MX)                       Logic below
+====  ===============================  ===============================  =====================
+1     u_chanbuf/u_ram_0                u_chanbuf/u_ram_1                channel input, ingest
+2     u_chanbuf/u_ram_2                u_vecfifo/u_ram                  ingest, FIFO stage, qr
+3-6   u_bank/u_ram_a0 to a3 (Q1)       u_bank/u_ram_b0 to b3 (Q1)       qr, rotate
+7-9   u_bank/u_ram_a4 to a6 (R, inv)   u_bank/u_ram_b4 to b6 (R, inv)   backsub, expand
+====  ===============================  ===============================  =====================
+
+Each macro has 267 signal pins on M4 at a pitch of 0.288 um (6 M4 tracks), with rd_out in the
+north half after flipping, wd_in in the south half and clk, addr, ce and we within 6 um of the
+south end. Facing pins sit at the same height, so the two pins of a pair share an M4 track from
+opposite sides. A 4.78 um channel has 99 M5 tracks. Each net needs only a via from its M4 stub to
+M5 inside the channel, and then runs south over the macros on M5 and M7, because the macro
+blocks only M1 to M4. A pair offers 696 M5 and 522 M7 tracks over its two macros for 534 nets,
+less the power via stacks. The floorplan script therefore asks for at least 4.0 um of channel and
+fails below it. That holds for a standard-cell area of at least 10,490 um2 at 63%, below which the
+outline must widen or the channel narrow.
+
+Read data leave each flipped macro in its north half and travel up to 84 um to their read register
+in the interface strip. With 218 ps clock to output and 10% derate this leaves over 400 ps for the
+wire, an estimate on the typical-only view.
+
+Keep-outs and rows
+------------------
+
+- Each pin channel is a placement blockage from the north edge down through the band's halo,
+  because its rows would be shorter than the 14 um that taps need. Its wires use M5 to M7.
+- A 2 um halo under the band keeps rows off the macros' south edges.
+- Every macro is flush with the core edge or at least 14 um plus its halo from it. With the band
+  flush north and spanning the width, no short rows remain beside a macro.
+
+South band
+----------
+
+- An interface strip of rows just south of the band holds each bank word's select multiplexer,
+  read register, write staging and the SRAM clock gates.
+- Channel input registers sit at their pins along the west half of the south edge, and ingest sits
+  under the channel buffer. Vector input registers sit at their pins east of the centre, and the
+  FIFO write stage carries the vectors west to u_vecfifo.
+- qr sits between the channel buffer and the bank, rotate under the Q1 pairs, and backsub and
+  expand under the R pairs. The lanes fill the centre and east, with minsearch, the output queue
+  and decout at the east end beside the decision pins. The running minimum is a one-cycle loop and
+  is placed compactly.
+- Input and output registers lie within about 15 um of their pins.
+
+Pins are on the south edge (M5) and on the west and east edges (M4), in the order and at the
+positions that the interface specification gives.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps run on M8 and M9 only, with via stacks down to the rails and onto
+the SRAMs' M4 power pins. Signals use M1 to M7. Static IR drop is at most 3% per rail, with 2 mW
+added for every SRAM (all 18 are accessed in steady state) on top of the workload's power.
+
+
+Clock tree
+==========
+
+The clock enters at the centre of the south edge. A trunk runs to the core centre and an H-tree
+feeds local trees. The SRAM clock pins sit 0.42 um above the band's south edge, a few microns from
+their gates in the interface strip, and are balanced with the flops. Clock gates sit on each lane,
+on qr and on each SRAM. More than half of the registers sit behind lane gates, and a gate costs 37
+to 56 ps at SS, so every leaf branch passes one gate stage (an always-enabled gate where the branch
+has no enable). The mean arrival then stays with the port registers.
+
+
+Test
+====
+
+Full scan in 8 chains. Chain i runs from west_scan[i] to east_scan[i] through the lock-up latch
+u_ctrl/u_lockup_i (open while clk is low), which keeps the hold margin between abutted copies.
+Flops are swapped to scan flops after the floorplan and stitched by location after the first
+global placement. Each chain covers one band of rows in the order of the scan pins on the west
+edge. The synchroniser flops stay out of the chains. In test_mode the synchroniser is bypassed.
+
+=====  ==========
+Chain  Flops
+=====  ==========
+0-7    pending
+=====  ==========
+
+
+Verification
+============
+
+- The reference model's tests (``model/test_model.py``) hold the windowed nearest-point search
+  against brute force, check noiseless detection and a near-orthonormal Q, sweep the slicer across
+  its boundaries, and cover the tie cases.
+- Unit testbenches in ``tests/units/`` compare each unit with vectors from the model.
+- The top-level testbench (``tests/mimodet_tb.sv``) is written from this specification and the
+  interface specification. Its runs are selected by ``+test=NAME`` and read the case of that name,
+  written by ``tests/gen_cases.py`` from the model: workload, modulation, short_chunks, stalls,
+  reset, ties, saturation, config_errors, channel_halves and chain. The workload run prints
+  ``FIGURE lanes``, ``FIGURE cycles_per_kvector`` and ``FIGURE latency_cycles`` and gives the
+  activity for power.
+- Project scripts cover the scan shift through every chain, a four-state reset simulation, flat
+  timing of two abutted copies and the Liberty views against it, the floorplan check, utilisation,
+  Vt mix, insertion delay and port-register skew.
+- The faults that the plan reviews found, and the test or check that covers each, are in the
+  design review (``design_review.rst``).
