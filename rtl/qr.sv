@@ -16,7 +16,7 @@ module qr (
   localparam int COMPARE_0 = 8;
   localparam int COMPARE_1 = 40;
   localparam int COMPARE_2 = 69;
-  localparam int COMPARE_3 = 96;
+  localparam int COMPARE_3 = 98;
   localparam int DIGITS = 12;
   localparam int PIVOT_0 = COMPARE_0 + DIGITS + 1;
   localparam int PIVOT_1 = COMPARE_1 + DIGITS + 1;
@@ -46,6 +46,26 @@ module qr (
       end
     end
   end
+
+  // NOISE ROWS
+  // Units 0 to 3 hold the receive rows. A noise row stays zero for every column but its
+  // own until that column is a pivot, so units 4 and 5 hold the noise rows of the first
+  // and second pivot (slots 0 and 1), and unit 5 also keeps the single entry of slot 2
+  // that is ever read. A remaining column's own noise row adds sigma_square * 256 to its norm.
+  localparam int ROWS = 6;
+
+  logic [11:0]        sigma;
+  logic [23:0]        sigma_square;
+  logic signed [19:0] sigma_scaled;
+
+  always_ff @(posedge clk) begin
+    if (in_start) begin
+      sigma <= in_sigma;
+    end
+    sigma_square <= sigma * sigma;
+  end
+
+  assign sigma_scaled = {4'b0, sigma, 4'b0};
 
   function automatic logic at(input logic [6:0] now, input int first);
     return int'(now) == first;
@@ -81,13 +101,15 @@ module qr (
 
   // ISSUE PROGRAM
   // A result is ready for the issue four cycles after its own. Three, two and one columns
-  // remain after the pivots of layers 1, 2 and 3.
+  // remain after the pivots of layers 1, 2 and 3. In layer 3 the extra issues run on the
+  // last unit alone: the slot 2 entry is updated, then its square is added to the norm.
   logic       issue_norm;
   logic       issue_project;
   logic       issue_update;
   logic       issue_part;
   logic       issue_fresh;
   logic       issue_direct;
+  logic       issue_extra;
   logic [1:0] issue_position;
   logic [4:0] offset;
 
@@ -98,6 +120,7 @@ module qr (
     issue_part = 1'b0;
     issue_fresh = 1'b0;
     issue_direct = 1'b0;
+    issue_extra = 1'b0;
     issue_position = 2'd0;
     offset = '0;
     if (busy && between(cycle, 1, 4)) begin
@@ -164,7 +187,16 @@ module qr (
           issue_update = 1'b1;
           issue_part = !offset[0];
         end
+        5'd7, 5'd8: begin
+          issue_update = 1'b1;
+          issue_part = !offset[0];
+          issue_extra = 1'b1;
+        end
         5'd10: issue_norm = 1'b1;
+        5'd12: begin
+          issue_norm = 1'b1;
+          issue_extra = 1'b1;
+        end
         default: ;
       endcase
     end
@@ -303,16 +335,19 @@ module qr (
   endfunction
 
   // ROWS
-  logic [79:0]        load_re [8];
-  logic [79:0]        load_im [8];
-  logic signed [41:0] product [8];
-  logic [31:0]        q_word [8];
+  logic [79:0]        load_re [ROWS];
+  logic [79:0]        load_im [ROWS];
+  logic signed [41:0] product [ROWS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]        q_word [ROWS];   // the noise slots hold no part of Q1
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [30:0] proj_re [4];     // projection before saturation to 20 bits
   logic signed [30:0] proj_im [4];
   logic signed [19:0] issue_proj_re;
   logic signed [19:0] issue_proj_im;
   logic               write_valid;
   logic               write_part;
+  logic               write_extra;
   logic [1:0]         write_slot;
 
   // The projection saturates where it is read, to keep the row sum off the clock's edge.
@@ -324,20 +359,26 @@ module qr (
       for (int j = 0; j < 4; j++) begin
         load_re[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+11]}}, in_matrix[24*(4*i+j) +: 12], 4'b0};
         load_im[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+23]}}, in_matrix[24*(4*i+j)+12 +: 12], 4'b0};
-        load_re[4+i][20*j +: 20] = i == j ? {4'b0, in_sigma, 4'b0} : 20'd0;
-        load_im[4+i][20*j +: 20] = 20'd0;
       end
+    end
+    for (int i = 4; i < ROWS; i++) begin
+      load_re[i] = '0;
+      load_im[i] = '0;
     end
   end
 
-  for (genvar i = 0; i < 8; i++) begin : g_row
-    qr_row u_row (
+  for (genvar i = 0; i < ROWS; i++) begin : g_row
+    qr_row #(
+      .EXTRA (i == ROWS - 1)
+    ) u_row (
       .clk            (clk),
       .load           (in_start),
       .load_re        (load_re[i]),
       .load_im        (load_im[i]),
       .horner_load    (horner_load),
       .pivot          (pivot_slot),
+      .pivot_force    (i >= 4 && int'(layer) == i - 4),
+      .pivot_value    (sigma_scaled),
       .horner_step    (horner_step),
       .horner_round   (horner_round),
       .horner_digit   (digit),
@@ -348,11 +389,13 @@ module qr (
       .issue_part     (issue_part),
       .issue_fresh    (issue_fresh),
       .issue_slot     (issue_slot),
+      .issue_extra    (issue_extra),
       .proj_re        (issue_proj_re),
       .proj_im        (issue_proj_im),
       .write_valid    (write_valid),
       .write_part     (write_part),
       .write_slot     (write_slot),
+      .write_extra    (write_extra),
       .product        (product[i]),
       .q_word         (q_word[i])
     );
@@ -364,6 +407,7 @@ module qr (
   logic [2:0] tag_project;
   logic [2:0] tag_update;
   logic [2:0] tag_part;
+  logic [2:0] tag_extra;
   logic [1:0] tag_slot [3];
   logic [1:0] tag_position [3];
   logic       store_valid;
@@ -384,6 +428,7 @@ module qr (
       store_valid <= tag_project[2];
     end
     tag_part <= {tag_part[1:0], issue_part};
+    tag_extra <= {tag_extra[1:0], issue_extra};
     tag_slot[0] <= issue_slot;
     tag_slot[1] <= tag_slot[0];
     tag_slot[2] <= tag_slot[1];
@@ -397,20 +442,24 @@ module qr (
 
   assign write_valid = tag_update[2];
   assign write_part = tag_part[2];
+  assign write_extra = tag_extra[2];
   assign write_slot = tag_slot[2];
 
   // ROW SUM
   logic signed [44:0] row_sum;
 
   always_comb begin
-    row_sum = tag_project[2] ? 45'sd8192 : 45'sd0;
-    for (int i = 0; i < 8; i++) begin
+    row_sum = tag_project[2] ? 45'sd8192 : tag_norm[2] ? 45'(sigma_square) <<< 8 : 45'sd0;
+    for (int i = 0; i < ROWS; i++) begin
       row_sum = row_sum + 45'(product[i]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_norm[2]) begin
+    // slot 2 square from the last unit alone
+    if (tag_norm[2] && tag_extra[2]) begin
+      norm[tag_slot[2]] <= norm[tag_slot[2]] + 43'(product[ROWS-1]);
+    end else if (tag_norm[2]) begin
       norm[tag_slot[2]] <= row_sum[42:0];
     end
     if (tag_project[2]) begin

@@ -1,5 +1,7 @@
 // One row of the extended channel: working columns, scaled pivot entry and product unit.
-module qr_row (
+module qr_row #(
+  parameter bit EXTRA = 1'b0           // also holds the slot 2 entry
+) (
   input  logic               clk,
 
   input  logic               load,
@@ -8,6 +10,8 @@ module qr_row (
 
   input  logic               horner_load,
   input  logic [1:0]         pivot,
+  input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
+  input  logic signed [19:0] pivot_value,
   input  logic               horner_step,
   input  logic               horner_round,
   input  logic [1:0]         horner_digit,
@@ -19,12 +23,14 @@ module qr_row (
   input  logic               issue_part,     // 0 real, 1 imaginary
   input  logic               issue_fresh,    // q is taken from the last pivot step
   input  logic [1:0]         issue_slot,
+  input  logic               issue_extra,    // act on the slot 2 entry
   input  logic signed [19:0] proj_re,
   input  logic signed [19:0] proj_im,
 
   input  logic               write_valid,
   input  logic               write_part,
   input  logic [1:0]         write_slot,
+  input  logic               write_extra,
 
   output logic signed [41:0] product,
   output logic [31:0]        q_word          // {im, re}
@@ -60,12 +66,31 @@ module qr_row (
       if (load) begin
         column_re[j] <= load_re[20*j +: 20];
         column_im[j] <= load_im[20*j +: 20];
-      end else if (write_valid && write_slot == 2'(j)) begin
+      end else if (write_valid && !write_extra && write_slot == 2'(j)) begin
         if (write_part) begin
           column_im[j] <= written;
         end else begin
           column_re[j] <= written;
         end
+      end
+    end
+  end
+
+  // SLOT 2 ENTRY
+  // Only the last remaining column gets an entry in slot 2. The pivot entry there is
+  // pivot_value, so its scaled value comes from a third, real accumulator.
+  logic signed [19:0] extra_re;
+  logic signed [19:0] extra_im;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      extra_re <= '0;
+      extra_im <= '0;
+    end else if (EXTRA && write_valid && write_extra) begin
+      if (write_part) begin
+        extra_im <= written;
+      end else begin
+        extra_re <= written;
       end
     end
   end
@@ -89,9 +114,14 @@ module qr_row (
   logic signed [15:0] q_im;
   logic signed [15:0] q_re_next;
   logic signed [15:0] q_im_next;
+  logic signed [21:0] pivot3_extra;
+  logic signed [35:0] acc_extra;
+  logic signed [35:0] acc_extra_next;
+  logic signed [21:0] term_extra;
+  logic signed [15:0] q_extra;
 
-  assign pivot_re = column_re[pivot];
-  assign pivot_im = column_im[pivot];
+  assign pivot_re = pivot_force ? pivot_value : column_re[pivot];
+  assign pivot_im = pivot_force ? 20'sd0 : column_im[pivot];
 
   always_comb begin
     case (horner_digit)
@@ -116,6 +146,13 @@ module qr_row (
     acc_im_next = (acc_im <<< 2) + 36'(term_im) + 36'(horner_round);
     q_re_next = sat16(acc_re_next[35:19]);
     q_im_next = sat16(acc_im_next[35:19]);
+    case (horner_digit)
+      2'd1: term_extra = 22'(pivot_value);
+      2'd2: term_extra = 22'(pivot_value) <<< 1;
+      2'd3: term_extra = pivot3_extra;
+      default: term_extra = '0;
+    endcase
+    acc_extra_next = (acc_extra <<< 2) + 36'(term_extra) + 36'(horner_round);
   end
 
   always_ff @(posedge clk) begin
@@ -132,11 +169,25 @@ module qr_row (
       q_re <= q_re_next;
       q_im <= q_im_next;
     end
+    if (EXTRA) begin
+      if (horner_load) begin
+        pivot3_extra <= 22'(pivot_value) + (22'(pivot_value) <<< 1);
+        acc_extra <= '0;
+      end else if (horner_step) begin
+        acc_extra <= acc_extra_next;
+      end
+      if (q_capture) begin
+        q_extra <= sat16(acc_extra_next[35:19]);
+      end
+    end
   end
 
   assign q_word = {q_im, q_re};
 
   // OPERANDS
+  logic               use_extra;
+  logic signed [15:0] q_re_now;
+  logic signed [15:0] q_im_now;
   logic signed [19:0] selected_re;
   logic signed [19:0] selected_im;
   logic signed [15:0] q_re_use;
@@ -156,12 +207,15 @@ module qr_row (
   logic               base_valid_q;
   logic signed [19:0] base_q;
 
-  assign selected_re = column_re[issue_slot];
-  assign selected_im = column_im[issue_slot];
-  assign q_re_use = issue_fresh ? q_re_next : q_re;
-  assign q_im_use = issue_fresh ? q_im_next : q_im;
-  assign q_re_negated = -17'(q_re);
-  assign q_im_negated = -17'(q_im);
+  assign use_extra = EXTRA && issue_extra;
+  assign selected_re = use_extra ? extra_re : column_re[issue_slot];
+  assign selected_im = use_extra ? extra_im : column_im[issue_slot];
+  assign q_re_now = use_extra ? q_extra : q_re;
+  assign q_im_now = use_extra ? 16'sd0 : q_im;
+  assign q_re_use = issue_fresh ? q_re_next : q_re_now;
+  assign q_im_use = issue_fresh ? q_im_next : q_im_now;
+  assign q_re_negated = -17'(q_re_now);
+  assign q_im_negated = -17'(q_im_now);
 
   always_comb begin
     x1 = selected_re;
@@ -175,7 +229,7 @@ module qr_row (
       y2 = 20'(q_im_use);
     end else if (issue_project) begin
       x1 = selected_im;
-      y1 = 20'(q_re);
+      y1 = 20'(q_re_now);
       x2 = selected_re;
       y2 = 20'(q_im_negated);
     end else if (issue_update && !issue_part) begin
@@ -183,7 +237,7 @@ module qr_row (
       x1 = proj_re;
       y1 = 20'(q_re_negated);
       x2 = proj_im;
-      y2 = 20'(q_im);
+      y2 = 20'(q_im_now);
       base_valid = 1'b1;
     end else if (issue_update) begin
       x1 = proj_im;
@@ -196,7 +250,7 @@ module qr_row (
   end
 
   always_ff @(posedge clk) begin
-    if (issue_norm || issue_project || issue_update) begin
+    if ((issue_norm || issue_project || issue_update) && (EXTRA || !issue_extra)) begin
       x1_q <= x1;
       y1_q <= y1;
       x2_q <= x2;
