@@ -119,10 +119,13 @@ All three streams follow AXI4-Stream:
 - There is no tkeep, tstrb, tid or tdest. dec_tdata, dec_tuser and dec_tlast are undefined while
   dec_tvalid is low.
 
-chan_tready is high except in reset, while east_stall is high, and while ingest waits for qr after
-a configuration beat that opened a chunk. vec_tready is high except in reset, while east_stall is
-high, and while the vector FIFO and its write stage are full. dec_tvalid is high while the output
-queue holds a beat.
+chan_tready is high except in reset, in the cycle after a cycle in which east_stall is high, in
+the cycle after a configuration beat transfers, and while ingest waits for qr after a configuration
+beat that opened a chunk. vec_tready is high except in reset, in the cycle after a cycle in which
+east_stall is high, and while the vector FIFO and its two-entry write stage cannot take another
+vector. A FIFO read takes the macro's only port, so the write stage can fill for a cycle while the
+FIFO is far from full, and vec_tready can then be low for up to two cycles. dec_tvalid is high while
+the output queue holds a beat.
 
 The two input streams must be driven independently. Without vectors the block accepts three
 chunks with matrices and the configuration beat of a fourth, and then holds chan_tready low until
@@ -200,8 +203,9 @@ row. In the cycle after rising edge t, east_slot and east_stall equal west_slot 
 sampled at t, and east_chunk equals west_chunk as sampled at t, plus one (mod 64).
 
 - The slot strobe has no other effect inside the block.
-- In every cycle in which east_stall is high, chan_tready and vec_tready are low and detection
-  issues no vector. qr and the vectors already issued carry on.
+- In the cycle after every cycle in which east_stall is high, chan_tready and vec_tready are low
+  and detection issues no vector, because the ready flops take the registered stall. qr and the
+  vectors already issued carry on.
 - A chunk's index is east_chunk minus one (mod 64) in the cycle in which its configuration beat
   transfers, that is west_chunk as sampled at the edge before the transfer.
 - west_scan[i] to east_scan[i] is scan chain i (Test mode and scan, below).
@@ -258,8 +262,8 @@ wherever a sender departs from the normal stream.
    * - more than 13 L' vectors
      - The extra vectors are the first of the next chunk.
    * - fewer than 13 L' vectors
-     - Detection waits for the rest. The decisions of the vectors that came leave, and the
-       chunk's status beat and every later beat wait.
+     - Detection waits for the rest. The decisions of the vectors that came leave as usual, and
+       the chunk's status beat and every later beat wait.
    * - vectors before their chunk's configuration beat
      - They wait in the FIFO, and vec_tready falls when it is full.
    * - wrong chan_tlast or vec_tlast
@@ -275,20 +279,23 @@ wherever a sender departs from the normal stream.
 Reset
 =====
 
-rst_n is asynchronous and enters through a two-flop synchroniser, and the logic behind it uses a
-synchronous reset. Let E be the first rising edge that samples rst_n low, and R the first that
-samples it high again. The internal reset is active from the cycle after edge E+1 to the cycle
-that ends at edge R+1. rst_n must stay low for at least three rising edges.
+rst_n is asynchronous and enters through a two-flop synchroniser, whose output is registered once
+more to give the internal reset, and the logic behind it uses a synchronous reset. Let E be the
+first rising edge that samples rst_n low, and R the first that samples it high again. The
+synchroniser output is high from the cycle after edge E+1, and the internal reset is active from the
+cycle after edge E+2 to the cycle that ends at edge R+2. The tready and dec_tvalid flops are cleared
+from the synchroniser output, so they are low in the same cycles as the internal reset. rst_n must
+stay low for at least three rising edges.
 
 - In every cycle in which the internal reset is active, chan_tready, vec_tready and dec_tvalid are
   low, so no transfer completes at an edge at which the block is in reset. Channel and vector
-  beats that transfer at edges E and E+1 are discarded.
+  beats that transfer at edges E, E+1 and E+2 are discarded.
 - A reset discards everything in flight: the open chunk and its settings, a pending stray-beat
   flag, the contents of the channel buffer, both banks and the vector FIFO, the detection
   pipeline, the output queue and a waiting status beat. Decisions that have not transferred are
   lost.
-- In the first cycle after the reset, the one that begins at edge R+1, chan_tready and vec_tready
-  are high unless east_stall is high, so a beat offered in that cycle transfers at edge R+2.
+- In the first cycle after the reset, the one that begins at edge R+2, chan_tready and vec_tready
+  are high unless east_stall is high, so a beat offered in that cycle transfers at edge R+3.
   dec_tvalid stays low until the first decision.
 - After a reset no chunk is open. The first channel beat should be a configuration beat (a matrix
   beat is stray), and the first vector belongs to the first chunk configured after the reset.
@@ -335,5 +342,5 @@ of a segment are its channel beats, its vectors, its expected beats, a reset wor
 the probe vector plus one, and the number of the probe's decision beat plus one (zero for no
 probe). The expected beats are the model's output for the segment's streams alone. A reset word
 of zero means no reset. Otherwise bits [31:28] say what the reset counts (1 channel beats, 2
-vectors, 3 decision beats transferred in the segment), bits [26:0] how many, and bit 27 that
-dec_tready stays low until the reset. The testbench measures the decision latency on the probe.
+vectors, 3 decision beats transferred in the segment), bits [25:0] how many, bit 26 that the reset
+is applied with test_mode high, and bit 27 that dec_tready stays low until the reset. The testbench measures the decision latency on the probe.

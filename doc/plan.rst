@@ -344,8 +344,9 @@ D counts the rising edges from the one that starts the FIFO read cycle (edge r) 
 loads the decision into the output register, so dec_tvalid is first sampled high at edge r + D + 1.
 The testbench counts from the edge a at which the probe vector transfers, with the FIFO empty and
 the pipeline idle, to the first edge that samples dec_tvalid high. It must therefore subtract the
-fixed offset r - a + 1, which vecfifo sets (the testbench's ``READ_OFFSET``, pending with the
-vecfifo RTL). The measured column comes from each unit's ``LATENCY`` and the workload run's
+fixed offset r - a + 1. The vector FIFO writes a vector at the edge after it transfers and the
+issue logic starts the read cycle at the next edge, so r = a + 2 and the offset is 3 (the
+testbench's ``READ_OFFSET``). The measured column comes from each unit's ``LATENCY`` and the workload run's
 ``FIGURE latency_cycles``.
 
 Sustained throughput is one vector every P cycles, so 1000 P cycles per thousand vectors. The goal
