@@ -1,0 +1,55 @@
+include = "signoff/mimodet.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/mimodet/synth.v"
+def = "build/mimodet/final.def"
+gds = "build/mimodet/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["west_scan*", "east_scan*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into eight chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["u_ctrl.u_lockup_*"]
+reason = "lock-up latches on east_scan keep hold margin against the neighbouring copy's clock tree during shift"
+
+# RESET
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk and enters through the two-flop synchroniser u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchroniser is bypassed so that the tester drives reset directly"
+
+# POWER
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
