@@ -21,7 +21,7 @@
     "rtl/level_order.sv",
     "rtl/nearest_points.sv",
     "rtl/expand.sv",
-    "rtl/lane.sv",
+    "rtl/candidate_lane.sv",
     "rtl/minsearch.sv",
     "rtl/output_queue.sv",
     "rtl/decout.sv",

@@ -56,12 +56,13 @@ module decout #(
   logic        have_status;
   logic        ended;
   logic [23:0] status_word;
+  logic        queue_ready;
   logic        push_status;
 
   assign have_status = status_pending || status_valid;
   assign ended = status_armed || in_last;
   assign status_word = status_pending ? status_held : status_data;
-  assign push_status = have_status && ended && !in_valid && free_entries != '0;
+  assign push_status = have_status && ended && !in_valid && queue_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,21 +93,30 @@ module decout #(
 
   output_queue #(
     .WIDTH(25),
-    .DEPTH(DEPTH),
-    .COUNT_WIDTH(COUNT_WIDTH)
+    .DEPTH(DEPTH)
   ) u_queue (
     .clk(clk),
     .rst(rst),
     .in_valid(push),
     .in_data(push_word),
+    .in_ready(queue_ready),
     .out_valid(dec_tvalid),
     .out_data(head),
-    .out_ready(dec_tready),
-    .free_entries(free_entries)
+    .out_ready(dec_tready)
   );
 
   assign dec_tdata = head[23:0];
   assign dec_tuser = head[24];
   assign dec_tlast = head[24];
+
+  // CREDIT
+  // A status request takes its entry on arrival, while it may still wait in the status register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_entries <= COUNT_WIDTH'(DEPTH + 1);
+    end else begin
+      free_entries <= free_entries - COUNT_WIDTH'(in_valid) - COUNT_WIDTH'(status_valid) + COUNT_WIDTH'(dec_tvalid && dec_tready);
+    end
+  end
 
 endmodule

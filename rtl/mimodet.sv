@@ -278,9 +278,13 @@ module mimodet
   logic [17:0]  points2;
   logic [23:0]  points3;
   logic [29:0]  points4;
-  logic [879:0] s1;
-  logic [879:0] s2;
-  logic [399:0] d34;
+  logic [209:0] b14;
+  logic [209:0] b24;
+  logic [209:0] b34;
+  logic [159:0] a13;
+  logic [159:0] a23;
+  logic [159:0] a33;
+  logic [99:0]  e4sq;
   logic [119:0] p12;
   logic [119:0] p22;
   logic [15:0]  r11;
@@ -289,6 +293,7 @@ module mimodet
   expand u_expand (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .in_valid(backsub_valid),
     .in_ytilde(expand_ytilde),
     .in_r(expand_r),
@@ -298,9 +303,13 @@ module mimodet
     .out_points2(points2),
     .out_points3(points3),
     .out_points4(points4),
-    .out_s1(s1),
-    .out_s2(s2),
-    .out_d34(d34),
+    .out_b14(b14),
+    .out_b24(b24),
+    .out_b34(b34),
+    .out_a13(a13),
+    .out_a23(a23),
+    .out_a33(a33),
+    .out_e4sq(e4sq),
     .out_p12(p12),
     .out_p22(p22),
     .out_r11(r11),
@@ -323,7 +332,7 @@ module mimodet
       .gated_clk(lane_clk)
     );
 
-    lane #(
+    candidate_lane #(
       .LANES(LANES),
       .LANE(i)
     ) u_lane (
@@ -333,9 +342,13 @@ module mimodet
       .in_points2(points2),
       .in_points3(points3),
       .in_points4(points4),
-      .in_s1(s1),
-      .in_s2(s2),
-      .in_d34(d34),
+      .in_b14(b14),
+      .in_b24(b24),
+      .in_b34(b34),
+      .in_a13(a13),
+      .in_a23(a23),
+      .in_a33(a33),
+      .in_e4sq(e4sq),
       .in_p12(p12),
       .in_p22(p22),
       .in_r11(r11),

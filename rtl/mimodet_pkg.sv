@@ -31,8 +31,8 @@ package mimodet_pkg;
   // Each figure must equal the LATENCY of its unit, because the side queues count it.
   localparam int ROTATE_LATENCY = 6;
   localparam int BACKSUB_LATENCY = 10;
-  localparam int EXPAND_LATENCY = 6;
-  localparam int LANE_DEPTH = 5;
+  localparam int EXPAND_LATENCY = 7;
+  localparam int LANE_DEPTH = 4;
   localparam int MINSEARCH_LATENCY = 3;
   localparam int OUTPUT_QUEUE_DEPTH = 16;
 

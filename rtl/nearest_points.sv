@@ -3,15 +3,18 @@ module nearest_points #(
   parameter int COUNT = 5
 ) (
   input  logic               clk,
-  input  logic               rst,
-  input  logic               in_valid,
   input  logic [25:0]        in_estimate,  // re [12:0], im [25:13]
   input  logic               in_mod,
-  output logic               out_valid,
+  output logic [5:0]         out_nearest,  // point 0, one cycle after the estimate
+  output logic [5:0]         out_second,   // point 1, two cycles after the estimate
   output logic [6*COUNT-1:0] out_points    // re index [6n+2:6n], im index [6n+5:6n+3]
 );
 
-  localparam int LATENCY = 3;
+  // A new estimate can enter every cycle. out_points is combinational, while
+  // out_nearest and out_second come almost straight from registers.
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 2;
+  /* verilator lint_on UNUSEDPARAM */
   localparam int KEY = 17;
 
   // WINDOW
@@ -48,20 +51,27 @@ module nearest_points #(
     return rank;
   endfunction
 
-  localparam int WINDOW = window_size(COUNT);
-
-  // VALID PIPELINE
-  logic [LATENCY-1:0] stage_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[LATENCY-2:0], in_valid};
+  function automatic int window_entry(int count, int row, int column);
+    int number;
+    int entry;
+    number = 0;
+    entry = 0;
+    for (int i = 1; i <= count; i++) begin
+      for (int j = 1; j <= count; j++) begin
+        if (i * j <= count) begin
+          if (i == row && j == column) begin
+            entry = number;
+          end
+          number++;
+        end
+      end
     end
-  end
+    return entry;
+  endfunction
 
-  assign out_valid = stage_valid[LATENCY-1];
+  localparam int WINDOW = window_size(COUNT);
+  localparam int RIGHT = window_entry(COUNT, 1, 2);
+  localparam int BELOW = window_entry(COUNT, 2, 1);
 
   // STAGE 1: LEVEL ORDER PER DIMENSION
   logic [3*COUNT-1:0]   order_re;
@@ -96,6 +106,8 @@ module nearest_points #(
     first_key_im <= key_im;
     first_mod <= in_mod;
   end
+
+  assign out_nearest = {first_index_im[2:0], first_index_re[2:0]};
 
   // STAGE 2: PAIRWISE ORDER OF THE WINDOW
   // Sort key: distance key sum, then re index, then im index. An entry that
@@ -143,11 +155,14 @@ module nearest_points #(
     second_index_im <= first_index_im;
   end
 
-  // STAGE 3: RANK AND SELECT
-  logic [6*COUNT-1:0] selected;
+  // POINT 1
+  // Every other entry follows (1, 2) or (2, 1), so point 1 is one of the two.
+  assign out_second = second_order[BELOW][RIGHT] ? {second_index_im[5:3], second_index_re[2:0]}
+                                                 : {second_index_im[2:0], second_index_re[5:3]};
 
+  // STAGE 3: RANK AND SELECT
   always_comb begin
-    selected = '0;
+    out_points = '0;
     for (int f = 0; f < WINDOW; f++) begin
       logic [3:0] rank;
       int         row;
@@ -160,16 +175,10 @@ module nearest_points #(
       column = window_rank(COUNT, f, 1'b1) - 1;
       for (int n = 0; n < COUNT; n++) begin
         if (rank == 4'(n)) begin
-          selected[6*n +: 6] = selected[6*n +: 6]
-                             | {second_index_im[3*column +: 3], second_index_re[3*row +: 3]};
+          out_points[6*n +: 6] = out_points[6*n +: 6]
+                               | {second_index_im[3*column +: 3], second_index_re[3*row +: 3]};
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      out_points <= selected;
     end
   end
 

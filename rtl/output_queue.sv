@@ -1,21 +1,20 @@
 // First-in first-out queue whose head sits in the output register.
 module output_queue #(
   parameter int WIDTH = 25,
-  parameter int DEPTH = 16,
-  parameter int COUNT_WIDTH = $clog2(DEPTH + 2)
+  parameter int DEPTH = 16
 ) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic                   in_valid,
-  input  logic [WIDTH-1:0]       in_data,
-  output logic                   out_valid,
-  output logic [WIDTH-1:0]       out_data,
-  input  logic                   out_ready,
-  output logic [COUNT_WIDTH-1:0] free_entries
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_ready,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_ready
 );
 
-  localparam int CAPACITY = DEPTH + 1;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
 
   logic [WIDTH-1:0]         storage [DEPTH];
@@ -24,7 +23,6 @@ module output_queue #(
   logic [COUNT_WIDTH-1:0]   stored;
 
   // HANDSHAKE
-  // A word that finds the queue full is dropped, so the writer must keep to the credit.
   logic accept;
   logic pop;
   logic load;
@@ -32,7 +30,8 @@ module output_queue #(
   logic bypass;
   logic write;
 
-  assign accept = in_valid && free_entries != '0;
+  assign in_ready = !(out_valid && stored == COUNT_WIDTH'(DEPTH));
+  assign accept = in_valid && in_ready;
   assign pop = out_valid && out_ready;
   assign load = !out_valid || pop;
   assign from_storage = load && stored != '0;
@@ -74,15 +73,6 @@ module output_queue #(
   always_ff @(posedge clk) begin
     if (load) begin
       out_data <= from_storage ? storage[read_pointer] : in_data;
-    end
-  end
-
-  // CREDIT
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_entries <= COUNT_WIDTH'(CAPACITY);
-    end else begin
-      free_entries <= free_entries - COUNT_WIDTH'(accept) + COUNT_WIDTH'(pop);
     end
   end
 

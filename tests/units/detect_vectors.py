@@ -72,21 +72,6 @@ def pack_points(points):
                for n, (a, b) in enumerate(points))
 
 
-def pack_grid(values, bits):
-    word = 0
-    for i3 in range(4):
-        for i4 in range(5):
-            re, im = values[i3][i4]
-            entry = i3 * 5 + i4
-            word |= field(re, bits, 2 * bits * entry) | field(im, bits, 2 * bits * entry + bits)
-    return word
-
-
-def pack_products(values):
-    return sum(field(re, 20, 40 * n) | field(im, 20, 40 * n + 20)
-               for n, (re, im) in enumerate(values))
-
-
 def hex_words(*pairs):
     return " ".join(format(value, "0{}x".format((bits + 3) // 4)) for value, bits in pairs)
 
@@ -104,21 +89,48 @@ def backsub_line(r, inv, ytilde, modulation):
                      (modulation, 1), (pack_estimates(estimates), 78))
 
 
+def point_terms(r, ytilde, shared):
+    """Per-point terms of the expand bundle, checked against the pair entries of the model."""
+    points2, points3, points4 = shared["points"]
+    terms = {
+        "b14": [model.csub(ytilde[0], model.cmul_exact(r[0][3], p)) for p in points4],
+        "b24": [model.csub(ytilde[1], model.cmul_exact(r[1][3], p)) for p in points4],
+        "b34": [model.csub(ytilde[2], model.cmul_exact(r[2][3], p)) for p in points4],
+        "a13": [model.cmul_exact(r[0][2], p) for p in points3],
+        "a23": [model.cmul_exact(r[1][2], p) for p in points3],
+        "a33": [model.cmul_exact(r[2][2], p) for p in points3],
+        "e4sq": [min(model.DIST_MAX, model.square_residual(model.csub(ytilde[3], model.cmul_exact(r[3][3], p))))
+                 for p in points4],
+        "p12": [model.cmul_exact(r[0][1], p) for p in points2],
+        "p22": [model.cmul_exact(r[1][1], p) for p in points2],
+    }
+    for i3 in range(4):
+        for i4 in range(5):
+            e3 = model.csub(terms["b34"][i4], terms["a33"][i3])
+            assert shared["s1"][i3][i4] == model.csub(terms["b14"][i4], terms["a13"][i3])
+            assert shared["s2"][i3][i4] == model.csub(terms["b24"][i4], terms["a23"][i3])
+            assert shared["d34"][i3][i4] == min(model.DIST_MAX, model.square_residual(e3) + terms["e4sq"][i4])
+    return terms
+
+
+def pack_pairs(values, bits):
+    return sum(field(re, bits, 2 * bits * n) | field(im, bits, 2 * bits * n + bits)
+               for n, (re, im) in enumerate(values))
+
+
 def expand_line(r, ytilde, estimates, modulation):
     shared = model.expand(r, ytilde, estimates, modulation)
     points2, points3, points4 = shared["points"]
-    p12 = [model.cmul_exact(r[0][1], p) for p in points2]
-    p22 = [model.cmul_exact(r[1][1], p) for p in points2]
+    terms = point_terms(r, ytilde, shared)
     return hex_words((pack_ytilde(ytilde), 160), (pack_r(r), 256), (pack_estimates(estimates), 78),
                      (modulation, 1), (pack_points(points2), 18), (pack_points(points3), 24),
-                     (pack_points(points4), 30), (pack_grid(shared["s1"], 22), 880),
-                     (pack_grid(shared["s2"], 22), 880), (pack_d34(shared["d34"]), 400),
-                     (pack_products(p12), 120), (pack_products(p22), 120),
+                     (pack_points(points4), 30), (pack_pairs(terms["b14"], 21), 210),
+                     (pack_pairs(terms["b24"], 21), 210), (pack_pairs(terms["b34"], 21), 210),
+                     (pack_pairs(terms["a13"], 20), 160), (pack_pairs(terms["a23"], 20), 160),
+                     (pack_pairs(terms["a33"], 20), 160),
+                     (sum(field(value, 20, 20 * n) for n, value in enumerate(terms["e4sq"])), 100),
+                     (pack_pairs(terms["p12"], 20), 120), (pack_pairs(terms["p22"], 20), 120),
                      (shared["r11"], 16))
-
-
-def pack_d34(d34):
-    return sum(field(d34[i3][i4], 20, 20 * (i3 * 5 + i4)) for i3 in range(4) for i4 in range(5))
 
 
 # STIMULUS

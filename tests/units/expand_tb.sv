@@ -1,9 +1,9 @@
 // Testbench of expand against the reference vectors.
 module expand_tb;
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
   localparam int SPACING = 5;
-  localparam int BUNDLE = 18 + 24 + 30 + 880 + 880 + 400 + 120 + 120 + 16 + 1;
+  localparam int BUNDLE = 18 + 24 + 30 + 3 * 210 + 3 * 160 + 100 + 120 + 120 + 16 + 1;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -16,9 +16,13 @@ module expand_tb;
   logic [17:0]  out_points2;
   logic [23:0]  out_points3;
   logic [29:0]  out_points4;
-  logic [879:0] out_s1;
-  logic [879:0] out_s2;
-  logic [399:0] out_d34;
+  logic [209:0] out_b14;
+  logic [209:0] out_b24;
+  logic [209:0] out_b34;
+  logic [159:0] out_a13;
+  logic [159:0] out_a23;
+  logic [159:0] out_a33;
+  logic [99:0]  out_e4sq;
   logic [119:0] out_p12;
   logic [119:0] out_p22;
   logic [15:0]  out_r11;
@@ -27,6 +31,7 @@ module expand_tb;
   expand dut (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .in_valid    (in_valid),
     .in_ytilde   (in_ytilde),
     .in_r        (in_r),
@@ -36,9 +41,13 @@ module expand_tb;
     .out_points2 (out_points2),
     .out_points3 (out_points3),
     .out_points4 (out_points4),
-    .out_s1      (out_s1),
-    .out_s2      (out_s2),
-    .out_d34     (out_d34),
+    .out_b14     (out_b14),
+    .out_b24     (out_b24),
+    .out_b34     (out_b34),
+    .out_a13     (out_a13),
+    .out_a23     (out_a23),
+    .out_a33     (out_a33),
+    .out_e4sq    (out_e4sq),
     .out_p12     (out_p12),
     .out_p22     (out_p22),
     .out_r11     (out_r11),
@@ -49,8 +58,8 @@ module expand_tb;
 
   logic [BUNDLE-1:0] bundle;
 
-  assign bundle = {out_points2, out_points3, out_points4, out_s1, out_s2, out_d34,
-                   out_p12, out_p22, out_r11, out_mod};
+  assign bundle = {out_points2, out_points3, out_points4, out_b14, out_b24, out_b34,
+                   out_a13, out_a23, out_a33, out_e4sq, out_p12, out_p22, out_r11, out_mod};
 
   // VECTORS
   logic [159:0]      vector_ytilde[$];
@@ -86,9 +95,13 @@ module expand_tb;
     logic [17:0]  points2;
     logic [23:0]  points3;
     logic [29:0]  points4;
-    logic [879:0] s1;
-    logic [879:0] s2;
-    logic [399:0] d34;
+    logic [209:0] b14;
+    logic [209:0] b24;
+    logic [209:0] b34;
+    logic [159:0] a13;
+    logic [159:0] a23;
+    logic [159:0] a33;
+    logic [99:0]  e4sq;
     logic [119:0] p12;
     logic [119:0] p22;
     logic [15:0]  r11;
@@ -100,13 +113,15 @@ module expand_tb;
       $display("BENCH FAIL: cannot open %s", path);
       $finish;
     end
-    while (file != 0 && $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", ytilde, r, estimate, modulation,
-                   points2, points3, points4, s1, s2, d34, p12, p22, r11) == 13) begin
+    while (file != 0 && $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", ytilde, r, estimate,
+                   modulation, points2, points3, points4, b14, b24, b34, a13, a23, a33, e4sq, p12, p22,
+                   r11) == 17) begin
       vector_ytilde.push_back(ytilde);
       vector_r.push_back(r);
       vector_estimate.push_back(estimate);
       vector_mod.push_back(modulation);
-      expected.push_back({points2, points3, points4, s1, s2, d34, p12, p22, r11, modulation});
+      expected.push_back({points2, points3, points4, b14, b24, b34, a13, a23, a33, e4sq, p12, p22, r11,
+                          modulation});
     end
     if (file != 0) begin
       $fclose(file);
@@ -121,33 +136,35 @@ module expand_tb;
       $finish;
     end
     limit = 12 * total + 1000;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     for (int n = 0; n < total; n++) begin
       in_valid <= 1'b1;
       in_ytilde <= vector_ytilde[n];
       in_r <= vector_r[n];
       in_estimate <= vector_estimate[n];
       in_mod <= vector_mod[n];
-      @(posedge clk);
-      // Inputs change right after the strobe to catch reads of stale ports.
+      @(negedge clk);
+      // Inputs change right after the strobe to catch reads of stale ports. They change on
+      // the falling edge, so they never race the registers behind the clock gates.
       in_valid <= 1'b0;
       in_ytilde <= {5{$urandom()}};
       in_r <= {8{$urandom()}};
       in_estimate <= 78'({3{$urandom()}});
       in_mod <= ~vector_mod[n];
       sent++;
-      repeat (SPACING - 1 + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
+      repeat (SPACING - 1 + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(negedge clk);
     end
   end
   // verilator lint_on INITIALDLY
 
   // CHECKER
   function automatic string field_name(int bit_index);
-    int edges[10] = '{1, 17, 137, 257, 657, 1537, 2417, 2447, 2471, 2489};
-    string names[10] = '{"mod", "r11", "p22", "p12", "d34", "s2", "s1", "points4", "points3", "points2"};
-    for (int n = 0; n < 10; n++) begin
+    int edges[14] = '{1, 17, 137, 257, 357, 517, 677, 837, 1047, 1257, 1467, 1497, 1521, 1539};
+    string names[14] = '{"mod", "r11", "p22", "p12", "e4sq", "a33", "a23", "a13", "b34", "b24", "b14",
+                         "points4", "points3", "points2"};
+    for (int n = 0; n < 14; n++) begin
       if (bit_index < edges[n]) begin
         return names[n];
       end
@@ -163,7 +180,7 @@ module expand_tb;
 
   always @(posedge clk) begin
     valid_history <= {valid_history[LATENCY-2:0], in_valid};
-    if (out_valid !== valid_history[LATENCY-1]) begin
+    if (!rst && out_valid !== valid_history[LATENCY-1]) begin
       $display("out_valid %b at cycle %0d, expected %b", out_valid, cycle, valid_history[LATENCY-1]);
       errors++;
     end

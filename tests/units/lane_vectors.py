@@ -10,8 +10,9 @@ import mimodet_model as model  # noqa: E402
 DEFAULT_OUT = "/var/cache/mimodet-build/units/lanes"
 
 # BUNDLE LAYOUT (low bits first)
-FIELDS = (("points2", 18), ("points3", 24), ("points4", 30), ("s1", 880), ("s2", 880),
-          ("d34", 400), ("p12", 120), ("p22", 120), ("r11", 16), ("mod", 1))
+FIELDS = (("points2", 18), ("points3", 24), ("points4", 30), ("b14", 210), ("b24", 210), ("b34", 210),
+          ("a13", 160), ("a23", 160), ("a33", 160), ("e4sq", 100), ("p12", 120), ("p22", 120),
+          ("r11", 16), ("mod", 1))
 BUNDLE_BITS = sum(width for _, width in FIELDS)
 
 
@@ -40,16 +41,19 @@ def pack_complex(values, part_bits):
     return word
 
 
-def pack_bundle(r, shared, modulation):
+def pack_bundle(r, terms, shared, modulation):
     points2, points3, points4 = shared["points"]
-    entries = [(i3, i4) for i3 in range(4) for i4 in range(5)]
     values = {
         "points2": pack_points(points2),
         "points3": pack_points(points3),
         "points4": pack_points(points4),
-        "s1": pack_complex([shared["s1"][i3][i4] for i3, i4 in entries], 22),
-        "s2": pack_complex([shared["s2"][i3][i4] for i3, i4 in entries], 22),
-        "d34": sum(field(shared["d34"][i3][i4], 20) << (20 * e) for e, (i3, i4) in enumerate(entries)),
+        "b14": pack_complex(terms["b14"], 21),
+        "b24": pack_complex(terms["b24"], 21),
+        "b34": pack_complex(terms["b34"], 21),
+        "a13": pack_complex(terms["a13"], 20),
+        "a23": pack_complex(terms["a23"], 20),
+        "a33": pack_complex(terms["a33"], 20),
+        "e4sq": sum(field(value, 20) << (20 * n) for n, value in enumerate(terms["e4sq"])),
         "p12": pack_complex([model.cmul_exact(r[0][1], p) for p in points2], 20),
         "p22": pack_complex([model.cmul_exact(r[1][1], p) for p in points2], 20),
         "r11": field(shared["r11"], 16),
@@ -61,6 +65,15 @@ def pack_bundle(r, shared, modulation):
         word |= values[name] << offset
         offset += width
     return word
+
+
+def pair_entries(terms):
+    """Pair entries of the model from the per-point terms (s1 = B14 - A13 and so on)."""
+    s1 = [[model.csub(terms["b14"][i4], terms["a13"][i3]) for i4 in range(5)] for i3 in range(4)]
+    s2 = [[model.csub(terms["b24"][i4], terms["a23"][i3]) for i4 in range(5)] for i3 in range(4)]
+    d34 = [[min(model.DIST_MAX, model.square_residual(model.csub(terms["b34"][i4], terms["a33"][i3]))
+                + terms["e4sq"][i4]) for i4 in range(5)] for i3 in range(4)]
+    return s1, s2, d34
 
 
 def expected(r, shared, modulation):
@@ -98,48 +111,74 @@ def detection_case(rng, modulation):
     ytilde = model.rotate(matrix["q"], y)
     estimates = model.back_substitute(matrix["r"], matrix["inv"], ytilde, modulation)
     shared = model.expand(matrix["r"], ytilde, estimates, modulation)
-    return matrix["r"], shared
+    r = matrix["r"]
+    points2, points3, points4 = shared["points"]
+    terms = {
+        "b14": [model.csub(ytilde[0], model.cmul_exact(r[0][3], p)) for p in points4],
+        "b24": [model.csub(ytilde[1], model.cmul_exact(r[1][3], p)) for p in points4],
+        "b34": [model.csub(ytilde[2], model.cmul_exact(r[2][3], p)) for p in points4],
+        "a13": [model.cmul_exact(r[0][2], p) for p in points3],
+        "a23": [model.cmul_exact(r[1][2], p) for p in points3],
+        "a33": [model.cmul_exact(r[2][2], p) for p in points3],
+        "e4sq": [min(model.DIST_MAX, model.square_residual(model.csub(ytilde[3], model.cmul_exact(r[3][3], p))))
+                 for p in points4],
+    }
+    if pair_entries(terms) != (shared["s1"], shared["s2"], shared["d34"]):
+        raise AssertionError("per-point terms disagree with the pair entries of the model")
+    return r, terms, shared
 
 
-def crafted_case(rng, modulation, r11, r12, r22, s1, s2, d34):
+def crafted_case(rng, modulation, r11, r12, r22, terms):
     r = [[(0, 0)] * 4 for _ in range(4)]
     r[0][0] = (r11, 0)
     r[0][1] = r12
     r[1][1] = (r22, 0)
+    s1, s2, d34 = pair_entries(terms)
     shared = {
         "points": (random_points(rng, 3, modulation), random_points(rng, 4, modulation),
                    random_points(rng, 5, modulation)),
-        "s1": [[s1[i3 * 5 + i4] for i4 in range(5)] for i3 in range(4)],
-        "s2": [[s2[i3 * 5 + i4] for i4 in range(5)] for i3 in range(4)],
-        "d34": [[d34[i3 * 5 + i4] for i4 in range(5)] for i3 in range(4)],
+        "s1": s1,
+        "s2": s2,
+        "d34": d34,
         "r11": r11,
     }
-    return r, shared
+    return r, terms, shared
+
+
+def random_terms(rng, value):
+    """Per-point terms from value(bits), a draw of one signed part."""
+    terms = {name: [(value(21), value(21)) for _ in range(5)] for name in ("b14", "b24", "b34")}
+    terms.update({name: [(value(20), value(20)) for _ in range(4)] for name in ("a13", "a23", "a33")})
+    terms["e4sq"] = [rng.choice((0, model.DIST_MAX, model.DIST_MAX - 1, rng.randint(0, model.DIST_MAX),
+                                 rng.randint(0, 5000))) for _ in range(5)]
+    return terms
 
 
 def sweep_cases(rng, modulation, r11, values):
-    """Layer-1 inputs z = s1 with r12 = 0, real part ascending and imaginary part descending."""
+    """Layer-1 inputs z = s1 with r12 = 0, real part ascending and imaginary part descending.
+
+    values holds runs of 20 consecutive integers. B14 carries the start of a run and the step
+    of i4, A13 the step of i3, so entry i3 * 5 + i4 of s1 is the run's value of that number.
+    """
     cases = []
     for start in range(0, len(values), 20):
-        chunk = values[start:start + 20]
-        chunk = chunk + [chunk[-1]] * (20 - len(chunk))
-        reverse = values[::-1][start:start + 20]
-        reverse = reverse + [reverse[-1]] * (20 - len(reverse))
-        s1 = list(zip(chunk, reverse))
-        s2 = [(rng.randint(-4000, 4000), rng.randint(-4000, 4000)) for _ in range(20)]
-        d34 = [rng.randint(0, 5000) for _ in range(20)]
-        cases.append(crafted_case(rng, modulation, r11, (0, 0), rng.randint(0, 32767), s1, s2, d34))
+        low = values[start]
+        high = values[::-1][start]
+        terms = random_terms(rng, lambda bits: rng.randint(-4000, 4000))
+        terms["b14"] = [(low + i4, high - i4) for i4 in range(5)]
+        terms["a13"] = [(-5 * i3, 5 * i3) for i3 in range(4)]
+        cases.append(crafted_case(rng, modulation, r11, (0, 0), rng.randint(0, 32767), terms))
     return cases
 
 
 def slicer_cases(rng, modulation):
     cases = []
     for r11 in (1000, 0, 1, 2, 3, 77, 4097):
-        span = max(8 * r11, 40)
-        cases += sweep_cases(rng, modulation, r11, list(range(-span, span + 1)))
-    r11 = 32767
-    edges = sorted({m * r11 + d for m in range(-8, 9) for d in range(-20, 21)})
-    cases += sweep_cases(rng, modulation, r11, edges)
+        span = 20 * ((8 * r11 + 39) // 20)
+        cases += sweep_cases(rng, modulation, r11, list(range(-span, span)))
+    for r11 in (32767, 65535):
+        edges = [m * r11 + d for m in range(-8, 9) for d in range(-20, 20)]
+        cases += sweep_cases(rng, modulation, r11, edges)
     return cases
 
 
@@ -150,14 +189,10 @@ def extreme(rng, bits):
 
 
 def saturation_case(rng, modulation):
-    r11 = rng.choice((0, 1, 32767, rng.randint(0, 32767), rng.randint(0, 2000)))
+    r11 = rng.choice((0, 1, 32767, 65535, rng.randint(0, 65535), rng.randint(0, 2000)))
     r12 = (extreme(rng, 16), extreme(rng, 16))
-    r22 = rng.choice((0, 32767, rng.randint(0, 32767)))
-    s1 = [(extreme(rng, 22), extreme(rng, 22)) for _ in range(20)]
-    s2 = [(extreme(rng, 22), extreme(rng, 22)) for _ in range(20)]
-    d34 = [rng.choice((0, model.DIST_MAX, model.DIST_MAX - 1, rng.randint(0, model.DIST_MAX)))
-           for _ in range(20)]
-    return crafted_case(rng, modulation, r11, r12, r22, s1, s2, d34)
+    r22 = rng.choice((0, 32767, 65535, rng.randint(0, 65535)))
+    return crafted_case(rng, modulation, r11, r12, r22, random_terms(rng, lambda bits: extreme(rng, bits)))
 
 
 # DECISION MAPPING CASES
@@ -185,6 +220,8 @@ def main():
     parser.add_argument("--random", type=int, default=4000, help="detection vectors")
     parser.add_argument("--saturating", type=int, default=1000)
     parser.add_argument("--decisions", type=int, default=4000)
+    parser.add_argument("--corrupt", action="store_true",
+                        help="spoil one expected distance to see the testbench fail")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -202,9 +239,12 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     digits = (BUNDLE_BITS + 3) // 4
     with open(out / "lane_bundles.hex", "w") as bundles, open(out / "lane_expected.hex", "w") as results:
-        for modulation, r, shared in cases:
-            bundles.write(f"{pack_bundle(r, shared, modulation):0{digits}x}\n")
-            for word in expected(r, shared, modulation):
+        for modulation, r, terms, shared in cases:
+            bundles.write(f"{pack_bundle(r, terms, shared, modulation):0{digits}x}\n")
+            words = expected(r, shared, modulation)
+            if args.corrupt and results.tell() == 0:
+                words[7] ^= 1
+            for word in words:
                 results.write(f"{word:011x}\n")
     (out / "lane_count.hex").write_text(f"{len(cases):08x}\n")
 

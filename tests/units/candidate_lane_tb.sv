@@ -1,12 +1,11 @@
-`timescale 1ns / 1ps
-
-module lane_tb #(
+module candidate_lane_tb #(
   parameter int LANES = 10,
   parameter int SEED = 1
 );
 
   localparam int P = 60 / LANES;
-  localparam int BUNDLE_BITS = 2489;
+  localparam int DEPTH = 4;
+  localparam int BUNDLE_BITS = 1539;
   localparam int MAX_VECTORS = 16384;
   localparam int WATCHDOG_CYCLES = 2000000;
 
@@ -30,7 +29,12 @@ module lane_tb #(
     $readmemh({folder, "/lane_count.hex"}, count_word);
     vectors = int'(count_word[0]);
     if (vectors == 0 || vectors > MAX_VECTORS) begin
-      $display("lane_tb: no usable vectors in %s", folder);
+      $display("candidate_lane_tb: no usable vectors in %s", folder);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (g_lane[0].u_lane.LATENCY != DEPTH) begin
+      $display("candidate_lane_tb: lane depth %0d, testbench expects %0d", g_lane[0].u_lane.LATENCY, DEPTH);
       $display("BENCH FAIL");
       $finish;
     end
@@ -48,7 +52,7 @@ module lane_tb #(
   logic [23:0]         out_levels [LANES];
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
-    lane #(
+    candidate_lane #(
       .LANES(LANES),
       .LANE(n)
     ) u_lane (
@@ -58,13 +62,17 @@ module lane_tb #(
       .in_points2(bundle[17:0]),
       .in_points3(bundle[41:18]),
       .in_points4(bundle[71:42]),
-      .in_s1(bundle[951:72]),
-      .in_s2(bundle[1831:952]),
-      .in_d34(bundle[2231:1832]),
-      .in_p12(bundle[2351:2232]),
-      .in_p22(bundle[2471:2352]),
-      .in_r11(bundle[2487:2472]),
-      .in_mod(bundle[2488]),
+      .in_b14(bundle[281:72]),
+      .in_b24(bundle[491:282]),
+      .in_b34(bundle[701:492]),
+      .in_a13(bundle[861:702]),
+      .in_a23(bundle[1021:862]),
+      .in_a33(bundle[1181:1022]),
+      .in_e4sq(bundle[1281:1182]),
+      .in_p12(bundle[1401:1282]),
+      .in_p22(bundle[1521:1402]),
+      .in_r11(bundle[1537:1522]),
+      .in_mod(bundle[1538]),
       .out_valid(out_valid[n]),
       .out_distance(out_distance[n]),
       .out_index(out_index[n]),
@@ -116,54 +124,61 @@ module lane_tb #(
   end
 
   // SCOREBOARD
-  int due [LANES][$];
-  int item [LANES][$];
-  int vector_queue [$];
+  // Results are filed by the cycle in which they are due, in a ring longer than any vector.
+  localparam int RING = 64;
+
+  int pending [LANES][RING];
   int checked = 0;
   int errors = 0;
   int saturated = 0;
+
+  initial begin
+    for (int n = 0; n < LANES; n++) begin
+      for (int slot = 0; slot < RING; slot++) begin
+        pending[n][slot] = -1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (in_start) begin
       for (int n = 0; n < LANES; n++) begin
         for (int j = 0; j < P; j++) begin
-          due[n].push_back(cycle + j + 5);
-          item[n].push_back((issued - 1) * 60 + n * P + j);
+          pending[n][(cycle + j + DEPTH) % RING] = (issued - 1) * 60 + n * P + j;
         end
       end
     end
     for (int n = 0; n < LANES; n++) begin
+      automatic int entry = pending[n][cycle % RING];
+      pending[n][cycle % RING] = -1;
       if (rst && out_valid[n]) begin
         errors++;
-        $display("lane_tb: lane %0d valid during reset", n);
+        $display("candidate_lane_tb: lane %0d valid during reset", n);
       end
-      if (out_valid[n]) begin
-        if (due[n].size() == 0 || due[n][0] != cycle) begin
+      if (out_valid[n] && entry < 0) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("candidate_lane_tb: lane %0d unexpected result in cycle %0d", n, cycle);
+        end
+      end else if (!out_valid[n] && entry >= 0) begin
+        errors++;
+        if (errors <= 20) begin
+          $display("candidate_lane_tb: lane %0d missed a result in cycle %0d", n, cycle);
+        end
+      end else if (out_valid[n]) begin
+        automatic logic [43:0] want = results[entry];
+        checked++;
+        if (want[19:0] == 20'hfffff) begin
+          saturated++;
+        end
+        if (out_distance[n] != want[19:0] || out_levels[n] != want[43:20] || out_index[n] != 6'(entry % 60)) begin
           errors++;
-          $display("lane_tb: lane %0d unexpected result in cycle %0d", n, cycle);
-        end else begin
-          automatic int entry = item[n][0];
-          automatic logic [43:0] want = results[entry];
-          void'(due[n].pop_front());
-          void'(item[n].pop_front());
-          checked++;
-          if (want[19:0] == 20'hfffff) begin
-            saturated++;
-          end
-          if (out_distance[n] != want[19:0] || out_levels[n] != want[43:20] || out_index[n] != 6'(entry % 60)) begin
-            errors++;
-            if (errors <= 20) begin
-              $display("lane_tb: vector %0d candidate %0d lane %0d got %05h %06h %0d want %05h %06h %0d",
-                       entry / 60, entry % 60, n, out_distance[n], out_levels[n], out_index[n],
-                       want[19:0], want[43:20], entry % 60);
-            end
+          if (errors <= 20) begin
+            $display("candidate_lane_tb: vector %0d candidate %0d lane %0d got %05h %06h %0d want %05h %06h %0d",
+                     entry / 60, entry % 60, n, out_distance[n], out_levels[n], out_index[n],
+                     want[19:0], want[43:20], entry % 60);
           end
         end
-      end else if (due[n].size() != 0 && due[n][0] == cycle) begin
-        errors++;
-        $display("lane_tb: lane %0d missed a result in cycle %0d", n, cycle);
-        void'(due[n].pop_front());
-        void'(item[n].pop_front());
       end
     end
   end
@@ -171,7 +186,7 @@ module lane_tb #(
   // END OF TEST
   initial begin
     wait (driving_done);
-    $display("lane_tb: LANES=%0d, %0d vectors, %0d candidates checked, %0d saturated, %0d errors",
+    $display("candidate_lane_tb: LANES=%0d, %0d vectors, %0d candidates checked, %0d saturated, %0d errors",
              LANES, vectors, checked, saturated, errors);
     if (errors == 0 && checked == vectors * 60) begin
       $display("BENCH PASS");
@@ -183,7 +198,7 @@ module lane_tb #(
 
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
-    $display("lane_tb: watchdog expired after %0d cycles", WATCHDOG_CYCLES);
+    $display("candidate_lane_tb: watchdog expired after %0d cycles", WATCHDOG_CYCLES);
     $display("BENCH FAIL");
     $finish;
   end

@@ -1,0 +1,339 @@
+// Distance of one candidate per cycle from the per-point terms, with the layer-1 slicer.
+module candidate_lane
+  import mimodet_pkg::*;
+#(
+  parameter int LANES = 10,
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_start,
+  input  logic [17:0]  in_points2,
+  input  logic [23:0]  in_points3,
+  input  logic [29:0]  in_points4,
+  input  logic [209:0] in_b14,
+  input  logic [209:0] in_b24,
+  input  logic [209:0] in_b34,
+  input  logic [159:0] in_a13,
+  input  logic [159:0] in_a23,
+  input  logic [159:0] in_a33,
+  input  logic [99:0]  in_e4sq,
+  input  logic [119:0] in_p12,
+  input  logic [119:0] in_p22,
+  input  logic [15:0]  in_r11,
+  input  logic         in_mod,
+  output logic         out_valid,
+  output logic [19:0]  out_distance,
+  output logic [5:0]   out_index,
+  output logic [23:0]  out_levels
+);
+
+  localparam int P = CANDIDATES / LANES;
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 4;
+  /* verilator lint_on UNUSEDPARAM */
+  localparam int FIRST = LANE * P;
+  localparam logic [5:0] FIRST_INDEX = 6'(FIRST);
+  localparam logic [5:0] LAST_INDEX = 6'(FIRST + P - 1);
+
+  // Steps j of this lane whose candidate FIRST + j has (c / divisor) % count equal to entry.
+  function automatic logic [P-1:0] steps_with(int divisor, int count, int entry);
+    logic [P-1:0] steps;
+    for (int j = 0; j < P; j++) begin
+      steps[j] = ((FIRST + j) / divisor) % count == entry;
+    end
+    return steps;
+  endfunction
+
+  // STEP
+  // take[j] is set in the cycle of step j, so every choice below is a fixed
+  // set of steps for each bundle entry.
+  logic [P-1:0] take;
+
+  assign take[0] = in_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take[P-1:1] <= '0;
+    end else begin
+      take[P-1:1] <= take[P-2:0];
+    end
+  end
+
+  // ENTRY CHOICE
+  // The entries of step 0 are the default, so in_start does not steer the
+  // choice and the bundle's first cycle needs no decoding.
+  logic [4:0] pick4;
+  logic [3:0] pick3;
+  logic [2:0] pick2;
+
+  for (genvar n = 0; n < 5; n++) begin : g_pick4
+    localparam logic [P-1:0] STEPS = steps_with(12, 5, n);
+    if (STEPS[0]) begin : g_default
+      assign pick4[n] = !(|(take[P-1:1] & ~STEPS[P-1:1]));
+    end else if (STEPS != '0) begin : g_used
+      assign pick4[n] = |(take[P-1:1] & STEPS[P-1:1]);
+    end else begin : g_unused
+      assign pick4[n] = 1'b0;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_pick3
+    localparam logic [P-1:0] STEPS = steps_with(3, 4, n);
+    if (STEPS[0]) begin : g_default
+      assign pick3[n] = !(|(take[P-1:1] & ~STEPS[P-1:1]));
+    end else if (STEPS != '0) begin : g_used
+      assign pick3[n] = |(take[P-1:1] & STEPS[P-1:1]);
+    end else begin : g_unused
+      assign pick3[n] = 1'b0;
+    end
+  end
+
+  for (genvar n = 0; n < 3; n++) begin : g_pick2
+    localparam logic [P-1:0] STEPS = steps_with(1, 3, n);
+    if (STEPS[0]) begin : g_default
+      assign pick2[n] = !(|(take[P-1:1] & ~STEPS[P-1:1]));
+    end else if (STEPS != '0) begin : g_used
+      assign pick2[n] = |(take[P-1:1] & STEPS[P-1:1]);
+    end else begin : g_unused
+      assign pick2[n] = 1'b0;
+    end
+  end
+
+  logic [41:0] b14;
+  logic [41:0] b24;
+  logic [41:0] b34;
+  logic [19:0] e4sq;
+  logic [5:0]  point4;
+  logic [39:0] a13;
+  logic [39:0] a23;
+  logic [39:0] a33;
+  logic [5:0]  point3;
+  logic [39:0] p12;
+  logic [39:0] p22;
+  logic [5:0]  point2;
+
+  always_comb begin
+    b14 = '0;
+    b24 = '0;
+    b34 = '0;
+    e4sq = '0;
+    point4 = '0;
+    for (int n = 0; n < 5; n++) begin
+      if (pick4[n]) begin
+        b14 |= in_b14[42*n +: 42];
+        b24 |= in_b24[42*n +: 42];
+        b34 |= in_b34[42*n +: 42];
+        e4sq |= in_e4sq[20*n +: 20];
+        point4 |= in_points4[6*n +: 6];
+      end
+    end
+    a13 = '0;
+    a23 = '0;
+    a33 = '0;
+    point3 = '0;
+    for (int n = 0; n < 4; n++) begin
+      if (pick3[n]) begin
+        a13 |= in_a13[40*n +: 40];
+        a23 |= in_a23[40*n +: 40];
+        a33 |= in_a33[40*n +: 40];
+        point3 |= in_points3[6*n +: 6];
+      end
+    end
+    p12 = '0;
+    p22 = '0;
+    point2 = '0;
+    for (int n = 0; n < 3; n++) begin
+      if (pick2[n]) begin
+        p12 |= in_p12[40*n +: 40];
+        p22 |= in_p22[40*n +: 40];
+        point2 |= in_points2[6*n +: 6];
+      end
+    end
+  end
+
+  // RESIDUALS
+  // Round half up by 5 bits. A result of magnitude 1024 or more saturates the
+  // distance by itself, so 11 bits go on with a flag for the rest.
+  function automatic logic [11:0] scaled(logic signed [22:0] biased);
+    logic signed [17:0] rounded;
+    rounded = 18'(biased >>> 5);
+    return {rounded > 18'sd1023 || rounded < -18'sd1023, rounded[10:0]};
+  endfunction
+
+  // Sum of two squares of 11-bit residuals and an addend, as one tree.
+  function automatic logic [22:0] squares(logic [10:0] first, logic [10:0] second, logic [21:0] addend);
+    logic signed [22:0] a;
+    logic signed [22:0] b;
+    a = 23'(signed'(first));
+    b = 23'(signed'(second));
+    return 23'(a * a + b * b) + 23'(addend);
+  endfunction
+
+  // STAGE 1: RESIDUALS FROM THE BUNDLE
+  // The rounding constant of the layer-2 and layer-3 residuals goes into their sums.
+  logic signed [22:0] z_re;
+  logic signed [22:0] z_im;
+  logic signed [22:0] e2_re;
+  logic signed [22:0] e2_im;
+  logic signed [22:0] e3_re;
+  logic signed [22:0] e3_im;
+
+  assign z_re = 23'(signed'(b14[20:0])) - 23'(signed'(a13[19:0])) - 23'(signed'(p12[19:0]));
+  assign z_im = 23'(signed'(b14[41:21])) - 23'(signed'(a13[39:20])) - 23'(signed'(p12[39:20]));
+  assign e2_re = 23'(signed'(b24[20:0])) - 23'(signed'(a23[19:0])) - 23'(signed'(p22[19:0])) + 23'sd16;
+  assign e2_im = 23'(signed'(b24[41:21])) - 23'(signed'(a23[39:20])) - 23'(signed'(p22[39:20])) + 23'sd16;
+  assign e3_re = 23'(signed'(b34[20:0])) - 23'(signed'(a33[19:0])) + 23'sd16;
+  assign e3_im = 23'(signed'(b34[41:21])) - 23'(signed'(a33[39:20])) + 23'sd16;
+
+  logic               valid1;
+  logic signed [22:0] z_re1;
+  logic signed [22:0] z_im1;
+  logic [11:0]        e2_re1;
+  logic [11:0]        e2_im1;
+  logic [11:0]        e3_re1;
+  logic [11:0]        e3_im1;
+  logic [19:0]        e4sq1;
+  logic [17:0]        upper1;      // layers 2 to 4
+  logic [15:0]        r11_1;
+  logic               mod1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid1 <= 1'b0;
+    end else begin
+      valid1 <= |take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    z_re1 <= z_re;
+    z_im1 <= z_im;
+    e2_re1 <= scaled(e2_re);
+    e2_im1 <= scaled(e2_im);
+    e3_re1 <= scaled(e3_re);
+    e3_im1 <= scaled(e3_im);
+    e4sq1 <= e4sq;
+    upper1 <= {point4, point3, point2};
+    r11_1 <= in_r11;
+    mod1 <= in_mod;
+  end
+
+  // STAGE 2: FIRST SLICER STEPS, LAYERS 2 TO 4 DISTANCE
+  // The slicer is a non-restoring search: each step moves the residual toward
+  // zero by 4, 2 and then 1 times r11 and keeps the sign as one bit of the level
+  // index. 16-QAM skips the first step. Both outcomes of the second step are
+  // formed beside the first, which then picks one.
+  logic signed [22:0] r11_times4;
+  logic signed [22:0] r11_times2;
+  logic signed [22:0] first_re;
+  logic signed [22:0] first_im;
+  logic               above_re;    // sign of the first step
+  logic               above_im;
+  logic [22:0]        partial;
+
+  assign r11_times4 = mod1 ? 23'(signed'({1'b0, r11_1, 2'b00})) : '0;
+  assign r11_times2 = 23'(signed'({1'b0, r11_1, 1'b0}));
+  assign first_re = z_re1[22] ? r11_times4 : -r11_times4;
+  assign first_im = z_im1[22] ? r11_times4 : -r11_times4;
+  assign above_re = z_re1 + first_re >= 23'sd0;
+  assign above_im = z_im1 + first_im >= 23'sd0;
+  assign partial = squares(e3_re1[10:0], e3_im1[10:0], 22'(e4sq1)) + squares(e2_re1[10:0], e2_im1[10:0], '0);
+
+  // Registers with the suffix _n hold a complement. The kit's flops have only an
+  // inverted output and synthesis keeps the stored polarity, so a plain copy
+  // from one register to the next would cost an inverter per bit.
+  logic               valid2;
+  logic signed [22:0] rest_re2;
+  logic signed [22:0] rest_im2;
+  logic [1:0]         signs_re2;   // first and second step
+  logic [1:0]         signs_im2;
+  logic [20:0]        partial2;    // saturation flag and 20-bit sum
+  logic [17:0]        upper2_n;
+  logic [15:0]        r11_2_n;
+  logic               mod2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid2 <= 1'b0;
+    end else begin
+      valid2 <= valid1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rest_re2 <= above_re ? z_re1 + first_re - r11_times2 : z_re1 + first_re + r11_times2;
+    rest_im2 <= above_im ? z_im1 + first_im - r11_times2 : z_im1 + first_im + r11_times2;
+    signs_re2 <= {!z_re1[22], above_re};
+    signs_im2 <= {!z_im1[22], above_im};
+    partial2 <= {e2_re1[11] || e2_im1[11] || e3_re1[11] || e3_im1[11] || partial > 23'(DISTANCE_MAX),
+                 partial[19:0]};
+    upper2_n <= ~upper1;
+    r11_2_n <= ~r11_1;
+    mod2 <= mod1;
+  end
+
+  // STAGE 3: LAST SLICER STEP
+  // The layer-1 residual carries the rounding constant of rhu(., 5).
+  logic signed [22:0] r11_wide;
+  logic [2:0]         index_re;
+  logic [2:0]         index_im;
+
+  assign r11_wide = 23'(signed'({1'b0, ~r11_2_n}));
+  assign index_re = mod2 ? {signs_re2, !rest_re2[22]} : {signs_re2[0], !signs_re2[0], !rest_re2[22]};
+  assign index_im = mod2 ? {signs_im2, !rest_im2[22]} : {signs_im2[0], !signs_im2[0], !rest_im2[22]};
+
+  logic        valid3;
+  logic [11:0] e1_re3;
+  logic [11:0] e1_im3;
+  logic [20:0] partial3;
+  logic [23:0] levels3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid3 <= 1'b0;
+    end else begin
+      valid3 <= valid2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_re3 <= scaled(rest_re2 + (rest_re2[22] ? r11_wide : -r11_wide) + 23'sd16);
+    e1_im3 <= scaled(rest_im2 + (rest_im2[22] ? r11_wide : -r11_wide) + 23'sd16);
+    partial3 <= partial2;
+    levels3 <= {~upper2_n, index_im, index_re};
+  end
+
+  // STAGE 4: TOTAL WITH SATURATION
+  logic [21:0] total;
+
+  assign total = 22'(squares(e1_re3[10:0], e1_im3[10:0], 22'(partial3[19:0])));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid3;
+    end
+  end
+
+  // Results of a vector leave in step order and back to back, so the index counts from FIRST.
+  always_ff @(posedge clk) begin
+    if (valid3) begin
+      out_index <= out_valid && out_index != LAST_INDEX ? out_index + 6'd1 : FIRST_INDEX;
+    end
+  end
+
+  logic [19:0] distance_n;
+  logic [23:0] levels_n;
+
+  always_ff @(posedge clk) begin
+    distance_n <= ~(partial3[20] || e1_re3[11] || e1_im3[11] || total > 22'(DISTANCE_MAX)
+                    ? DISTANCE_MAX : total[19:0]);
+    levels_n <= ~levels3;
+  end
+
+  assign out_distance = ~distance_n;
+  assign out_levels = ~levels_n;
+
+endmodule
