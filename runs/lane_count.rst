@@ -1,0 +1,25 @@
+Lane count
+==========
+
+LANES sizes the block. We synthesized it at every lane count that meets or nearly meets the
+latency limit, with the project's synthesis script (commit ``6929ac5``):
+
+======  =========  ===================================  ===============
+LANES   Cells      Decision latency (cycles, limit 40)  Vectors per
+                                                        1000 cycles
+======  =========  ===================================  ===============
+4       96,744     47                                   66.7
+6       104,900    42                                   100
+10      116,319    38 (measured)                        167
+12      124,918    37                                   200
+======  =========  ===================================  ===============
+
+The latencies at 4, 6 and 12 lanes follow from the unit latencies (33 + P cycles with the present
+units, P = 60/LANES). The figure at 10 lanes is the workload run's ``FIGURE latency_cycles``.
+
+Four lanes come nearest to the planned 82,000 cells, but miss the decision-latency limit by seven
+cycles, and six lanes by two. No unit can give up that many cycles: rotate, backsub and expand
+are already within one or two cycles of their multipliers' depth at 740.7 ps. We therefore build
+10 lanes, the smallest count that meets the latency limit, and record that the block is 42% over
+the planned cell count. The sign-off command's size bar (1.5 times the locked 164,000-cell
+ceiling) is not at risk.
