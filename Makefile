@@ -26,11 +26,11 @@ bench:
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD_DIR)/3_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/3_place.def
+	$(SIGNOFF) run $(CONFIG) -j 4 --early $(BUILD_DIR)/3_place.def --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
 ci: model-test-quick
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 	$(MAKE) place
 	$(MAKE) early
 
