@@ -18,11 +18,12 @@ module backsub
 
   localparam int LATENCY = 10;
   localparam int REMAINDER = 22;  // t2 reaches 3 * 2^19
-  localparam int SCALE_PART = REMAINDER + 9;
   localparam int SCALE_SUM = REMAINDER + RECIPROCAL_WIDTH + 1;
   localparam int ROUNDED = SCALE_SUM - 22;
-  localparam int HALF_PRODUCT = QR_WORD_WIDTH + 7;
   localparam int COMBINE = 32;
+  localparam int VALUE_DIGITS = REMAINDER / 2;
+  localparam int ESTIMATE_DIGITS = (ESTIMATE_WIDTH + 1) / 2;
+  localparam int MAX_ROWS = 2 * ESTIMATE_DIGITS + 3;
 
   // VALID PIPELINE
   logic [LATENCY-1:0] stage_valid;
@@ -37,9 +38,15 @@ module backsub
 
   assign out_valid = stage_valid[LATENCY-1];
 
+  // SCHEDULE
+  // The early scaling unit forms x4 in cycles 0 and 1. The complex multiplier
+  // forms t3 in cycles 2 and 3, y~2 - rhu(r24 x4) in cycles 3 and 4 and t2 in
+  // cycles 6 and 7. The late scaling unit forms x3 in cycles 4 and 5 and x2 in
+  // cycles 8 and 9. Each operand is loaded into a register of its own unit in
+  // the cycle before use, so no stage starts with a multiplexer. The next
+  // vector can overwrite the held inputs at the end of cycle 5.
+
   // HELD INPUTS
-  // The next vector can overwrite these at the end of cycle 5, so what is
-  // read later moves to the late copies at the end of cycle 4.
   logic [39:0] held_y2;
   logic [39:0] held_y1;
   logic [31:0] held_r34;
@@ -62,44 +69,107 @@ module backsub
     end
   end
 
-  logic [25:0] x4;
-  logic [25:0] x3;
-  logic [31:0] late_r23;
-  logic [23:0] late_inv2;
-  logic        late_mod;
-  logic [25:0] late_x4;
+  // CARRY-SAVE HELPERS
+  // Products are formed as radix-4 Booth rows and reduced by 3:2 counters, and
+  // the next stage adds the last few rows. Each row carries its sign bit
+  // inverted and the constant this costs goes into a spare row, so no row is
+  // sign-extended.
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      late_r23 <= held_r23;
-      late_inv2 <= held_inv2;
-      late_mod <= held_mod;
-      late_x4 <= x4;
+  // Booth digits of a signed value: {negative, double, single} per digit
+  function automatic logic [3*VALUE_DIGITS-1:0] value_digits(logic [REMAINDER-1:0] value);
+    logic [REMAINDER:0]        bits;
+    logic [3*VALUE_DIGITS-1:0] digits;
+    bits = {value, 1'b0};
+    for (int i = 0; i < VALUE_DIGITS; i++) begin
+      digits[3*i] = bits[2*i+1] ^ bits[2*i];
+      digits[3*i+1] = (bits[2*i+2] && !bits[2*i+1] && !bits[2*i]) || (!bits[2*i+2] && bits[2*i+1] && bits[2*i]);
+      digits[3*i+2] = bits[2*i+2];
     end
-  end
-
-  // SCALING HELPERS
-  // Stage A multiplies by the three bytes of the reciprocal, stage B adds the
-  // parts, rounds off 22 bits and clamps to (M + 1) * 256.
-  function automatic logic [3*SCALE_PART-1:0] scale_parts(logic [REMAINDER-1:0] value,
-                                                          logic [23:0] reciprocal);
-    logic [3*SCALE_PART-1:0] parts;
-    for (int b = 0; b < 3; b++) begin
-      parts[b*SCALE_PART +: SCALE_PART] = SCALE_PART'(signed'(value))
-                                        * SCALE_PART'(signed'({1'b0, reciprocal[8*b +: 8]}));
-    end
-    return parts;
+    return digits;
   endfunction
 
-  function automatic logic [ESTIMATE_WIDTH-1:0] scale_finish(logic [3*SCALE_PART-1:0] parts,
+  function automatic logic [3*ESTIMATE_DIGITS-1:0] estimate_digits(logic [ESTIMATE_WIDTH-1:0] estimate);
+    logic [ESTIMATE_WIDTH+1:0]    bits;
+    logic [3*ESTIMATE_DIGITS-1:0] digits;
+    bits = {estimate[ESTIMATE_WIDTH-1], estimate, 1'b0};
+    for (int i = 0; i < ESTIMATE_DIGITS; i++) begin
+      digits[3*i] = bits[2*i+1] ^ bits[2*i];
+      digits[3*i+1] = (bits[2*i+2] && !bits[2*i+1] && !bits[2*i]) || (!bits[2*i+2] && bits[2*i+1] && bits[2*i]);
+      digits[3*i+2] = bits[2*i+2];
+    end
+    return digits;
+  endfunction
+
+  // 3:2 counters, level by level, until at most `target` rows are left
+  function automatic logic [3*SCALE_SUM-1:0] reduce(logic [SCALE_SUM-1:0] rows[MAX_ROWS], int count,
+                                                    int target);
+    logic [SCALE_SUM-1:0] level[MAX_ROWS];
+    logic [SCALE_SUM-1:0] next[MAX_ROWS];
+    int                   left;
+    int                   made;
+    level = rows;
+    left = count;
+    for (int step = 0; step < 8; step++) begin
+      if (left > target) begin
+        next = '{default: '0};
+        made = 0;
+        for (int g = 0; g < MAX_ROWS; g += 3) begin
+          if (g + 2 < left) begin
+            next[made] = level[g] ^ level[g+1] ^ level[g+2];
+            next[made+1] = ((level[g] & level[g+1]) | (level[g] & level[g+2]) | (level[g+1] & level[g+2])) << 1;
+            made += 2;
+          end else if (g < left) begin
+            next[made] = level[g];
+            made += 1;
+            if (g + 1 < left) begin
+              next[made] = level[g+1];
+              made += 1;
+            end
+          end
+        end
+        left = made;
+        level = next;
+      end
+    end
+    return {level[2], level[1], level[0]};
+  endfunction
+
+  // SCALING HELPERS
+  // Stage A reduces value * reciprocal + 2^21 to two rows. Stage B adds them,
+  // drops 22 bits and clamps to (M + 1) * 256.
+  function automatic logic [2*SCALE_SUM-1:0] scale_rows(logic [3*VALUE_DIGITS-1:0] digits,
+                                                        logic [23:0] reciprocal);
+    logic [SCALE_SUM-1:0]   rows[MAX_ROWS];
+    logic [SCALE_SUM-1:0]   spare;
+    logic [25:0]            magnitude;
+    logic [25:0]            row;
+    // Only two of the three rows are left.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3*SCALE_SUM-1:0] reduced;
+    /* verilator lint_on UNUSEDSIGNAL */
+    rows = '{default: '0};
+    spare = SCALE_SUM'(1) << 21;
+    for (int i = 0; i < VALUE_DIGITS; i++) begin
+      spare = spare - (SCALE_SUM'(1) << (25 + 2 * i));
+    end
+    for (int i = 0; i < VALUE_DIGITS; i++) begin
+      magnitude = digits[3*i] ? {2'b00, reciprocal} : (digits[3*i+1] ? {1'b0, reciprocal, 1'b0} : '0);
+      row = digits[3*i+2] ? ~magnitude : magnitude;
+      row[25] = !row[25];
+      rows[i] = SCALE_SUM'(row) << (2 * i);
+      spare[2*i] = digits[3*i+2];
+    end
+    rows[VALUE_DIGITS] = spare;
+    reduced = reduce(rows, VALUE_DIGITS + 1, 2);
+    return reduced[2*SCALE_SUM-1:0];
+  endfunction
+
+  function automatic logic [ESTIMATE_WIDTH-1:0] scale_finish(logic [2*SCALE_SUM-1:0] rows,
                                                              logic modulation);
     logic signed [SCALE_SUM-1:0] sum;
     logic signed [ROUNDED-1:0]   rounded;
     logic signed [ROUNDED-1:0]   limit;
-    sum = SCALE_SUM'(signed'(parts[0 +: SCALE_PART]))
-        + (SCALE_SUM'(signed'(parts[SCALE_PART +: SCALE_PART])) <<< 8)
-        + (SCALE_SUM'(signed'(parts[2*SCALE_PART +: SCALE_PART])) <<< 16)
-        + SCALE_SUM'(1 << 21);
+    sum = rows[0 +: SCALE_SUM] + rows[SCALE_SUM +: SCALE_SUM];
     rounded = ROUNDED'(sum >>> 22);
     limit = modulation ? ROUNDED'(2048) : ROUNDED'(1024);
     if (rounded > limit) begin
@@ -111,132 +181,165 @@ module backsub
     return rounded[ESTIMATE_WIDTH-1:0];
   endfunction
 
-  // EARLY SCALING UNIT (x4 in cycles 0 and 1, x3 in cycles 4 and 5)
-  logic [2*REMAINDER-1:0]  remainder;  // t3, then t2
-  logic [REMAINDER-1:0]    early_re;
-  logic [REMAINDER-1:0]    early_im;
-  logic [23:0]             early_inv;
-  logic [3*SCALE_PART-1:0] early_parts_re;
-  logic [3*SCALE_PART-1:0] early_parts_im;
+  // EARLY SCALING UNIT (x4)
+  logic [2*SCALE_SUM-1:0] early_parts_re;
+  logic [2*SCALE_SUM-1:0] early_parts_im;
+  logic [25:0]            early_result;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    early_parts_re <= scale_rows(value_digits(REMAINDER'(signed'(in_ytilde[120 +: 20]))), in_inv[72 +: 24]);
+    early_parts_im <= scale_rows(value_digits(REMAINDER'(signed'(in_ytilde[140 +: 20]))), in_inv[72 +: 24]);
+  end
+
+  assign early_result = {scale_finish(early_parts_im, held_mod), scale_finish(early_parts_re, held_mod)};
+
+  // LATE SCALING UNIT (x3, then x2)
+  // The remainder is kept as Booth digits, t3 from the end of cycle 3 and t2
+  // from the end of cycle 7.
+  logic [6*VALUE_DIGITS-1:0] remainder;
+  logic [23:0]               late_inv;   // inv3, then inv2
+  logic                      late_mod;
+  logic [2*SCALE_SUM-1:0]    late_parts_re;
+  logic [2*SCALE_SUM-1:0]    late_parts_im;
+  logic [25:0]               late_result;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[2]) begin
+      late_inv <= held_inv3;
+    end
     if (stage_valid[3]) begin
-      early_re = remainder[0 +: REMAINDER];
-      early_im = remainder[REMAINDER +: REMAINDER];
-      early_inv = held_inv3;
-    end else begin
-      early_re = REMAINDER'(signed'(in_ytilde[120 +: 20]));
-      early_im = REMAINDER'(signed'(in_ytilde[140 +: 20]));
-      early_inv = in_inv[72 +: 24];
+      late_inv <= held_inv2;
+      late_mod <= held_mod;
     end
   end
 
   always_ff @(posedge clk) begin
-    early_parts_re <= scale_parts(early_re, early_inv);
-    early_parts_im <= scale_parts(early_im, early_inv);
+    late_parts_re <= scale_rows(remainder[0 +: 3*VALUE_DIGITS], late_inv);
+    late_parts_im <= scale_rows(remainder[3*VALUE_DIGITS +: 3*VALUE_DIGITS], late_inv);
   end
 
-  logic [25:0] early_result;
+  assign late_result = {scale_finish(late_parts_im, late_mod), scale_finish(late_parts_re, late_mod)};
 
-  assign early_result = {scale_finish(early_parts_im, held_mod), scale_finish(early_parts_re, held_mod)};
+  // ESTIMATES
+  logic [25:0] x4;
+  logic [25:0] x3;
+  logic [25:0] late_x4;
 
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
       x4 <= early_result;
     end
+    if (stage_valid[3]) begin
+      late_x4 <= x4;
+    end
     if (stage_valid[4]) begin
-      x3 <= early_result;
+      x3 <= late_result;
+    end
+  end
+
+  // COMPLEX MULTIPLIER OPERANDS
+  logic [31:0]                  operand_r;
+  logic [2*REMAINDER-1:0]       operand_base;  // y~3, y~2, then y~2 - rhu(r24 x4)
+  logic [6*ESTIMATE_DIGITS-1:0] operand_x;     // Booth digits of x4, then of x3
+  logic signed [COMBINE-1:0]    combined_re;
+  logic signed [COMBINE-1:0]    combined_im;
+  logic [2*REMAINDER-1:0]       difference;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) begin
+      operand_r <= held_r34;
+      operand_base <= {REMAINDER'(signed'(held_y2[39:20])), REMAINDER'(signed'(held_y2[19:0]))};
+      operand_x <= {estimate_digits(early_result[25:13]), estimate_digits(early_result[12:0])};
+    end
+    if (stage_valid[1]) begin
+      operand_r <= held_r24;
+      operand_base <= {REMAINDER'(signed'(held_y1[39:20])), REMAINDER'(signed'(held_y1[19:0]))};
+    end
+    if (stage_valid[3]) begin
+      operand_base <= difference;
+    end
+    if (stage_valid[4]) begin
+      operand_r <= held_r23;
+      operand_x <= {estimate_digits(late_result[25:13]), estimate_digits(late_result[12:0])};
     end
   end
 
   // COMPLEX MULTIPLIER
-  // Stage 1 splits the estimate into a signed high part and a 6-bit low part.
-  // Stage 2 forms base - rhu(r x, 8) as (base * 256 - r x + 127) >> 8.
-  logic [31:0] multiplier_r;
-  logic [25:0] multiplier_x;
-
-  always_comb begin
-    if (stage_valid[5]) begin
-      multiplier_r = late_r23;
-      multiplier_x = x3;
-    end else if (stage_valid[2]) begin
-      multiplier_r = held_r24;
-      multiplier_x = x4;
-    end else begin
-      multiplier_r = held_r34;
-      multiplier_x = x4;
+  // Stage 1 reduces base * 256 + 127 - r x to three rows per part, with the
+  // digits of x negated where a product is subtracted. Stage 2 adds the rows
+  // and drops 8 bits, which gives base - rhu(r x, 8).
+  function automatic logic [3*COMBINE-1:0] combine_rows(logic [REMAINDER-1:0] base,
+                                                        logic [31:0] weights,
+                                                        logic [6*ESTIMATE_DIGITS-1:0] digits,
+                                                        logic [1:0] negate);
+    logic [SCALE_SUM-1:0]   rows[MAX_ROWS];
+    logic [COMBINE-1:0]     negative[2];
+    logic [COMBINE-1:0]     spare;
+    logic [17:0]            magnitude;
+    logic [17:0]            row;
+    logic                   minus;
+    logic [15:0]            weight;
+    logic [COMBINE-1:0]     shifted_base;
+    // The rows are wider than the sum, whose bits above COMBINE are dropped.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3*SCALE_SUM-1:0] reduced;
+    /* verilator lint_on UNUSEDSIGNAL */
+    rows = '{default: '0};
+    negative = '{default: '0};
+    spare = '0;
+    for (int i = 0; i < 2 * ESTIMATE_DIGITS; i++) begin
+      spare = spare - (COMBINE'(1) << (17 + 2 * (i % ESTIMATE_DIGITS)));
     end
-  end
-
-  function automatic logic [2*HALF_PRODUCT-1:0] split_product(logic [15:0] weight,
-                                                              logic [12:0] estimate);
-    logic signed [HALF_PRODUCT-1:0] high;
-    logic signed [HALF_PRODUCT-1:0] low;
-    high = HALF_PRODUCT'(signed'(weight)) * HALF_PRODUCT'(signed'(estimate[12:6]));
-    low = HALF_PRODUCT'(signed'(weight)) * HALF_PRODUCT'(signed'({1'b0, estimate[5:0]}));
-    return {high, low};
+    for (int p = 0; p < 2; p++) begin
+      weight = weights[16*p +: 16];
+      for (int i = 0; i < ESTIMATE_DIGITS; i++) begin
+        magnitude = digits[3*(ESTIMATE_DIGITS*p+i)] ? 18'(signed'(weight))
+                  : (digits[3*(ESTIMATE_DIGITS*p+i)+1] ? {weight[15], weight, 1'b0} : '0);
+        minus = digits[3*(ESTIMATE_DIGITS*p+i)+2] ^ negate[p];
+        row = minus ? ~magnitude : magnitude;
+        row[17] = !row[17];
+        rows[ESTIMATE_DIGITS*p+i] = SCALE_SUM'(COMBINE'(row) << (2 * i));
+        negative[p][2*i] = minus;
+      end
+    end
+    shifted_base = COMBINE'(signed'(base)) << 8;
+    rows[2*ESTIMATE_DIGITS] = SCALE_SUM'(shifted_base | COMBINE'(127));
+    rows[2*ESTIMATE_DIGITS+1] = SCALE_SUM'(negative[0]);
+    rows[2*ESTIMATE_DIGITS+2] = SCALE_SUM'(negative[1] | spare);
+    reduced = reduce(rows, MAX_ROWS, 3);
+    return {reduced[2*SCALE_SUM +: COMBINE], reduced[SCALE_SUM +: COMBINE], reduced[0 +: COMBINE]};
   endfunction
 
-  logic [2*HALF_PRODUCT-1:0] product_rr;  // r re * x re
-  logic [2*HALF_PRODUCT-1:0] product_ii;  // r im * x im
-  logic [2*HALF_PRODUCT-1:0] product_ri;  // r re * x im
-  logic [2*HALF_PRODUCT-1:0] product_ir;  // r im * x re
+  logic [3*COMBINE-1:0] rows_re;
+  logic [3*COMBINE-1:0] rows_im;
 
+  // re: base * 256 + 127 - r_re x_re + r_im x_im
+  // im: base * 256 + 127 - r_re x_im - r_im x_re
   always_ff @(posedge clk) begin
-    product_rr <= split_product(multiplier_r[15:0], multiplier_x[12:0]);
-    product_ii <= split_product(multiplier_r[31:16], multiplier_x[25:13]);
-    product_ri <= split_product(multiplier_r[15:0], multiplier_x[25:13]);
-    product_ir <= split_product(multiplier_r[31:16], multiplier_x[12:0]);
+    rows_re <= combine_rows(operand_base[0 +: REMAINDER], operand_r,
+                            {operand_x[3*ESTIMATE_DIGITS +: 3*ESTIMATE_DIGITS], operand_x[0 +: 3*ESTIMATE_DIGITS]},
+                            2'b01);
+    rows_im <= combine_rows(operand_base[REMAINDER +: REMAINDER], operand_r,
+                            {operand_x[0 +: 3*ESTIMATE_DIGITS], operand_x[3*ESTIMATE_DIGITS +: 3*ESTIMATE_DIGITS]},
+                            2'b11);
   end
 
-  function automatic logic signed [COMBINE-1:0] joined(logic [2*HALF_PRODUCT-1:0] product);
-    return (COMBINE'(signed'(product[HALF_PRODUCT +: HALF_PRODUCT])) <<< 6)
-         + COMBINE'(signed'(product[0 +: HALF_PRODUCT]));
-  endfunction
-
-  logic [2*REMAINDER-1:0]    partial;  // y~2 - rhu(r24 x4)
-  logic [2*REMAINDER-1:0]    base;
-  logic signed [COMBINE-1:0] combined_re;
-  logic signed [COMBINE-1:0] combined_im;
-  logic [2*REMAINDER-1:0]    difference;
-
   always_comb begin
-    if (stage_valid[2]) begin
-      base = {REMAINDER'(signed'(held_y2[39:20])), REMAINDER'(signed'(held_y2[19:0]))};
-    end else if (stage_valid[3]) begin
-      base = {REMAINDER'(signed'(held_y1[39:20])), REMAINDER'(signed'(held_y1[19:0]))};
-    end else begin
-      base = partial;
-    end
-    combined_re = (COMBINE'(signed'(base[0 +: REMAINDER])) <<< 8)
-                - joined(product_rr) + joined(product_ii) + COMBINE'(127);
-    combined_im = (COMBINE'(signed'(base[REMAINDER +: REMAINDER])) <<< 8)
-                - joined(product_ri) - joined(product_ir) + COMBINE'(127);
+    combined_re = rows_re[0 +: COMBINE] + rows_re[COMBINE +: COMBINE] + rows_re[2*COMBINE +: COMBINE];
+    combined_im = rows_im[0 +: COMBINE] + rows_im[COMBINE +: COMBINE] + rows_im[2*COMBINE +: COMBINE];
     difference = {REMAINDER'(combined_im >>> 8), REMAINDER'(combined_re >>> 8)};
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[2] || stage_valid[6]) begin
-      remainder <= difference;
-    end
-    if (stage_valid[3]) begin
-      partial <= difference;
+      remainder <= {value_digits(difference[REMAINDER +: REMAINDER]), value_digits(difference[0 +: REMAINDER])};
     end
   end
 
-  // LATE SCALING UNIT (x2 in cycles 8 and 9)
-  logic [3*SCALE_PART-1:0] late_parts_re;
-  logic [3*SCALE_PART-1:0] late_parts_im;
-
-  always_ff @(posedge clk) begin
-    late_parts_re <= scale_parts(remainder[0 +: REMAINDER], late_inv2);
-    late_parts_im <= scale_parts(remainder[REMAINDER +: REMAINDER], late_inv2);
-  end
-
+  // OUTPUT
   always_ff @(posedge clk) begin
     if (stage_valid[8]) begin
-      out_estimate <= {late_x4, x3, scale_finish(late_parts_im, late_mod),
-                       scale_finish(late_parts_re, late_mod)};
+      out_estimate <= {late_x4, x3, late_result};
     end
   end
 

@@ -61,40 +61,48 @@ module candidate_lane
   end
 
   // ENTRY CHOICE
-  // The entries of step 0 are the default, so in_start does not steer the
-  // choice and the bundle's first cycle needs no decoding.
+  // The choice of each bundle entry is registered a cycle ahead, from the
+  // step that comes next. After the last step or while idle it holds the
+  // entries of step 0, so in_start does not steer the choice.
+  function automatic logic [P-1:0] next_steps(logic [P-1:0] steps);
+    return {steps[0], steps[P-1:1]};
+  endfunction
+
   logic [4:0] pick4;
   logic [3:0] pick3;
   logic [2:0] pick2;
+  logic       restart;  // step 0 comes next or the lane is idle
+
+  assign restart = !(|take[P-2:0]);
 
   for (genvar n = 0; n < 5; n++) begin : g_pick4
-    localparam logic [P-1:0] STEPS = steps_with(12, 5, n);
-    if (STEPS[0]) begin : g_default
-      assign pick4[n] = !(|(take[P-1:1] & ~STEPS[P-1:1]));
-    end else if (STEPS != '0) begin : g_used
-      assign pick4[n] = |(take[P-1:1] & STEPS[P-1:1]);
+    localparam logic [P-1:0] STEPS = next_steps(steps_with(12, 5, n));
+    if (STEPS != '0) begin : g_used
+      always_ff @(posedge clk) begin
+        pick4[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
+      end
     end else begin : g_unused
       assign pick4[n] = 1'b0;
     end
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_pick3
-    localparam logic [P-1:0] STEPS = steps_with(3, 4, n);
-    if (STEPS[0]) begin : g_default
-      assign pick3[n] = !(|(take[P-1:1] & ~STEPS[P-1:1]));
-    end else if (STEPS != '0) begin : g_used
-      assign pick3[n] = |(take[P-1:1] & STEPS[P-1:1]);
+    localparam logic [P-1:0] STEPS = next_steps(steps_with(3, 4, n));
+    if (STEPS != '0) begin : g_used
+      always_ff @(posedge clk) begin
+        pick3[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
+      end
     end else begin : g_unused
       assign pick3[n] = 1'b0;
     end
   end
 
   for (genvar n = 0; n < 3; n++) begin : g_pick2
-    localparam logic [P-1:0] STEPS = steps_with(1, 3, n);
-    if (STEPS[0]) begin : g_default
-      assign pick2[n] = !(|(take[P-1:1] & ~STEPS[P-1:1]));
-    end else if (STEPS != '0) begin : g_used
-      assign pick2[n] = |(take[P-1:1] & STEPS[P-1:1]);
+    localparam logic [P-1:0] STEPS = next_steps(steps_with(1, 3, n));
+    if (STEPS != '0) begin : g_used
+      always_ff @(posedge clk) begin
+        pick2[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
+      end
     end else begin : g_unused
       assign pick2[n] = 1'b0;
     end
@@ -154,11 +162,19 @@ module candidate_lane
 
   // RESIDUALS
   // Round half up by 5 bits. A result of magnitude 1024 or more saturates the
-  // distance by itself, so 11 bits go on with a flag for the rest.
+  // distance by itself, so only 11 bits go on to the squares. The range test
+  // of the layer-2 and layer-3 residuals waits for stage 2, which keeps it off
+  // the end of the carry chain.
+  function automatic logic signed [17:0] rounded(logic signed [22:0] biased);
+    return 18'(biased >>> 5);
+  endfunction
+
+  function automatic logic outside(logic signed [17:0] value);
+    return value > 18'sd1023 || value < -18'sd1023;
+  endfunction
+
   function automatic logic [11:0] scaled(logic signed [22:0] biased);
-    logic signed [17:0] rounded;
-    rounded = 18'(biased >>> 5);
-    return {rounded > 18'sd1023 || rounded < -18'sd1023, rounded[10:0]};
+    return {outside(rounded(biased)), rounded(biased)[10:0]};
   endfunction
 
   // Sum of two squares of 11-bit residuals and an addend, as one tree.
@@ -189,10 +205,10 @@ module candidate_lane
   logic               valid1;
   logic signed [22:0] z_re1;
   logic signed [22:0] z_im1;
-  logic [11:0]        e2_re1;
-  logic [11:0]        e2_im1;
-  logic [11:0]        e3_re1;
-  logic [11:0]        e3_im1;
+  logic signed [17:0] e2_re1;
+  logic signed [17:0] e2_im1;
+  logic signed [17:0] e3_re1;
+  logic signed [17:0] e3_im1;
   logic [19:0]        e4sq1;
   logic [17:0]        upper1;      // layers 2 to 4
   logic [15:0]        r11_1;
@@ -209,10 +225,10 @@ module candidate_lane
   always_ff @(posedge clk) begin
     z_re1 <= z_re;
     z_im1 <= z_im;
-    e2_re1 <= scaled(e2_re);
-    e2_im1 <= scaled(e2_im);
-    e3_re1 <= scaled(e3_re);
-    e3_im1 <= scaled(e3_im);
+    e2_re1 <= rounded(e2_re);
+    e2_im1 <= rounded(e2_im);
+    e3_re1 <= rounded(e3_re);
+    e3_im1 <= rounded(e3_im);
     e4sq1 <= e4sq;
     upper1 <= {point4, point3, point2};
     r11_1 <= in_r11;
@@ -226,18 +242,20 @@ module candidate_lane
   // formed beside the first, which then picks one.
   logic signed [22:0] r11_times4;
   logic signed [22:0] r11_times2;
-  logic signed [22:0] first_re;
+  logic signed [22:0] first_re;    // z + the first step
   logic signed [22:0] first_im;
   logic               above_re;    // sign of the first step
   logic               above_im;
   logic [22:0]        partial;
 
+  // The first step is added as a conditional complement and a carry, so that
+  // no separate negation goes ahead of the sum.
   assign r11_times4 = mod1 ? 23'(signed'({1'b0, r11_1, 2'b00})) : '0;
   assign r11_times2 = 23'(signed'({1'b0, r11_1, 1'b0}));
-  assign first_re = z_re1[22] ? r11_times4 : -r11_times4;
-  assign first_im = z_im1[22] ? r11_times4 : -r11_times4;
-  assign above_re = z_re1 + first_re >= 23'sd0;
-  assign above_im = z_im1 + first_im >= 23'sd0;
+  assign first_re = z_re1 + (z_re1[22] ? r11_times4 : ~r11_times4) + 23'(!z_re1[22]);
+  assign first_im = z_im1 + (z_im1[22] ? r11_times4 : ~r11_times4) + 23'(!z_im1[22]);
+  assign above_re = !first_re[22];
+  assign above_im = !first_im[22];
   assign partial = squares(e3_re1[10:0], e3_im1[10:0], 22'(e4sq1)) + squares(e2_re1[10:0], e2_im1[10:0], '0);
 
   // Registers with the suffix _n hold a complement. The kit's flops have only an
@@ -262,11 +280,12 @@ module candidate_lane
   end
 
   always_ff @(posedge clk) begin
-    rest_re2 <= above_re ? z_re1 + first_re - r11_times2 : z_re1 + first_re + r11_times2;
-    rest_im2 <= above_im ? z_im1 + first_im - r11_times2 : z_im1 + first_im + r11_times2;
+    rest_re2 <= above_re ? first_re - r11_times2 : first_re + r11_times2;
+    rest_im2 <= above_im ? first_im - r11_times2 : first_im + r11_times2;
     signs_re2 <= {!z_re1[22], above_re};
     signs_im2 <= {!z_im1[22], above_im};
-    partial2 <= {e2_re1[11] || e2_im1[11] || e3_re1[11] || e3_im1[11] || partial > 23'(DISTANCE_MAX),
+    partial2 <= {outside(e2_re1) || outside(e2_im1) || outside(e3_re1) || outside(e3_im1)
+                 || partial > 23'(DISTANCE_MAX),
                  partial[19:0]};
     upper2_n <= ~upper1;
     r11_2_n <= ~r11_1;
