@@ -24,7 +24,7 @@ testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model 
      - serious
      - Boundaries at 0, +-2, +-4, +-6 times r11 (0, +-2 for 16-QAM), the odd level between them,
        the upper level on a boundary.
-     - model test Slicer (sweep, boundaries go up), ``lane_tb.sv``, run ties (one-LSB steps across
+     - model test Slicer (sweep, boundaries go up), ``candidate_lane_tb.sv``, run ties (one-LSB steps across
        the boundaries)
    * - DR-2
      - Ties had no rule. H = 2 I gives four equal column norms, y = 0 ties four points for the

@@ -42,9 +42,9 @@ It is 10 until the first synthesis and is then set to the value whose netlist co
 ============================  =========  ========
 Sizing                        planned    built
 ============================  =========  ========
-LANES                         10         pending
-standard cells                82,000     pending
-standard-cell area (um2)      12,000     pending
+LANES                         10         10
+standard cells                82,000     116,319
+standard-cell area (um2)      12,000     16,707
 ============================  =========  ========
 
 The modem places four copies in a row. Eight 100 MHz carriers at 30 kHz spacing have 8 x 3276
@@ -173,6 +173,15 @@ Model function names are given in parentheses.
   s1 = y~1 - r13 p3 - r14 p4, for every (i3, i4). Products of R and a level are exact.
 - Lane (``candidate``): z = s1 - r12 p2, e2 = s2 - r22 p2, x1 = slice(z), e1 = z - r11 x1, and the
   distance min(2^20 - 1, d34 + sq(e2) + sq(e1)).
+
+The hardware splits the expansion between ``expand`` and the lanes. expand sends per-point terms
+only: B14 = y~1 - r14 p4, B24 = y~2 - r24 p4 and B34 = y~3 - r34 p4 for each layer-4 point, r13 p3,
+r23 p3 and r33 p3 for each layer-3 point, sq(e4) for each layer-4 point, and r12 p2 and r22 p2 for
+each layer-2 point. A lane forms s1 = B14 - r13 p3, s2 = B24 - r23 p3, e3 = B34 - r33 p3 and d34
+for the pair of each of its own candidates. The sums are the model's, term for term, so the split
+changes no bit. Because a lane's candidates are fixed (lane l takes candidates l P to l P + P - 1),
+every selection from expand's terms is fixed at elaboration, and no lane carries a run-time
+selection over all 20 pairs.
 - sq(e) = sat_12(rhu(Re e, 5))^2 + sat_12(rhu(Im e, 5))^2.
 
 Every term of a distance is non-negative, so saturating each partial sum at 20 bits gives the same
@@ -182,25 +191,25 @@ result as saturating the total.
 Units
 =====
 
-================  ============  ==================================================================
-Instance          Module        Function
-================  ============  ==================================================================
-u_reset_sync      reset_sync    two synchroniser flops, bypassed in test_mode
-u_ctrl            ctrl          chain registers, lock-up latches u_lockup_0 to 7, chunk sequencing,
-                                issue, bank swap
-u_ingest          ingest        channel stream, configuration, sigma, matrix assembly
-u_chanbuf         chanbuf       channel buffer, u_ram_0 to u_ram_2
-u_qr              qr            sorted QR in at most 120 cycles a matrix, behind its own clock gate
-u_bank            bank          u_ram_a0 to a6 (bank A), u_ram_b0 to b6 (bank B), bank select,
-                                read registers
-u_vecfifo         vecfifo       vector FIFO, u_ram and its write stage
-u_rotate          rotate        y~ = Q1^H y
-u_backsub         backsub       x4, then x3, then x2
-u_expand          expand        nearest points, shared partial sums, broadcast register
-g_lane[i].u_lane  lane          one candidate a cycle, each lane behind its own clock gate
-u_minsearch       minsearch     compare-select tree across the lanes, running minimum
-u_decout          decout        antenna order, output queue, status beats
-================  ============  ==================================================================
+================  ==============  ==================================================================
+Instance          Module          Function
+================  ==============  ==================================================================
+u_reset_sync      reset_sync      two synchroniser flops, bypassed in test_mode
+u_ctrl            ctrl            chain registers, lock-up latches u_lockup_0 to 7, chunk sequencing,
+                                  issue, bank swap
+u_ingest          ingest          channel stream, configuration, sigma, matrix assembly
+u_chanbuf         chanbuf         channel buffer, u_ram_0 to u_ram_2
+u_qr              qr              sorted QR in 112 cycles a matrix, behind its own clock gate
+u_bank            bank            u_ram_a0 to a6 (bank A), u_ram_b0 to b6 (bank B), bank select,
+                                  read registers
+u_vecfifo         vecfifo         vector FIFO, u_ram and its write stage
+u_rotate          rotate          y~ = Q1^H y
+u_backsub         backsub         x4, then x3, then x2
+u_expand          expand          nearest points, per-point terms, broadcast register
+g_lane[i].u_lane  candidate_lane  one candidate a cycle, each lane behind its own clock gate
+u_minsearch       minsearch       compare-select tree across the lanes, running minimum
+u_decout          decout          antenna order, output queue, status beats
+================  ==============  ==================================================================
 
 Every detection unit is a fixed-latency pipeline that takes at most one input every P cycles and
 holds its outputs until its next result. It exposes its latency as the localparam ``LATENCY``.
@@ -305,8 +314,8 @@ before the next decision arrives.
 
 For the reserve not to slow issue while dec_tready stays high, the queue must hold at least
 floor(D/P) + 2 entries, counting the head register, where D is the latency from FIFO read to
-output register. With the budgets below (D = 33 + P) that is 8 entries at 10 lanes and 9 at 12
-lanes. The queue has at least 8 entries at every lane count.
+output register. With the built latency (D = 32 + P) that is 8 entries at 10 lanes and 9 at 12
+lanes. The queue has 16 entries and the output register.
 
 Where two requests meet on one address or resource, the outcome is given in the interface
 specification (Requests that meet).
@@ -315,28 +324,28 @@ specification (Requests that meet).
 Latency and throughput
 ======================
 
-The decision latency D, from FIFO read to output register, is
-2 + 4 + 12 + 7 + (P - 1) + 5 + 2 + 2 = 33 + P cycles with the unit budgets below. In the form
-front end + (60/LANES - 1) + lane depth + tree + 2, the front end (FIFO, rotate, backsub and
-expand) takes 25 cycles.
+The decision latency D, from FIFO read to output register, was budgeted at
+2 + 4 + 12 + 7 + (P - 1) + 5 + 2 + 2 = 33 + P cycles. The built units give
+2 + 6 + 10 + 7 + (P - 1) + 4 + 3 + 1 = 32 + P cycles, 38 at 10 lanes.
 The limit is 40 cycles at the built lane count without backpressure. It holds at 10 and 12 lanes
-(39 and 38). At 6, 5 or 4 lanes the budgets give 43, 45 and 48, so a smaller lane count must take
-its extra cycles out of rotate, backsub or expand.
+(38 and 37). At 6, 5 or 4 lanes the units give 42, 44 and 47, so a smaller lane count would have to
+take its extra cycles out of rotate, backsub or expand. The lane count is therefore 10 (see the
+run record Lane count).
 
 =================================================  ==============  ========
 Stage                                              Budget          Measured
 =================================================  ==============  ========
-FIFO read and register                             2               pending
-rotate                                             4               pending
-backsub (three dependent steps)                    12              pending
-expand (points, products, broadcast register)      7               pending
-lanes, first candidate to last result, (P-1) + 5   10 at P = 6     pending
-lane tree                                          2               pending
-running minimum and output register                2               pending
-total (limit 40)                                   39 at P = 6     pending
+FIFO read and register                             2               2
+rotate                                             4               6
+backsub (three dependent steps)                    12              10
+expand (points, products, broadcast register)      7               7
+lanes, first candidate to last result, (P-1) + 5   10 at P = 6     9 (depth 4)
+lane tree                                          2               2
+running minimum and output register                2               2
+total (limit 40)                                   39 at P = 6     38
 =================================================  ==============  ========
 
-The lane depth is exactly 5 cycles at every lane count, because the tree takes the results of all
+The lane depth is exactly 4 cycles at every lane count, because the tree takes the results of all
 lanes in the same cycle. The matrix is read from its bank in the issue cycle, so bank reads add no
 latency.
 
@@ -398,14 +407,16 @@ the flipped SRAM pins land on M4 tracks.
 Item                                    Planned                         From synthesis
 ======================================  ==============================  ===============
 SRAM area (18 x 16.72 x 84.0)           25,281 um2                      same
-standard-cell area A                    12,000 um2                      pending
-outline W x H                           344 x 172 um                    pending
+standard-cell area A                    12,000 um2                      16,707 um2
+outline W x H                           344 x 172 um                    364.82 x 182.52 um
 macro band width                        300.96 um of macros + 9 pin     same
                                         channels, 84.0 um tall
-pin channel (W - 300.96) / 9            4.78 um                         pending
-south band below the band and halo      86 um                           pending
-cell density in the south band          41%                             pending
+pin channel (W - 300.96) / 9            4.78 um                         7.10 um
+south band below the band and halo      86 um                           96.5 um
+cell density in the south band          41%                             47%
 ======================================  ==============================  ===============
+
+The figures from synthesis are those of the run Placement v2 (commit ``6929ac5``).
 
 Macro band
 ----------
@@ -500,8 +511,13 @@ edge. The synchroniser flops stay out of the chains. In test_mode the synchronis
 =====  ==========
 Chain  Flops
 =====  ==========
-0-7    pending
+0-2    2,499
+3      2,500
+4-6    2,499
+7      2,500
 =====  ==========
+
+The chain lengths are those of the run Placement v2 (commit ``6929ac5``).
 
 
 Verification
