@@ -235,7 +235,7 @@ module candidate_lane
     mod1 <= in_mod;
   end
 
-  // STAGE 2: FIRST SLICER STEPS, LAYERS 2 TO 4 DISTANCE
+  // STAGE 2: FIRST SLICER STEPS, LAYERS 3 AND 4 DISTANCE
   // The slicer is a non-restoring search: each step moves the residual toward
   // zero by 4, 2 and then 1 times r11 and keeps the sign as one bit of the level
   // index. 16-QAM skips the first step. Both outcomes of the second step are
@@ -246,7 +246,6 @@ module candidate_lane
   logic signed [22:0] first_im;
   logic               above_re;    // sign of the first step
   logic               above_im;
-  logic [22:0]        partial;
 
   // The first step is added as a conditional complement and a carry, so that
   // no separate negation goes ahead of the sum.
@@ -256,7 +255,6 @@ module candidate_lane
   assign first_im = z_im1 + (z_im1[22] ? r11_times4 : ~r11_times4) + 23'(!z_im1[22]);
   assign above_re = !first_re[22];
   assign above_im = !first_im[22];
-  assign partial = squares(e3_re1[10:0], e3_im1[10:0], 22'(e4sq1)) + squares(e2_re1[10:0], e2_im1[10:0], '0);
 
   // Registers with the suffix _n hold a complement. The kit's flops have only an
   // inverted output and synthesis keeps the stored polarity, so a plain copy
@@ -266,7 +264,9 @@ module candidate_lane
   logic signed [22:0] rest_im2;
   logic [1:0]         signs_re2;   // first and second step
   logic [1:0]         signs_im2;
-  logic [20:0]        partial2;    // saturation flag and 20-bit sum
+  logic               outside2;    // a layer-2 or layer-3 residual saturates
+  logic [21:0]        partial2;    // layer-3 squares and the layer-4 term
+  logic [21:0]        e2_2;        // layer-2 residuals, im in the high half
   logic [17:0]        upper2_n;
   logic [15:0]        r11_2_n;
   logic               mod2;
@@ -284,16 +284,18 @@ module candidate_lane
     rest_im2 <= above_im ? first_im - r11_times2 : first_im + r11_times2;
     signs_re2 <= {!z_re1[22], above_re};
     signs_im2 <= {!z_im1[22], above_im};
-    partial2 <= {outside(e2_re1) || outside(e2_im1) || outside(e3_re1) || outside(e3_im1)
-                 || partial > 23'(DISTANCE_MAX),
-                 partial[19:0]};
+    outside2 <= outside(e2_re1) || outside(e2_im1) || outside(e3_re1) || outside(e3_im1);
+    partial2 <= 22'(squares(e3_re1[10:0], e3_im1[10:0], 22'(e4sq1)));
+    e2_2 <= {e2_im1[10:0], e2_re1[10:0]};
     upper2_n <= ~upper1;
     r11_2_n <= ~r11_1;
     mod2 <= mod1;
   end
 
-  // STAGE 3: LAST SLICER STEP
-  // The layer-1 residual carries the rounding constant of rhu(., 5).
+  // STAGE 3: LAST SLICER STEP, LAYERS 2 TO 4 DISTANCE
+  // The layer-1 residual carries the rounding constant of rhu(., 5). The
+  // layer-2 squares are added here rather than in stage 2, because four
+  // squares and the carry network did not fit in one cycle.
   logic signed [22:0] r11_wide;
   logic [2:0]         index_re;
   logic [2:0]         index_im;
@@ -305,8 +307,11 @@ module candidate_lane
   logic        valid3;
   logic [11:0] e1_re3;
   logic [11:0] e1_im3;
+  logic [22:0] partial;
   logic [20:0] partial3;
   logic [23:0] levels3;
+
+  assign partial = squares(e2_2[10:0], e2_2[21:11], partial2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,7 +324,7 @@ module candidate_lane
   always_ff @(posedge clk) begin
     e1_re3 <= scaled(rest_re2 + (rest_re2[22] ? r11_wide : -r11_wide) + 23'sd16);
     e1_im3 <= scaled(rest_im2 + (rest_im2[22] ? r11_wide : -r11_wide) + 23'sd16);
-    partial3 <= partial2;
+    partial3 <= {outside2 || partial > 23'(DISTANCE_MAX), partial[19:0]};
     levels3 <= {~upper2_n, index_im, index_re};
   end
 

@@ -146,21 +146,19 @@ module expand
   end
 
   // POINT OF EACH UNIT
+  // Each point is chosen a cycle ahead and registered, because the choice and
+  // its fan-out to the products had taken about a third of the cycle. The
+  // search gives each point one cycle before the units read it.
   logic [5:0] point4;
   logic [5:0] point3;
   logic [5:0] point2;
 
-  always_comb begin
-    point4 = step[1] ? nearest : (step[2] ? second : '0);
-    point3 = step[2] ? nearest : (step[3] ? second : '0);
-    point2 = step[3] ? nearest : (step[4] ? second : '0);
-    for (int n = 2; n < 5; n++) begin
-      point4 |= step[n+1] ? points4[6*n +: 6] : '0;
-    end
-    for (int n = 2; n < 4; n++) begin
-      point3 |= step[n+2] ? points3[6*n +: 6] : '0;
-    end
-    point2 |= step[5] ? points2[12 +: 6] : '0;
+  always_ff @(posedge clk) begin
+    point4 <= (step[0] ? nearest : '0) | (step[1] ? second : '0) | (step[2] ? found[12 +: 6] : '0)
+              | (step[3] ? points4[18 +: 6] : '0) | (step[4] ? points4[24 +: 6] : '0);
+    point3 <= (step[1] ? nearest : '0) | (step[2] ? second : '0) | (step[3] ? found[12 +: 6] : '0)
+              | (step[4] ? points3[18 +: 6] : '0);
+    point2 <= (step[2] ? nearest : '0) | (step[3] ? second : '0) | (step[4] ? found[12 +: 6] : '0);
   end
 
   // ARITHMETIC

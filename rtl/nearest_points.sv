@@ -5,13 +5,12 @@ module nearest_points #(
   input  logic               clk,
   input  logic [25:0]        in_estimate,  // re [12:0], im [25:13]
   input  logic               in_mod,
-  output logic [5:0]         out_nearest,  // point 0, one cycle after the estimate
-  output logic [5:0]         out_second,   // point 1, two cycles after the estimate
+  output logic [5:0]         out_nearest,  // point 0, in the cycle of the estimate
+  output logic [5:0]         out_second,   // point 1, one cycle after the estimate
   output logic [6*COUNT-1:0] out_points    // re index [6n+2:6n], im index [6n+5:6n+3]
 );
 
-  // A new estimate can enter every cycle. out_points is combinational, while
-  // out_nearest and out_second come almost straight from registers.
+  // A new estimate can enter every cycle. Every output is combinational.
   /* verilator lint_off UNUSEDPARAM */
   localparam int LATENCY = 2;
   /* verilator lint_on UNUSEDPARAM */
@@ -107,7 +106,7 @@ module nearest_points #(
     first_mod <= in_mod;
   end
 
-  assign out_nearest = {first_index_im[2:0], first_index_re[2:0]};
+  assign out_nearest = {order_im[2:0], order_re[2:0]};
 
   // STAGE 2: PAIRWISE ORDER OF THE WINDOW
   // Sort key: distance key sum, then re index, then im index. An entry that
@@ -145,6 +144,11 @@ module nearest_points #(
     end
   end
 
+  // POINT 1
+  // Every other entry follows (1, 2) or (2, 1), so point 1 is one of the two.
+  assign out_second = order[BELOW][RIGHT] ? {first_index_im[5:3], first_index_re[2:0]}
+                                          : {first_index_im[2:0], first_index_re[5:3]};
+
   logic [WINDOW-1:0]  second_order[WINDOW];
   logic [3*COUNT-1:0] second_index_re;
   logic [3*COUNT-1:0] second_index_im;
@@ -154,11 +158,6 @@ module nearest_points #(
     second_index_re <= first_index_re;
     second_index_im <= first_index_im;
   end
-
-  // POINT 1
-  // Every other entry follows (1, 2) or (2, 1), so point 1 is one of the two.
-  assign out_second = second_order[BELOW][RIGHT] ? {second_index_im[5:3], second_index_re[2:0]}
-                                                 : {second_index_im[2:0], second_index_re[5:3]};
 
   // STAGE 3: RANK AND SELECT
   always_comb begin
