@@ -1,11 +1,8 @@
 #!/bin/bash
-# Usage: tools/equivalence.sh DESIGN_JSON NETLIST WORK_DIR
-# eqcheck proves NETLIST equal to the RTL in functional mode (scan_en held at 0). The scan outputs
-# are taken off both sides, since the RTL ties its lock-up latches low until stitching.
 set -euo pipefail
-design=${1:?design.json}
-netlist=${2:?netlist}
-work=${3:?work folder}
+design=${1:?usage: equivalence.sh DESIGN_JSON NETLIST WORK_DIR}
+netlist=${2:?usage: equivalence.sh DESIGN_JSON NETLIST WORK_DIR}
+work=${3:?usage: equivalence.sh DESIGN_JSON NETLIST WORK_DIR}
 root=$(cd "$(dirname "$0")/.." && pwd)
 budget=${EQUIV_BUDGET:-3600}
 threads=${EQUIV_THREADS:-4}
@@ -40,15 +37,18 @@ libs+=("$platform/lib/NLDM/fakeram_256x128.lib")
 for lib in "${libs[@]}"; do [ -s "$lib" ] || fail "missing $lib"; done
 
 # REFERENCE
-python3 - "$design" "$root" > "$work/in/rtl.f" <<'PYTHON' || fail "cannot read $design"
+# The scan outputs are taken off both sides, because the RTL ties its lock-up latches low until
+# the chains are stitched.
+python3 - "$design" > "$work/in/rtl.f" <<'PYTHON' || fail "cannot read $design"
 import json, os, sys
 design = json.load(open(sys.argv[1]))
+base = os.path.dirname(os.path.abspath(sys.argv[1]))
 for folder in design.get("inc") or []:
-    print("-I", os.path.join(sys.argv[2], folder))
+    print("-I", os.path.join(base, folder))
 for define in design.get("defines") or []:
     print("-D", define)
 for name in design["files"]:
-    path = os.path.join(sys.argv[2], name)
+    path = os.path.join(base, name)
     if not os.path.isfile(path):
         sys.exit(f"missing {path}")
     print(path)
@@ -63,6 +63,7 @@ python3 "$root/checks/remove_ports.py" --top "$top" "$netlist" "$work/in/net.v" 
     || fail "cannot take east_scan off $netlist"
 
 # JOB
+# Functional mode only, with scan_en held at 0.
 # An x in the reference (from undriven nets or unique cases) may be any value in the netlist.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt"; then

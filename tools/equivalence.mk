@@ -1,0 +1,26 @@
+# SIMULATION FOR THE CHECKS
+# Poppy runs the checks' testbenches in four states; netlists take the kit's cell models without
+# their specify blocks.
+SIM_RUN         = poppy sim --threads $(CHECK_THREADS)
+SIM_NETLIST_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify
+
+# FLAT TIMING OF TWO COPIES
+# laypnr reads the two-copy netlist and both SPEFs in seconds, where sta takes minutes a session.
+FLAT_TIMING_RUN = laypnr -exit -no_init -threads $(CHECK_THREADS)
+
+# EQUIVALENCE
+# eqcheck proves the last netlist of the flow equal to the RTL, with scan_en held at 0. It refuses
+# paths through the build link, so tools/equivalence.sh resolves its folder first.
+EQUIV_LAYOUT ?= $(BUILD_DIR)/3_place.def
+EQUIV_DIR    ?= $(CHECK_DIR)/equivalence
+EQUIV_BUDGET ?= 3600
+EQUIV_HINTS  ?=
+
+.PHONY: equivalence
+
+equivalence: $(EQUIV_LAYOUT) $(DESIGN_JSON)
+	mkdir -p $(EQUIV_DIR)
+	DEF=$(EQUIV_LAYOUT) NETLIST=$(EQUIV_DIR)/layout.v $(CHECK_OPENROAD) $(MIMODET_ROOT)/checks/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	    || (tail -5 $(EQUIV_DIR)/netlist.log; exit 1)
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_THREADS=$(CHECK_THREADS) EQUIV_HINTS=$(EQUIV_HINTS) \
+	    $(MIMODET_ROOT)/tools/equivalence.sh $(DESIGN_JSON) $(EQUIV_DIR)/layout.v $(EQUIV_DIR)
