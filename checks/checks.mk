@@ -1,0 +1,81 @@
+MIMODET_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR    ?= $(MIMODET_ROOT)/build/mimodet
+DESIGN_JSON  ?= $(MIMODET_ROOT)/design.json
+CHECK_DIR    ?= $(MIMODET_ROOT)/build/checks
+CHECKS       := $(MIMODET_ROOT)/checks
+
+# THREADS AND TIME
+# Every check runs on 4 threads and is stopped after CHECK_TIMEOUT seconds, which counts as a failure.
+CHECK_THREADS  := 4
+CHECK_TIMEOUT  ?= 3600
+CHECK_OPENROAD  = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(CHECK_THREADS)
+export CHECK_TIMEOUT
+
+include $(MIMODET_ROOT)/tools/equivalence.mk
+export SIM_RUN SIM_NETLIST_RUN
+
+# LAYOUTS
+# Scan, Vt and utilisation are checked on the placed layout that CI builds. The clock and the two
+# copies need the tree and the extracted parasitics of the routed layout.
+LAYOUT_RESULTS ?= $(BUILD_DIR)/results/asap7/mimodet/base
+CHECK_LAYOUT   ?= $(BUILD_DIR)/3_place.def
+FINAL_LAYOUT   ?= $(LAYOUT_RESULTS)/6_final.def
+FINAL_SPEF     ?= $(LAYOUT_RESULTS)/6_final.spef
+CLOCK_LAYOUT   ?= $(FINAL_LAYOUT)
+CLOCK_SPEF     ?= $(FINAL_SPEF)
+CLOCK_TREE_BUILT ?= 1
+
+# Highest share of the outline taken by cells and SRAMs; the floorplan starts at 63%.
+UTILISATION_LIMIT ?= 0.75
+
+.PHONY: checks checks-routed check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion-delay \
+        check-port-skew check-flat-two-copy
+
+checks: check-scan-shift check-reset-x check-vt-share check-utilisation
+checks-routed: check-insertion-delay check-port-skew check-flat-two-copy
+
+# NETLISTS FROM THE LAYOUTS
+define write_netlist
+	mkdir -p $(dir $@)
+	DEF=$< NETLIST=$@ $(CHECK_OPENROAD) $(CHECKS)/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+endef
+
+$(CHECK_DIR)/netlist/layout.v: $(CHECK_LAYOUT) $(CHECKS)/write_netlist.tcl
+	$(write_netlist)
+
+$(CHECK_DIR)/netlist/final.v: $(FINAL_LAYOUT) $(CHECKS)/write_netlist.tcl
+	$(write_netlist)
+
+# SCAN SHIFT
+check-scan-shift: $(CHECK_DIR)/netlist/layout.v
+	$(CHECKS)/scan_shift $< $(CHECK_DIR)/scan_shift
+
+# RESET FROM X
+# RESET_X_NETLIST adds a run of a synthesized netlist to that of the RTL.
+RESET_X_NETLIST ?=
+check-reset-x:
+	$(CHECKS)/reset_x $(DESIGN_JSON) $(CHECK_DIR)/reset_x $(RESET_X_NETLIST)
+
+# LAYOUT FIGURES
+check-vt-share:
+	DEF=$(CHECK_LAYOUT) $(CHECK_OPENROAD) $(CHECKS)/vt_share.tcl
+
+check-utilisation:
+	DEF=$(CHECK_LAYOUT) UTILISATION_LIMIT=$(UTILISATION_LIMIT) $(CHECK_OPENROAD) $(CHECKS)/utilisation.tcl
+
+# CLOCK
+check-insertion-delay:
+	DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) CORNER=SS SDC=$(MIMODET_ROOT)/constraints/func.sdc \
+	    CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) $(CHECK_OPENROAD) $(CHECKS)/insertion_delay.tcl
+
+check-port-skew:
+	failed=0; \
+	for corner in SS FF; do \
+	    DEF=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF) CORNER=$$corner SDC=$(MIMODET_ROOT)/constraints/func.sdc \
+	        CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) $(CHECK_OPENROAD) $(CHECKS)/port_skew.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# TWO ABUTTED COPIES
+check-flat-two-copy: $(CHECK_DIR)/netlist/final.v
+	TIMER="timeout $(CHECK_TIMEOUT) $(FLAT_TIMING_RUN)" $(CHECKS)/flat_two_copy $< $(FINAL_SPEF) $(CHECK_DIR)/flat_two_copy
