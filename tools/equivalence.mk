@@ -14,7 +14,7 @@ FLAT_TIMING_RUN = laypnr -exit -no_init -threads $(CHECK_THREADS)
 EQUIV_LAYOUT ?= $(BUILD_DIR)/3_place.def
 EQUIV_DIR    ?= $(CHECK_DIR)/equivalence
 EQUIV_BUDGET ?= 3600
-EQUIV_HINTS  ?=
+EQUIV_HINTS  ?= $(BUILD_DIR)/synth/stages
 
 .PHONY: equivalence
 

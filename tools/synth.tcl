@@ -1,5 +1,5 @@
 # Usage: gatesyn tools/synth.tcl SOURCES.tcl OUT_DIR
-# SOURCES.tcl sets top, rtl_files, include_dirs, defines and parameters (written from design.json by tools.mk).
+# SOURCES.tcl sets top, rtl_files, include_dirs, defines, parameters and target_ps (written from design.json by tools.mk).
 lassign $argv sources_file out_dir
 source $sources_file
 file mkdir $out_dir
@@ -38,6 +38,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# PERIOD
+# A clock that one path misses by far relaxes every other path to that miss (FLOW-042), which left
+# the lanes and expand with ripple carries of FAx1 and MAJx2. With the period free and a steep
+# price on time (-tradeoff 3), each path is built as fast as it pays, and no faster than the
+# target; the layout's repair closes the rest.
+set_free_period -least $target_ps
+
 # RTL
 set read_options {}
 foreach dir $include_dirs { lappend read_options -include $dir }
@@ -59,7 +66,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # so synthesis times ports against the registers' edge and leaves the tree to layout.
 set_clock_latency 0 [get_clocks clk]
 
-synthesize
+# The inner stages guide the equivalence proof and do not change the netlist.
+synthesize -tradeoff 3 -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt

@@ -13,7 +13,8 @@ define write_rtl_sources
 	print("set include_dirs", q(os.path.join(root, f) for f in (d.get("inc") or []))); \
 	print("set defines", q(d.get("defines") or [])); \
 	print("set parameters", q(sys.argv[4:])); \
-	print("set sdc_file", sdc)' $(MIMODET_ROOT) $(DESIGN_JSON) $(FLOW_SDC) $(SYNTH_PARAMETERS) > $(1)
+	print("set sdc_file", sdc); \
+	print("set target_ps", round(1000 * d["clocks"][0]["target_ns"], 3))' $(MIMODET_ROOT) $(DESIGN_JSON) $(FLOW_SDC) $(SYNTH_PARAMETERS) > $(1)
 endef
 
 # LAYOUT
