@@ -43,6 +43,21 @@ foreach inst $macros {
     incr index
 }
 
+# MACRO PINS
+# The router reaches an SRAM pin (a 24 nm square on M4) only along an M4 track through its centre.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+foreach inst $macros {
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found && ($y - $m4_origin) % $m4_pitch != 0} { incr off_track }
+    }
+    if {$off_track} { fail "[$inst getName] has $off_track signal pins off the M4 tracks" }
+}
+
 # KEEP-OUTS
 # Each pin channel is covered by a placement blockage and holds no cell.
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]

@@ -4,8 +4,10 @@ export PLATFORM        = asap7
 
 # NETLIST
 # The synthesized netlist and its constraints are placed in the results folder by flow.mk.
+# The flow unsets SDC_FILE after synthesis, so the clock tree step reads LAYOUT_SDC instead.
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE      = $(RESULTS_DIR)/1_2_yosys.sdc
+export LAYOUT_SDC   ?= $(abspath $(dir $(DESIGN_CONFIG))/../constraints/layout.sdc)
 
 # LIBRARIES
 # LVT is the base flavour; RVT and SLVT serve repair. The SRAM has a typical view only.
@@ -46,5 +48,35 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
 export SKIP_REPORT_METRICS    = 0
+
+# CLOCK TREE
+# A tree of BUFx12-class buffers estimated on M5; port budgets follow the built tree, so the
+# constraints are read again after it and timing is repaired there (cts_post.tcl).
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# TIMING REPAIR
+# Times in ps. The hold margin covers the few ps by which sign-off's fast corner reads worse.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# GLOBAL ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FILL
+# Rows are filled after detailed routing, so only filler cells go in, of each Vt so that every
+# implant gap closes: the platform's list also has decap cells, whose M1 can break spacing to the
+# wires already there. The platform appends to the list, hence the override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R \
+                             FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # Width: the south centre lies on an M5 track and the width is whole sites, so clk sits
 # exactly at the centre. Height: whole rows, and the SRAM pins, flipped against the north
-# edge, land on M4 tracks.
+# edge, land on M4 tracks. Flipped (R180 or MX), a pin lies as far below the north edge as the
+# LEF puts it above the macro's own origin; the 84 um macro is a whole number of M4 pitches but
+# the pins sit half a pitch off its centre line, so the unflipped distance misses every track.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 set m5_origin [lindex [$m5_grid getGridX] 0]
@@ -47,7 +49,7 @@ set sram_master [[ord::get_db] findMaster $sram_master_name]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 set pin_box [lindex [[lindex [[$sram_master findMTerm clk] getMPins] 0] getGeometry] 0]
-set pin_from_top [expr {$sram_height - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_from_top [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set rows [expr {round(double($target_height) / $row_height)}]
 for {set step 0} {$step < 1000} {incr step} {
     foreach count [list [expr {$rows + $step}] [expr {$rows - $step}]] {

@@ -3,7 +3,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 DESIGN_JSON  ?= $(MIMODET_ROOT)/design.json
 BUILD_DIR    ?= $(MIMODET_ROOT)/build/mimodet
 FLOW_THREADS ?= 8
+FILL_CELLS   ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 FLOW_SDC     ?= $(MIMODET_ROOT)/constraints/func.sdc
+LAYOUT_SDC   ?= $(MIMODET_ROOT)/constraints/layout.sdc
+export LAYOUT_SDC
 
 include $(MIMODET_ROOT)/tools/tools.mk
 
@@ -11,15 +15,20 @@ LAYOUT_RESULTS = $(BUILD_DIR)/results/asap7/mimodet/base
 LAYOUT_LOGS    = $(BUILD_DIR)/logs/asap7/mimodet/base
 RTL_FILES     := $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[1], f) for f in json.load(open(sys.argv[2]))["files"]))' $(MIMODET_ROOT) $(DESIGN_JSON) 2>/dev/null)
 CONSTRAINTS   := $(wildcard $(MIMODET_ROOT)/constraints/*.sdc)
+SYNTH_CONSTRAINTS := $(FLOW_SDC) $(MIMODET_ROOT)/constraints/interface.sdc
 FLOORPLAN_SCRIPTS := $(addprefix $(MIMODET_ROOT)/flow/,config.mk floorplan_stage.tcl floorplan.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-PLACE_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,scan_stitch.tcl)
+PLACE_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,place_post.tcl scan_stitch.tcl)
+CTS_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,cts_pre.tcl cts_post.tcl)
+FINAL_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,final_pre.tcl)
+ECO_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,eco.tcl)
 
-.PHONY: synth floorplan place place-report place-image check-floorplan
+.PHONY: synth floorplan place place-report place-image check-floorplan cts route final eco \
+        stage-report route-image
 
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(CONSTRAINTS) $(SYNTH_SCRIPT)
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT)
 	mkdir -p $(BUILD_DIR)/synth
 	$(call write_rtl_sources,$(BUILD_DIR)/synth/rtl_sources.tcl)
 	/usr/bin/time -f 'synth: %e s, %M kB' $(SYNTH_RUN) $(BUILD_DIR)/synth/rtl_sources.tcl $(BUILD_DIR)/synth > $(BUILD_DIR)/synth/synth.log 2>&1 \
@@ -34,7 +43,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.def
 $(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(BUILD_DIR)/synth.v $(LAYOUT_RESULTS)/1_2_yosys.v
-	echo "source $(FLOW_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth do-floorplan
 	ODB=$(LAYOUT_RESULTS)/2_floorplan.odb DEF=$@ $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/write_def.tcl
 
@@ -48,7 +57,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/2_floorplan.def $(PLACE_SCRIPTS)
 	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk place-report place-image check-floorplan
 
 place-report:
-	ODB=$(LAYOUT_RESULTS)/3_place.odb SDC=$(FLOW_SDC) $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/report_place.tcl \
+	ODB=$(LAYOUT_RESULTS)/3_place.odb SDC=$(LAYOUT_SDC) $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/report_place.tcl \
 	    | tee $(BUILD_DIR)/3_place_report.txt
 
 place-image:
@@ -56,3 +65,56 @@ place-image:
 
 check-floorplan:
 	DEF=$(BUILD_DIR)/3_place.def FLOW_CONFIG=$(MIMODET_ROOT)/flow/config.mk $(VIEW_RUN) $(MIMODET_ROOT)/flow/check_floorplan.tcl
+
+# CLOCK TREE
+# The tree, the SRAM clocks and timing repair against the tree's own port budgets.
+cts: $(BUILD_DIR)/4_cts.def
+
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/3_place.def $(CTS_SCRIPTS)
+	$(LAYOUT_MAKE) do-cts
+	ODB=$(LAYOUT_RESULTS)/4_cts.odb DEF=$@ $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/write_def.tcl
+	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk stage-report STAGE=4_cts PARASITICS=placement
+
+# ROUTING
+# Global route with repair, detailed route on M1 to M7 with antenna repair, then filler cells.
+route: $(BUILD_DIR)/5_route.def
+
+$(BUILD_DIR)/5_route.def: $(BUILD_DIR)/4_cts.def
+	$(LAYOUT_MAKE) do-route
+	ODB=$(LAYOUT_RESULTS)/5_route.odb DEF=$@ $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/write_def.tcl
+	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk stage-report STAGE=5_route PARASITICS=extraction
+
+# FINAL
+# The final report, the GDS merged with the platform's layer map, and the picture.
+final: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/5_route.def $(FINAL_SCRIPTS)
+	$(LAYOUT_MAKE) do-finish do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(BUILD_DIR)/final.def
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk route-image
+
+# ECO
+# Repairs what the routed design still misses, routes the change and streams it again. The
+# result is a layout variant of its own, whose final step and GDS merge are the flow's.
+ECO_RESULTS = $(BUILD_DIR)/results/asap7/mimodet/eco
+
+eco: $(BUILD_DIR)/final.gds $(ECO_SCRIPTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
+	ODB_IN=$(LAYOUT_RESULTS)/6_final.odb SDC_IN=$(LAYOUT_RESULTS)/6_final.sdc FILL_CELLS="$(FILL_CELLS)" \
+	    ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
+	    $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/eco.tcl > $(LAYOUT_LOGS)/7_eco.log 2>&1 \
+	    || (tail -30 $(LAYOUT_LOGS)/7_eco.log; exit 1)
+	$(LAYOUT_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(BUILD_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds
+	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk route-image
+
+# STAGE REPORTS
+stage-report:
+	ODB=$(LAYOUT_RESULTS)/$(STAGE).odb SDC=$(LAYOUT_RESULTS)/$(STAGE).sdc PARASITICS=$(PARASITICS) \
+	    $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/report_stage.tcl | tee $(BUILD_DIR)/$(STAGE)_report.txt
+
+route-image:
+	DEF=$(BUILD_DIR)/final.def PNG=$(BUILD_DIR)/final.png $(VIEW_RUN) $(MIMODET_ROOT)/flow/save_route_image.tcl

@@ -4,18 +4,33 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# MACRO BAND
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}] }
+}
+set band_bottom [expr {double($band_bottom) / $dbu}]
+
 # CORE GRID
-# Rails on M1 and M2 along the rows, and upright straps on M9, which are the block's supply pins.
-# The rails join the straps through via stacks of one cut column (M8 carries only their landing),
-# which leave the routing layers under them nearly free. Horizontal M8 straps would run along the
-# rails and join nothing, and pdngen refuses the rails between them (PDN-0179). The M9 pitch puts
-# at least two straps of each net over every 16.72 um SRAM.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Rails on M1 and M2 along the rows, upright straps on M9 and level straps on M8; both strap
+# layers are the block's supply pins. The rails reach M9 through via stacks of two cut columns
+# every 4 um of each net: a stack of single cuts from M2 to M9 has about 100 ohm, and at 8 um
+# with one column the drop at the flow's default activity reached 129 mV (20%) against 49 mV.
+# M8 runs parallel to the rails, and pdngen keeps every stack clear of an M8 strap by the strap's
+# wide-metal spacing, so an M8 strap over the rows would leave the rails under it with no via
+# along the whole die (PDN-0179). The M8 straps therefore lie over the macro band only, where
+# they tie the M9 straps together above the SRAMs.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 3.2 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.2 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {$band_bottom + 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# V8 cuts at the default pitch break the GDS wire check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # The SRAMs' M4 supply stripes join the M9 straps that cross them through via stacks.

@@ -1,0 +1,6 @@
+source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
+
+# PORT BUFFERS
+# Port buffering passes over inputs under case analysis, and layout holds test_mode at 0, so its
+# buffer is put in here.
+insert_buffer -net test_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name input_test_mode -net_name test_mode_buffered
