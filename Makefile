@@ -2,13 +2,15 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
-.PHONY: all ci model-test model-test-quick cases bench early signoff clean
+.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate picture signoff clean
 
-all: place
+all: final
 
 include flow/flow.mk
+include checks/checks.mk
 
 # MODEL
 model-test:
@@ -22,17 +24,47 @@ cases:
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD_DIR)/3_place.def
-	$(SIGNOFF) run $(CONFIG) -j 4 --early $(BUILD_DIR)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/3_place.def --out build/signoff/early
+
+# ROUTED DESIGN
+# Legal placement and macros, connected supplies, routing without opens or router markers,
+# constraints that match and constrain everything, and slack in both modes; a miss passes only
+# where signoff/pending lists it.
+layout-gate: $(BUILD_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+	    --out build/signoff/layout
+
+# PICTURE
+# A small picture of the streamed layout for the README: cell outlines, M5 and M7.
+picture: $(BUILD_DIR)/final.gds
+	GDS=$(BUILD_DIR)/final.gds PNG=$(BUILD_DIR)/layout.png WIDTH=800 klayout -zz -r flow/gds_image.py
 
 # CONTINUOUS INTEGRATION
+# The function checks and the layout run side by side.
 ci: model-test-quick
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) early
+	$(MAKE) final
+	$(MAKE) layout-gate
+	$(MAKE) equivalence
+
+# SIGN-OFF
+# Every level from a clean build to GDS, the ECO included, then the whole sign-off run and the
+# project's own checks. Failures here are the next work.
+signoff:
+	$(MAKE) eco
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) model-test checks checks-routed
 
 clean:
-	rm -rf build/mimodet build/signoff
+	rm -rf build/mimodet build/signoff build/checks

@@ -2,10 +2,13 @@ include = "signoff/mimodet.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/mimodet"
+
 [files]
-synth = "build/mimodet/synth.v"
-def = "build/mimodet/final.def"
-gds = "build/mimodet/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
