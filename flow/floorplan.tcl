@@ -36,14 +36,6 @@ set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
 
 set target_height [expr {round(sqrt(($cell_area + $macro_area) / $utilisation / 2.0) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set half_tracks [expr {round(double($target_height - $m5_origin) / $m5_pitch)}]
-for {set step 0} {$step < 1000} {incr step} {
-    foreach tracks [list [expr {$half_tracks + $step}] [expr {$half_tracks - $step}]] {
-        set die_width [expr {2 * ($m5_origin + $tracks * $m5_pitch)}]
-        if {$die_width % $site_width == 0} break
-    }
-    if {$die_width % $site_width == 0} break
-}
 
 set sram_master [[ord::get_db] findMaster $sram_master_name]
 set sram_width [$sram_master getWidth]
@@ -57,6 +49,16 @@ for {set step 0} {$step < 1000} {incr step} {
         if {($die_height - $pin_from_top - $m4_origin) % $m4_pitch == 0} break
     }
     if {($die_height - $pin_from_top - $m4_origin) % $m4_pitch == 0} break
+}
+
+# The width follows the snapped height, so the outline stays 2:1 to within one width step.
+set half_tracks [expr {round(double($die_height - $m5_origin) / $m5_pitch)}]
+for {set step 0} {$step < 1000} {incr step} {
+    foreach tracks [list [expr {$half_tracks + $step}] [expr {$half_tracks - $step}]] {
+        set die_width [expr {2 * ($m5_origin + $tracks * $m5_pitch)}]
+        if {$die_width % $site_width == 0} break
+    }
+    if {$die_width % $site_width == 0} break
 }
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
