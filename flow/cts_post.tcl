@@ -56,7 +56,7 @@ foreach entry $::sram_clocks {
     set name [string map {. _} [$sram getName]]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$sram getName]/clk] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${name}_clock -net_name ${name}_clock
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
     puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 

@@ -128,7 +128,8 @@ proc add_buffer {master_name name members} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its driver's name, because netlist readers reject a cell and a wire of one name.
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach member $members {
         set object [lindex $member 0]
@@ -202,7 +203,7 @@ set pin_x [[[$block findBTerm scan_en] getBBox] xMin]
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] scan_en_root]
 $root setLocation $pin_x [expr {round(1.0 * $dbu)}]
 $root setPlacementStatus PLACED
-set root_net [odb::dbNet_create $block scan_en_root]
+set root_net [odb::dbNet_create $block scan_en_root_net]
 [$root findITerm Y] connect $root_net
 foreach branch $branches { reconnect [[lindex $branch 0] findITerm A] $root_net }
 [$root findITerm A] connect $scan_enable
