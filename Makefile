@@ -41,7 +41,7 @@ layout-gate: $(BUILD_DIR)/final.gds
 # PICTURE
 # A small picture of the streamed layout for the README: cell outlines, M5 and M7.
 picture: $(BUILD_DIR)/final.gds
-	GDS=$(BUILD_DIR)/final.gds PNG=$(BUILD_DIR)/layout.png WIDTH=800 klayout -zz -r flow/gds_image.py
+	GDS=$(BUILD_DIR)/final.gds PNG=$(BUILD_DIR)/layout.png WIDTH=600 klayout -zz -r flow/gds_image.py
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side.

@@ -19,8 +19,8 @@ export SIM_RUN SIM_NETLIST_RUN
 # copies need the tree and the extracted parasitics of the routed layout.
 LAYOUT_RESULTS ?= $(BUILD_DIR)/results/asap7/mimodet/base
 CHECK_LAYOUT   ?= $(BUILD_DIR)/3_place.def
-FINAL_LAYOUT   ?= $(LAYOUT_RESULTS)/6_final.def
-FINAL_SPEF     ?= $(LAYOUT_RESULTS)/6_final.spef
+FINAL_LAYOUT   ?= $(BUILD_DIR)/final.def
+FINAL_SPEF     ?= $(BUILD_DIR)/results/asap7/mimodet/eco/6_final.spef
 CLOCK_LAYOUT   ?= $(FINAL_LAYOUT)
 CLOCK_SPEF     ?= $(FINAL_SPEF)
 CLOCK_TREE_BUILT ?= 1

@@ -520,6 +520,13 @@ Chain  Flops
 The chain lengths are those of the run Placement v2 (commit ``6929ac5``).
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``c170708``. Its function checks (testbench, coverage, mutants) and the
+release run of the layout were made on it. A later RTL change needs a report line, a review
+finding or a failing test that asks for it, and is recorded with that reason.
+
 Verification
 ============
 

@@ -11,18 +11,34 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 `First synthesis`_         edbd32b    placement    191,599    -246.6      -323.7     -0.9      n/a    25,415
 `Placement v2`_            6929ac5    placement    116,319    -261.0      -1,395.0   -0.7      n/a    18,999
+`Route run 8`_             6929ac5    routed       127,486    +5.7        0.0        +6.4      0      21,906
+`Route run 13`_            6929ac5    ECO          127,486    -2.2        -0.008     +9.6      0      n/a
+`Release`_ placed          bd356ef    placement    127,614    -296.3      -2,120.5   -0.7      n/a    20,385
+`Release`_ clock tree      bd356ef    clock tree   127,614    -73.9       -47.6      +1.3      n/a    21,423
+`Release`_ routed          bd356ef    routed       127,614    -8.9        -0.113     +7.9      0      21,883
+`Release`_ ECO             bd356ef    ECO          127,614    -7.2        -0.018     +7.9      0      21,883
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
-The first row was timed with the functional constraints (scan_en held at 0), the second with the
-layout constraints, which leave scan_en free so that shift paths are timed too. Neither run
-reached global route, so there is no overflow or DRC figure yet. Records:
+The first row was timed with the functional constraints (scan_en held at 0), the others with the
+layout constraints, which leave scan_en free so that shift paths are timed too. Cells are those of
+the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
+extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
+release run (96 in run 13), which detailed routing cleared with no violation. Records:
 
 - `First synthesis`_ (trial_synthesis.rst)
 - `Area reduction`_ (area_reduction.rst)
 - `Lane count`_ (lane_count.rst)
 - `Placement v2`_ (placement_v2.rst)
+- `Clock tree, routing and the grid`_ (clock_tree_and_route.rst), runs 3 to 13
+- `Testbench, coverage and mutants`_ (function_checks.rst)
+- `Release`_ (release.rst), the flow and the sign-off run on the last RTL
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
 .. _Lane count: lane_count.rst
 .. _Placement v2: placement_v2.rst
+.. _Route run 8: clock_tree_and_route.rst
+.. _Route run 13: clock_tree_and_route.rst
+.. _Clock tree, routing and the grid: clock_tree_and_route.rst
+.. _Testbench, coverage and mutants: function_checks.rst
+.. _Release: release.rst
