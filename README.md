@@ -6,33 +6,42 @@ of the noise-extended channel, and decides every received vector from 60 candida
 5, 4 and 3 points on the three weaker layers and a sliced strongest layer. Eighteen 256x128 SRAMs
 hold the channel buffer, two ping-pong banks of Q, R and reciprocals, and the vector FIFO.
 
-**Status: not signed off.** The design is complete at full size and passes its testbench; the
-layout has reached detailed placement, and timing is not closed (see Targets).
+![Routed layout: the 18 SRAMs in nine facing pairs along the north edge, M5 (green) and M7 (violet) routing](runs/layout.png)
+
+**Status: not signed off.** The design is complete at full size, passes its testbench, and is
+routed to GDS with no router violation. The whole sign-off run on that layout had not finished when
+this landed: 15 checks had passed, 4 did not apply, slack had failed on one item and 14 were still running;
+the misses are listed in signoff/pending with their figures and below.
 
 ## Targets
 
+Figures come from the release run (runs/release.rst) on commit 6e19412 unless a row says otherwise.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 740.7 ps, slack >= 0 | -261 ps placed, ideal clocks, before setup repair | runs/placement_v2.rst, commit 6929ac5 |
-| Hold at FF | slack >= 0 | not yet timed after the clock tree | |
-| Decision latency, FIFO read to output register | at most 40 cycles | 38 | bench workload run, commit 6929ac5 |
-| Throughput, cycles per 1000 vectors x lanes | at most 60,600 | 60,000 (6,000 x 10 lanes) | bench workload run, commit 6929ac5 |
-| Standard cells | about 82,000 | 116,319 at LANES = 10 | runs/lane_count.rst, commit 6929ac5 |
-| Outline | 2:1 at 63% | 364.82 x 182.52 um | runs/placement_v2.rst |
-| Clock insertion delay at SS | at most 380 ps | no clock tree yet | |
-| Port-register skew | within 30 ps of the mean | no clock tree yet | |
-| SLVT share | at most 32% of instances | not measured on this netlist | |
-| Static IR drop per rail | at most 3% | not analysed | |
-| Signal layers | M1 to M7 | set in the flow, not routed yet | |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; the rest is not run on a routed design | |
+| Core clock at SS (0.63 V, 100 C) | 740.7 ps, setup slack >= 0 | -3.9 ps in func at SS (2 of 43,580 endpoints, in rotate); +61 ps func FF; +2,180 ps shift | sign-off slack |
+| Hold at FF | slack >= 0 | +8.1 ps at FF and +24.4 ps at SS, both modes | sign-off slack |
+| Decision latency, FIFO read to output register | at most 40 cycles | 38 | testbench workload run |
+| Throughput, cycles per 1000 vectors x lanes | at most 60,600 | 60,000 (6,000 x 10 lanes) | testbench workload run |
+| Standard cells | about 82,000 | 127,614 synthesized at LANES = 10 (151,902 after layout repair) | runs/lane_count.rst, runs/release.rst |
+| Outline | 2:1 at 63% | 373.46 x 186.84 um, 65.3% after routing | floorplan check, checks/utilisation |
+| Clock insertion delay at SS | at most 380 ps | 309.3 ps (u_bank/u_ram_b2) | checks/insertion_delay |
+| Port-register skew | within 30 ps of the mean | 38.4 ps (lock-up latches); other port registers within 8 ps | checks/port_skew |
+| SLVT share | at most 32% of instances | 26.2% | checks/vt_share on the final layout |
+| Static IR drop per rail | at most 3% | not judged yet (the sign-off ir check was still running); the flow's own analysis at its default activity of about 0.8 W reads 92 mV (14.6%) worst on VDD, 2.9 mV on average | 6_report of the ECO variant |
+| Signal layers | M1 to M7 | routed on M2 to M7 by the flow's setting; the sign-off routing check was still running | flow/config.mk |
+| Router DRC | none | 0 violations | detailed route and ECO logs |
+| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 101 ps, hold 83 ps; scan hold 401 ps (FF) | checks/flat_two_copy |
+| Equivalence, placed netlist to RTL | proved | proved | tools/equivalence.sh |
+| Sign-off | SIGNOFF PASS | not signed off: 15 checks pass, slack fails on one item, 14 checks had not finished at landing | runs/release.rst |
 
 ## Layout
 
-The 18 SRAMs stand upright in nine facing pairs along the north edge, with blocked pin channels
-between each pair, and the logic fills the south band. The south pins follow the front-end
-buffer's order (channel, vectors, decisions) with the clock at the centre of the south edge; the
-chain ports sit on the west and east edges at equal heights. The specification (doc/plan.rst,
-Floorplan) derives the outline and the channel widths.
+The 18 SRAMs stand upright in nine facing pairs along the north edge (left R180, right MX), with
+blocked pin channels between the pairs, and the logic fills the south band. The south pins follow
+the front-end buffer's order (channel, vectors, decisions) with the clock at the centre of the
+south edge; the chain ports sit on the west and east edges at equal heights. The specification
+(doc/plan.rst, Floorplan) derives the outline and the channel widths.
 
 ## Repository
 
@@ -43,21 +52,27 @@ Floorplan) derives the outline and the channel widths.
 | tests/ | top-level testbench, generated cases (tests/gen_cases.py), unit testbenches, simulation models of three kit cells |
 | doc/ | specification, interface specification, design review table |
 | constraints/ | SDC for the functional and scan-shift modes and for layout |
-| flow/ | floorplan, pins, power grid, scan, clock tree, routing and ECO scripts, in OpenROAD commands |
+| flow/ | floorplan, pins, power grid, scan, clock tree, routing, ECO and picture scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | checks/ | the project's own checks beyond the sign-off command |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
 
-The project needs the machine's `signoff` command, the tools named in tools/README.rst,
-OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Verilator and Python 3 with NumPy.
+The project needs the machine's `signoff` command (the sign-off), the tools named in
+tools/README.rst, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, KLayout,
+Verilator and Python 3 with NumPy.
 
-    make ci              # the test command: model tests, testbench, flow to placement, early sign-off
-    make model-test      # the full model tests (about 5 minutes)
+    make ci              # the test command: model tests, function checks, flow to GDS, layout gate, equivalence
+    make signoff         # everything from a clean build to the ECO'd GDS, the whole sign-off run, the project checks
     make bench           # the testbench in every run, through the sign-off command
-    make place           # synthesis, floorplan and placement into build/mimodet
+    make eco             # synthesis, floorplan, placement, clock tree, routing, GDS and the ECO into build/mimodet
+    make checks checks-routed   # the project's own checks
+    make model-test      # the full model tests (about 5 minutes)
     make cases           # regenerate tests/cases from the model
 
 `build/` is the output folder; it is not part of the repository.
+
+RTL freeze: the RTL is frozen at commit c170708. A later RTL change needs a report, a review finding
+or a failing test that asks for it.
