@@ -34,7 +34,7 @@ early: $(BUILD_DIR)/3_place.def
 # Legal placement and macros, connected supplies, routing without opens or router markers,
 # constraints that match and constrain everything, and slack in both modes; a miss passes only
 # where signoff/pending lists it.
-layout-gate: $(BUILD_DIR)/final.gds
+layout-gate:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
 	    --out build/signoff/layout
 
@@ -54,7 +54,7 @@ ci-function:
 ci-layout:
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) layout-gate
 	$(MAKE) equivalence
 
