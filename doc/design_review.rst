@@ -136,7 +136,8 @@ testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model 
        Letting the status beat bypass the queue would reorder it.
      - serious
      - Status beats enter the queue after their chunk's last decision and wait in their own
-       register, and the issue rule keeps one entry for them (free entries must exceed the vectors
-       in flight plus one).
-     - run reset (sink not ready until the queue is full), runs stalls and short_chunks (chunks of
-       length 0 and 1)
+       register. The issue rule counts every chunk-end status request in flight as an entry, since
+       a single reserved entry lost decisions when several short chunks ended close together.
+     - ``decout_tb.sv`` (queue filled to no free entry, chunk ends in flight, random
+       backpressure), run reset (sink not ready until the queue is full), runs stalls and
+       short_chunks (chunks of length 0 and 1)
