@@ -68,8 +68,8 @@ Sign-off
 --------
 
 The whole sign-off run started at 08:52 with four cores and had not finished when this record was
-written (about 65 minutes in): the DRC windows, the gate-level simulations, the power workload and
-the audit of the clocks were still running. What it had reported:
+written (about 83 minutes in): the DRC windows (39 of 145 done), the gate-level simulations, the
+drop analysis and the audit of the clocks were still running. What it had reported:
 
 .. code-block:: text
 
@@ -91,11 +91,14 @@ the audit of the clocks were still running. What it had reported:
    PASS  grid         7 of 7 items passed, 2661 s
    PASS  rtl          7 of 7 items passed, 2845 s
    PASS  macros       7 of 7 items passed, 3435 s
+   PASS  power        3 of 3 items passed, 4100 s
 
 lock, frozen, rebuilt and antenna did not apply (the build folder of this run has no lock files
 beside it, nothing is frozen or rebuilt, and the kit has no antenna rules); the lock check passes
-in the project's own checkout. Still running at the time of writing: routing, power, ir, drc,
-clocks, sdc, constrained, exceptions, gatesim, mutants, goals, faults, levels and record.
+in the project's own checkout. Still running at the time of writing: routing, ir, drc, clocks,
+sdc, constrained, exceptions, gatesim, mutants, goals, faults, levels and record. The power check
+took its activity from the workload run between 21,486 and 80,666 ns, and notes that the SRAMs'
+power is only what their Liberty and the 2 mW each of the limits give.
 
 Worst slack by mode and corner, from the run's timing data:
 

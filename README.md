@@ -10,7 +10,7 @@ hold the channel buffer, two ping-pong banks of Q, R and reciprocals, and the ve
 
 **Status: not signed off.** The design is complete at full size, passes its testbench, and is
 routed to GDS with no router violation. The whole sign-off run on that layout had not finished when
-this landed: 15 checks had passed, 4 did not apply, slack had failed on one item and 14 were still running;
+this landed: 16 checks had passed, 4 did not apply, slack had failed on one item and 13 were still running;
 the misses are listed in signoff/pending with their figures and below.
 
 ## Targets
@@ -33,7 +33,7 @@ Figures come from the release run (runs/release.rst) on commit 6e19412 unless a 
 | Router DRC | none | 0 violations | detailed route and ECO logs |
 | Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 101 ps, hold 83 ps; scan hold 401 ps (FF) | checks/flat_two_copy |
 | Equivalence, placed netlist to RTL | proved | proved | tools/equivalence.sh |
-| Sign-off | SIGNOFF PASS | not signed off: 15 checks pass, slack fails on one item, 14 checks had not finished at landing | runs/release.rst |
+| Sign-off | SIGNOFF PASS | not signed off: 16 checks pass, slack fails on one item, 13 checks had not finished at landing | runs/release.rst |
 
 ## Layout
 
