@@ -74,5 +74,9 @@ Verilator and Python 3 with NumPy.
 
 `build/` is the output folder; it is not part of the repository.
 
+CI leaves out the sign-off command's routing check (opens, shorts and a fresh router check),
+which had not reported on the release layout after 80 minutes; it holds the router's own final
+violation count to zero instead, and make signoff runs the full routing check.
+
 RTL freeze: the RTL is frozen at commit c170708. A later RTL change needs a report, a review finding
 or a failing test that asks for it.
