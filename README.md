@@ -64,7 +64,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 tools/README.rst, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, KLayout,
 Verilator and Python 3 with NumPy.
 
-    make ci              # the test command (about 50 minutes): model tests, function checks, flow to GDS, layout gate, equivalence
+    make ci              # the test command (about 70 minutes): model tests, function checks, flow to GDS, layout gate, equivalence
     make signoff         # everything from a clean build to the ECO'd GDS, the whole sign-off run, the project checks
     make bench           # the testbench in every run, through the sign-off command
     make eco             # synthesis, floorplan, placement, clock tree, routing, GDS and the ECO into build/mimodet
