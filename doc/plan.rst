@@ -43,8 +43,8 @@ It is 10 until the first synthesis and is then set to the value whose netlist co
 Sizing                        planned    built
 ============================  =========  ========
 LANES                         10         10
-standard cells                82,000     116,319
-standard-cell area (um2)      12,000     16,707
+standard cells                82,000     127,614
+standard-cell area (um2)      12,000     18,184
 ============================  =========  ========
 
 The modem places four copies in a row. Eight 100 MHz carriers at 30 kHz spacing have 8 x 3276
@@ -407,16 +407,16 @@ the flipped SRAM pins land on M4 tracks.
 Item                                    Planned                         From synthesis
 ======================================  ==============================  ===============
 SRAM area (18 x 16.72 x 84.0)           25,281 um2                      same
-standard-cell area A                    12,000 um2                      16,707 um2
-outline W x H                           344 x 172 um                    364.82 x 182.52 um
+standard-cell area A                    12,000 um2                      18,184 um2
+outline W x H                           344 x 172 um                    373.46 x 186.84 um
 macro band width                        300.96 um of macros + 9 pin     same
                                         channels, 84.0 um tall
-pin channel (W - 300.96) / 9            4.78 um                         7.10 um
-south band below the band and halo      86 um                           96.5 um
-cell density in the south band          41%                             47%
+pin channel (W - 300.96) / 9            4.78 um                         8.06 um
+south band below the band and halo      86 um                           100.8 um
+cell density in the south band          41%                             48%
 ======================================  ==============================  ===============
 
-The figures from synthesis are those of the run Placement v2 (commit ``6929ac5``).
+The figures from synthesis are those of the release run (commit ``6e19412``).
 
 Macro band
 ----------
@@ -511,13 +511,11 @@ edge. The synchroniser flops stay out of the chains. In test_mode the synchronis
 =====  ==========
 Chain  Flops
 =====  ==========
-0-2    2,499
-3      2,500
-4-6    2,499
-7      2,500
+0      2,580
+1-7    2,581
 =====  ==========
 
-The chain lengths are those of the run Placement v2 (commit ``6929ac5``).
+The chain lengths are those of the release run (commit ``6e19412``).
 
 
 RTL freeze
