@@ -67,50 +67,54 @@ stream ports have no budgets), but we have not traced them, and they stay a list
 Sign-off
 --------
 
-The whole sign-off run started at 08:52 with four cores and had not finished when this record was
-written (about 83 minutes in): the DRC windows (39 of 145 done), the gate-level simulations, the
-drop analysis and the audit of the clocks were still running. What it had reported:
+The whole sign-off run (``signoff run signoff/mimodet.toml -j 4``, 138 minutes) ended:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 87 s
-   PASS  size         2 of 2 items passed, 112 s
-   PASS  structure    7 of 7 items passed, 179 s
-   PASS  bench        14 of 14 items passed, 277 s
-   PASS  placement    4 of 4 items passed, 301 s
-   PASS  coverage     3 of 3 items passed, 350 s
-   PASS  crossings    4 of 4 items passed, 464 s
-   PASS  equiv        6 of 6 items passed, 914 s
-   PASS  lvs          7 of 7 items passed, 1260 s
-   PASS  electrical   13 of 13 items passed, 2618 s
-   PASS  parasitics   3 of 3 items passed, 2627 s
+   SIGNOFF FAIL mimodet (not signed off): 25 passed; failed: drc, slack, record; not applicable:
+   lock, frozen, antenna, rebuilt, levels, faults
+
    FAIL  slack        35 of 36 items passed, 2634 s
            fail setup/func/SS: -0.003862 ns (at least 0), u_rotate.product_common[3][6]$_DFF_P_/QN
            to u_rotate.out_ytilde[151]$_DFFE_PP_/D; 2 of 43580 endpoints miss, by 0.007721 ns in all
-   PASS  corners      11 of 11 items passed, 2637 s
-   PASS  grid         7 of 7 items passed, 2661 s
-   PASS  rtl          7 of 7 items passed, 2845 s
-   PASS  macros       7 of 7 items passed, 3435 s
-   PASS  power        3 of 3 items passed, 4100 s
+   PASS  ir           2 of 2 items passed, 5214 s
+   PASS  clocks       10 of 10 items passed, 5234 s
+   PASS  gatesim      22 of 22 items passed, 5236 s
+   PASS  routing      5 of 5 items passed, 6819 s
+   FAIL  drc          3 of 4 items passed, 8225 s
+           fail rule/V6.S.1-2-3: 12472 of 'Min. spacing between V6 : 45nm' at (177.00, 93.42) ...
+           stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+           note: the deck ran on 145 of the die's 722 windows
+   PASS  mutants      2 of 2 items passed, 8236 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mimodet: run once with --record, and commit it
 
-lock, frozen, rebuilt and antenna did not apply (the build folder of this run has no lock files
-beside it, nothing is frozen or rebuilt, and the kit has no antenna rules); the lock check passes
-in the project's own checkout. Still running at the time of writing: routing, ir, drc, clocks,
-sdc, constrained, exceptions, gatesim, mutants, goals, faults, levels and record. The power check
-took its activity from the workload run between 21,486 and 80,666 ns, and notes that the SRAMs'
-power is only what their Liberty and the 2 mW each of the limits give.
+The other passing checks are design, size, structure, bench, placement, coverage, crossings,
+equiv, lvs, electrical, parasitics, corners, grid, rtl, macros, power, exceptions, constrained,
+sdc and goals. lock did not apply because the build folder of this run has no lock files beside
+it; it passes in the project's own checkout.
 
-Worst slack by mode and corner, from the run's timing data:
+=============================  ====================  ==================================
+Figure                         Value                 Bar
+=============================  ====================  ==================================
+setup slack, func SS           -3.9 ps               0
+setup slack, func FF / shift   +61.4 ps / +2,180 ps  0
+hold slack, FF / SS            +8.1 ps / +24.4 ps    0
+power (workload)               116.7 mW              (44.1 mW in the SRAMs)
+static drop                    1.42% (9.95 mV)       3%
+clock latency                  254.6 ps              380 ps (specification)
+port skew                      34.4 ps               the clocks check's bar
+clock slew                     29.5 ps               60 ps
+DRC markers beyond stock       12,472 (V6.S.1-2-3)   0
+router violations              0                     0
+wire length                    1.082 m, M2 to M7     signals on M1 to M7
+=============================  ====================  ==================================
 
-=====  ======  ===========  ==========
-Mode   Corner  Setup (ps)   Hold (ps)
-=====  ======  ===========  ==========
-func   SS      -3.9         +24.4
-func   FF      +61.4        +8.1
-shift  SS      +2,180.0     +24.4
-shift  FF      +2,191.0     +8.1
-=====  ======  ===========  ==========
+Causes and next steps, each listed in signoff/pending:
 
-The setup miss sits in rotate's product sum, which the flow's ECO could not repair (RSZ-0062, the
-same two endpoints at -7.2 ps by its own extraction). It is listed in signoff/pending. A fix
-would re-balance that rotate stage, which the RTL freeze now asks to justify by this report.
+- slack: rotate's product sum, which the ECO's repair could not move (RSZ-0062); the fix is a
+  re-balanced rotate stage, which the RTL freeze now allows on this report.
+- drc: the grid's vias between M6 and M7 stand closer than the 45 nm that V6 needs. The grid
+  script must give that add_pdn_connect a wider cut pitch; this needs a new grid and a full rerun.
+  The deck ran on 145 of the 722 windows, so more markers of the same kind can exist.
+- record: runs/signoff.csv has no reference row yet.

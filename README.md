@@ -9,9 +9,10 @@ hold the channel buffer, two ping-pong banks of Q, R and reciprocals, and the ve
 ![Routed layout: the 18 SRAMs in nine facing pairs along the north edge, M5 (green) and M7 (violet) routing](runs/layout.png)
 
 **Status: not signed off.** The design is complete at full size, passes its testbench, and is
-routed to GDS with no router violation. The whole sign-off run on that layout had not finished when
-this landed: 16 checks had passed, 4 did not apply, slack had failed on one item and 13 were still running;
-the misses are listed in signoff/pending with their figures and below.
+routed to GDS with no router violation. The whole sign-off run on that layout ends SIGNOFF FAIL:
+25 checks pass, 6 do not apply, and three fail: setup slack by 3.9 ps on two endpoints, DRC on
+12,472 V6 spacing markers in the power grid's via arrays, and the record of figures, which has no
+reference row yet. Each miss is listed in signoff/pending with its figure.
 
 ## Targets
 
@@ -26,14 +27,15 @@ Figures come from the release run (runs/release.rst) on commit 6e19412 unless a 
 | Standard cells | about 82,000 | 127,614 synthesized at LANES = 10 (151,902 after layout repair) | runs/lane_count.rst, runs/release.rst |
 | Outline | 2:1 at 63% | 373.46 x 186.84 um, 65.3% after routing | floorplan check, checks/utilisation |
 | Clock insertion delay at SS | at most 380 ps | 309.3 ps (u_bank/u_ram_b2) | checks/insertion_delay |
-| Port-register skew | within 30 ps of the mean | 38.4 ps (lock-up latches); other port registers within 8 ps | checks/port_skew |
+| Port-register skew | within 30 ps of the mean | 38.4 ps at the lock-up latches by the project's check (other port registers within 8 ps); the sign-off clocks check passes at 34.4 ps against its own bar | checks/port_skew, sign-off clocks |
 | SLVT share | at most 32% of instances | 26.2% | checks/vt_share on the final layout |
-| Static IR drop per rail | at most 3% | not judged yet (the sign-off ir check was still running); the flow's own analysis at its default activity of about 0.8 W reads 92 mV (14.6%) worst on VDD, 2.9 mV on average | 6_report of the ECO variant |
-| Signal layers | M1 to M7 | routed on M2 to M7 by the flow's setting; the sign-off routing check was still running | flow/config.mk |
-| Router DRC | none | 0 violations | detailed route and ECO logs |
+| Static IR drop per rail | at most 3% | 1.42% (9.95 mV) at the workload's 116.7 mW, 44.1 mW of it in the SRAMs | sign-off ir and power |
+| Signal layers | M1 to M7 | M2 to M7 (no signal wire on M8 or M9) | sign-off routing |
+| Router DRC and routing | none | 0 router violations; sign-off routing passes | sign-off routing |
+| Layout DRC | none beyond a stock block's | 12,472 V6 spacing markers (V6.S.1-2-3) in the grid's via arrays, on 145 of 722 windows | sign-off drc |
 | Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 101 ps, hold 83 ps; scan hold 401 ps (FF) | checks/flat_two_copy |
 | Equivalence, placed netlist to RTL | proved | proved | tools/equivalence.sh |
-| Sign-off | SIGNOFF PASS | not signed off: 16 checks pass, slack fails on one item, 13 checks had not finished at landing | runs/release.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack, drc and record fail | runs/release.rst |
 
 ## Layout
 
@@ -75,7 +77,7 @@ Verilator and Python 3 with NumPy.
 `build/` is the output folder; it is not part of the repository.
 
 CI leaves out the sign-off command's routing check (opens, shorts and a fresh router check),
-which had not reported on the release layout after 80 minutes; it holds the router's own final
+which took 114 minutes on the release layout and passed there; CI holds the router's own final
 violation count to zero instead, and make signoff runs the full routing check.
 
 RTL freeze: the RTL is frozen at commit c170708. A later RTL change needs a report, a review finding
