@@ -21,7 +21,9 @@ endef
 # laypnr runs the OpenROAD-flow-scripts stages (OPENROAD_EXE) and the flow's own Tcl scripts.
 LAYOUT_EXE  ?= /usr/local/bin/laypnr
 LAYOUT_RUN   = $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS)
-LAYOUT_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile lists its steps as separate goals of one call, so it must run serially even
+# under a parallel make, or a step starts before the one that it reads has finished.
+LAYOUT_MAKE  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(MIMODET_ROOT)/flow/config.mk \
                WORK_HOME=$(BUILD_DIR) \
                OPENROAD_EXE=$(LAYOUT_EXE) \
