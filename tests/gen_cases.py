@@ -398,6 +398,28 @@ def case_ties():
     # y = 0 and grid values with no noise term on a zero channel
     stream.chunk(1, [zero, identity], lambda s, n, h: [(0, 0)] * 4 if s % 2 else
                  receive_estimate(h, [(32, 32), (0, 0), (-32, 32), (120, 120)]), 0, chunk_index=32)
+
+    # A zero column with no noise term leaves layer 4 out of every distance, so its five points
+    # tie. Column 2 repeats column 0, so layer 3's estimate is zero and ranks the points of
+    # negative real part first. With the real parts of antennas 0 and 2 summing to 8 or more, the
+    # least distance needs layer 3's third or fourth point, which lane 9 pairs with layer 4's fifth
+    # point, so every vector ties lane 9 with a lower lane, and the lower candidate index must win.
+    # The vectors are issued back to back, so lane 9 takes them one after another.
+    def zero_column():
+        channel = random_channel(rng)
+        for i in range(4):
+            channel[i][2] = channel[i][0]
+            channel[i][3] = (0, 0)
+        return channel
+
+    def positive_sum(symbol, subcarrier, channel):
+        points = levels(1)
+        x = [(rng.choice(points), rng.choice(points)) for _ in range(4)]
+        first = rng.choice((1, 3, 5, 7))
+        x[0] = (first, x[0][1])
+        x[2] = (rng.choice([level for level in (1, 3, 5, 7) if first + level >= 8]), x[2][1])
+        return receive(channel, x)
+    stream.chunk(1, [zero_column(), zero_column()], positive_sum, 0, chunk_index=33)
     stream.end_segment()
     write_case("ties", stream, tie_counts(stream))
 
