@@ -331,7 +331,7 @@ def case_reset():
 
     # with the sink not ready and the output queue full
     two_chunks(12, 6, 2)
-    stream.end_segment(AFTER_VECTORS, 40 | HOLD_DECISIONS)
+    stream.end_segment(AFTER_VECTORS, 90 | HOLD_DECISIONS)
 
     # at the end of the second chunk
     two_chunks(14, 2, 4)
