@@ -35,7 +35,7 @@ Surviving mutants
 The run on ``c170708`` left six survivors. One of them now fails a run. We hold the other five to
 change no output of the block under any input, by the reasoning below; four of them change no
 specified behaviour either, and one changes only the lane clock gating. Each of the six was also
-applied by hand to a copy of the RTL and run through all eleven runs: only the lane 9 mutant
+applied to a copy of the RTL and run through all eleven runs: only the lane 9 mutant
 fails (the ties run), and the real RTL passes every run.
 
 - candidate_lane (caught): lane 9's last-candidate test ``out_index != LAST_INDEX`` stuck at 1.
@@ -45,7 +45,7 @@ fails (the ties run), and the real RTL passes every run.
   its candidates carry indices below those of lower lanes. The ties case now ends with a chunk in
   which every vector's least distance is shared by lane 9 and a lower lane (a zero column with no
   noise term ties all five points of layer 4, and a repeated column leaves layer 3 to the third or
-  fourth point, see ``gen_cases.py``). Applied by hand, the mutant gave 7 wrong decisions in the
+  fourth point, see ``gen_cases.py``). Applied to a copy of the RTL, the mutant gave 7 wrong decisions in the
   ties run, the first at beat 527 (tdata ``4e463b`` for ``6e363c``, layer 4's fifth point for its
   first).
 - output_queue: the full-queue term of ``in_ready`` stuck at 0. In every cycle after reset
@@ -61,7 +61,7 @@ fails (the ties run), and the real RTL passes every run.
   ctrl and the pipeline and leaves reset one cycle ahead of them, and no beat arrives in that
   cycle, because the pipeline's valid bits are then cleared. The status register's wait for a
   free entry is unchanged as well, since the queue is never full while it holds a status beat.
-  By hand, the sum held in every cycle of all eleven runs. No run fills the queue (16 beats
+  In a copy of the RTL with a check added, the sum held in every cycle of all eleven runs. No run fills the queue (16 beats
   behind the head): the stalls runs and the reset run's held segment reach 15, the credit limit
   for decisions, and the last entry is taken only by a chunk's status beat.
 - backsub: bit 24 of the unnegated Booth row stuck at 0 (the mux's A pin), which is digit 9 of the
