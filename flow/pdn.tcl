@@ -28,11 +28,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.2 -pitch 4.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {$band_bottom + 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
-# V8 cuts at the default pitch break the GDS wire check.
+# Cut arrays take the pitch of the deck's spacing rules only with -cut_pitch. At the default the
+# V6 cuts stand 34 nm apart (45 nm needed) and V8 cuts break the GDS wire check, and one pitch of
+# 114 nm keeps every cut layer of a stack clear.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # The SRAMs' M4 supply stripes join the M9 straps that cross them through via stacks.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
