@@ -63,9 +63,9 @@ foreach entry $::sram_clocks {
 # LOCK-UP LATCHES
 # Each lock-up latch opens on the falling edge and drives east_scan[i] against a 260 ps budget
 # from the registers' mean arrival, which the half period leaves short by some 10 ps. Its clock
-# pin moves from its leaf net to the net that feeds that leaf, one level up the tree: about 20 ps
-# before the mean at SS, within the 30 ps that port registers may lie from it. Hold into the
-# latch, which closes on the rising edge, gains as much.
+# pin moves from its leaf net to the net that feeds that leaf, one level up the tree, behind a
+# BUFx2 of its own. Straight on that net the latches came 36 to 38 ps before the mean at SS,
+# beyond the 30 ps that port registers may lie from it; the buffer brings them to about 20 ps.
 foreach inst [$block getInsts] {
     if {![regexp {^u_ctrl[./]u_lockup_[0-9]+$} [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -77,7 +77,12 @@ foreach inst [$block getInsts] {
     set parent [[$leaf_buffer findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
-    puts "cts: [$inst getName] on [$parent getName]"
+    set name [string map {. _ / _} [$inst getName]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    puts "cts: [$inst getName] on [$parent getName] behind ${name}_clock_buffer"
 }
 detailed_placement
 
