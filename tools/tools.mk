@@ -29,6 +29,12 @@ LAYOUT_MAKE  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                OPENROAD_EXE=$(LAYOUT_EXE) \
                NUM_CORES=$(FLOW_THREADS)
 
+# REPAIR
+# The router's own settings for the repair after the clock tree, and its routed repair, which
+# stands in for the ECO's generic repair and routing.
+export REPAIR_SETTINGS = $(MIMODET_ROOT)/tools/repair_settings.tcl
+export ECO_REPAIR      = $(MIMODET_ROOT)/tools/eco_repair.tcl
+
 # PICTURES AND CHECKS
 # Stock OpenROAD draws the pictures and runs the floorplan check on the DEF.
 VIEW_RUN = FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS)
