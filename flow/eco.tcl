@@ -38,43 +38,49 @@ proc report_extracted {title} {
 report_extracted "ECO BEFORE"
 
 # REPAIR
-# Cells that stay are locked, so that only new and resized cells move in legalisation.
+# A repair hook of the tool set's own, where there is one, takes the place of the steps below.
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-# Repair reads the extracted wires of the SPEF; nets that it changes are estimated anew.
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 0
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) ne ""} {
+    remove_fillers
+    source $::env(ECO_REPAIR)
+} else {
+    # Cells that stay are locked, so that only new and resized cells move in legalisation.
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    # Repair reads the extracted wires of the SPEF; nets that it changes are estimated anew.
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin 0
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
     }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# ROUTING OF THE CHANGE
-# Nets whose pins were added, resized or moved lose their wires, and both routers take them anew.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # ROUTING OF THE CHANGE
+    # Nets whose pins were added, resized or moved lose their wires, and both routers take them anew.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
     }
+    global_route -end_incremental
+    detailed_route -output_drc [file rootname $::env(ODB_OUT)]_drc.rpt -verbose 1
 }
-global_route -end_incremental
-detailed_route -output_drc [file rootname $::env(ODB_OUT)]_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

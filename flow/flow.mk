@@ -70,7 +70,7 @@ check-floorplan:
 # The tree, the SRAM clocks and timing repair against the tree's own port budgets.
 cts: $(BUILD_DIR)/4_cts.def
 
-$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/3_place.def $(CTS_SCRIPTS)
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/3_place.def $(CTS_SCRIPTS) $(REPAIR_SETTINGS)
 	$(LAYOUT_MAKE) do-cts
 	ODB=$(LAYOUT_RESULTS)/4_cts.odb DEF=$@ $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/write_def.tcl
 	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk stage-report STAGE=4_cts PARASITICS=placement
@@ -99,7 +99,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/5_route.def $(FINAL_SCRIPTS)
 # result is a layout variant of its own, whose final step and GDS merge are the flow's.
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/mimodet/eco
 
-eco: $(BUILD_DIR)/final.gds $(ECO_SCRIPTS)
+eco: $(BUILD_DIR)/final.gds $(ECO_SCRIPTS) $(ECO_REPAIR)
 	mkdir -p $(ECO_RESULTS)
 	cp $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc $(ECO_RESULTS)/
 	ODB_IN=$(LAYOUT_RESULTS)/6_final.odb SDC_IN=$(LAYOUT_RESULTS)/6_final.sdc FILL_CELLS="$(FILL_CELLS)" \
