@@ -18,6 +18,16 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+
+# FUNCTIONAL MODE
+# The layout constraints leave scan_en free, so the figures above include the scan enable tree at
+# the functional period. Held at 0 as in the functional mode, it leaves the functional paths.
+set_case_analysis 0 [get_ports scan_en]
+puts "functional mode"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 check_placement -verbose
