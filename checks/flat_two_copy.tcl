@@ -44,14 +44,28 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# The outer ports keep the block's budgets against the clock; only the abutment is judged here.
-set inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
-set_input_delay -clock clk -max 300 $inputs
-set_input_delay -clock clk -min 0 $inputs
-set_output_delay -clock clk -max 300 [all_outputs]
-set_output_delay -clock clk -min 0 [all_outputs]
+# OUTER PORTS
+# The outer ports keep the block's budgets, counted from the registers' mean clock arrival as in
+# the block's own constraints; only the abutment is judged here.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+if {[lsearch $outside -reference_pin] < 0} { error "no mean clock arrival for the outer ports" }
+set chain_inputs [get_ports {west_*}]
+set chain_outputs [get_ports {east_*}]
+set stream_inputs [get_ports -quiet {a_* b_*} -filter "direction == input"]
+set stream_outputs [get_ports -quiet {a_* b_*} -filter "direction == output"]
+set_input_delay {*}$outside -max 300 [concat $stream_inputs [get_ports {scan_en test_mode rst_n}]]
+set_input_delay {*}$outside -min 0 [concat $stream_inputs [get_ports {scan_en test_mode rst_n}]]
+set_output_delay {*}$outside -max 300 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+set_input_delay {*}$outside -max 260 $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max 260 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
 # rst_n is asynchronous and resampled by the synchronisers.
-set_false_path -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # ACROSS THE ABUTMENT
 set failures {}
