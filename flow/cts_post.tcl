@@ -96,7 +96,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
-if {[info exists ::env(REPAIR_SETTINGS)] && $::env(REPAIR_SETTINGS) ne ""} { source $::env(REPAIR_SETTINGS) }
 repair_timing_helper
 detailed_placement
 check_placement -verbose

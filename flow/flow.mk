@@ -40,7 +40,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_CONSTRAINTS) $(SYNTH_S
 # each step stays in the results folder, and the DEF serves sign-off and pictures.
 floorplan: $(BUILD_DIR)/2_floorplan.def
 
-$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS)
+$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) $(REPAIR_SETTINGS)
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(BUILD_DIR)/synth.v $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(LAYOUT_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
@@ -70,7 +70,7 @@ check-floorplan:
 # The tree, the SRAM clocks and timing repair against the tree's own port budgets.
 cts: $(BUILD_DIR)/4_cts.def
 
-$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/3_place.def $(CTS_SCRIPTS) $(REPAIR_SETTINGS)
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/3_place.def $(CTS_SCRIPTS)
 	$(LAYOUT_MAKE) do-cts
 	ODB=$(LAYOUT_RESULTS)/4_cts.odb DEF=$@ $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/write_def.tcl
 	$(MAKE) -f $(MIMODET_ROOT)/flow/flow.mk stage-report STAGE=4_cts PARASITICS=placement
