@@ -487,6 +487,10 @@ M1 and M2 carry the rails. Straps run on M8 and M9 only, with via stacks down to
 the SRAMs' M4 power pins. Signals use M1 to M7. Static IR drop is at most 3% per rail, with 2 mW
 added for every SRAM (all 18 are accessed in steady state) on top of the workload's power.
 
+Every via stack keeps its cuts on a 114 nm pitch in both directions, two columns wide. At the cut
+layers' default spacing the V6 cuts stood 34 nm apart, against the 45 nm that the rules ask, and
+V8 cuts broke the GDS wire check.
+
 
 Clock tree
 ==========
@@ -497,6 +501,11 @@ their gates in the interface strip, and are balanced with the flops. Clock gates
 on qr and on each SRAM. More than half of the registers sit behind lane gates, and a gate costs 37
 to 56 ps at SS, so every leaf branch passes one gate stage (an always-enabled gate where the branch
 has no enable). The mean arrival then stays with the port registers.
+
+The lock-up latches open on the falling edge, so east_scan leaves half a period after the
+registers and needs its clock somewhat early to meet its 260 ps output budget. Each latch is
+clocked from the net one level up the tree, behind a BUFx2 of its own, which puts it about 13 ps
+before the mean at SS, inside the 30 ps that port registers may lie from it.
 
 
 Test
