@@ -87,5 +87,11 @@ check_placement
 
 report_extracted "ECO AFTER"
 
+source [file join [file dirname [info script]] vt_recover.tcl]
+puts "VT RECOVERY AFTER"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
 write_db $::env(ODB_OUT)
 write_sdc $::env(SDC_OUT)

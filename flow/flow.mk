@@ -20,7 +20,7 @@ FLOORPLAN_SCRIPTS := $(addprefix $(MIMODET_ROOT)/flow/,config.mk floorplan_stage
 PLACE_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,place_post.tcl scan_stitch.tcl)
 CTS_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,cts_pre.tcl cts_post.tcl)
 FINAL_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,final_pre.tcl)
-ECO_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,eco.tcl)
+ECO_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,eco.tcl vt_recover.tcl)
 
 .PHONY: synth floorplan place place-report place-image check-floorplan cts route final eco \
         stage-report route-image
