@@ -15,8 +15,8 @@ include $(MIMODET_ROOT)/tools/equivalence.mk
 export SIM_RUN SIM_NETLIST_RUN
 
 # LAYOUTS
-# Scan, Vt and utilisation are checked on the placed layout that CI builds. The clock and the two
-# copies need the tree and the extracted parasitics of the routed layout.
+# Scan and utilisation are checked on the placed layout that CI builds, the Vt share on the final
+# one. The clock and the two copies need the tree and the extracted parasitics of the routed layout.
 LAYOUT_RESULTS ?= $(BUILD_DIR)/results/asap7/mimodet/base
 CHECK_LAYOUT   ?= $(BUILD_DIR)/3_place.def
 FINAL_LAYOUT   ?= $(BUILD_DIR)/final.def
@@ -31,8 +31,8 @@ UTILISATION_LIMIT ?= 0.75
 .PHONY: checks checks-routed check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion-delay \
         check-port-skew check-flat-two-copy
 
-checks: check-scan-shift check-reset-x check-vt-share check-utilisation
-checks-routed: check-insertion-delay check-port-skew check-flat-two-copy
+checks: check-scan-shift check-reset-x check-utilisation
+checks-routed: check-vt-share check-insertion-delay check-port-skew check-flat-two-copy
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -57,8 +57,9 @@ check-reset-x:
 	$(CHECKS)/reset_x $(DESIGN_JSON) $(CHECK_DIR)/reset_x $(RESET_X_NETLIST)
 
 # LAYOUT FIGURES
+# Repair adds SLVT cells up to the last stage, so the share is judged on the final layout.
 check-vt-share:
-	DEF=$(CHECK_LAYOUT) $(CHECK_OPENROAD) $(CHECKS)/vt_share.tcl
+	DEF=$(FINAL_LAYOUT) $(CHECK_OPENROAD) $(CHECKS)/vt_share.tcl
 
 check-utilisation:
 	DEF=$(CHECK_LAYOUT) UTILISATION_LIMIT=$(UTILISATION_LIMIT) $(CHECK_OPENROAD) $(CHECKS)/utilisation.tcl
