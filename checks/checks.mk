@@ -15,7 +15,7 @@ include $(MIMODET_ROOT)/tools/equivalence.mk
 export SIM_RUN SIM_NETLIST_RUN
 
 # LAYOUTS
-# Scan and utilisation are checked on the placed layout that CI builds, the Vt share on the final
+# Utilisation is checked on the placed layout that CI builds, scan and the Vt share on the final
 # one. The clock and the two copies need the tree and the extracted parasitics of the routed layout.
 LAYOUT_RESULTS ?= $(BUILD_DIR)/results/asap7/mimodet/base
 CHECK_LAYOUT   ?= $(BUILD_DIR)/3_place.def
@@ -31,8 +31,8 @@ UTILISATION_LIMIT ?= 0.75
 .PHONY: checks checks-routed check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion-delay \
         check-port-skew check-flat-two-copy
 
-checks: check-scan-shift check-reset-x check-utilisation
-checks-routed: check-vt-share check-insertion-delay check-port-skew check-flat-two-copy
+checks: check-reset-x check-utilisation
+checks-routed: check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -40,14 +40,12 @@ define write_netlist
 	DEF=$< NETLIST=$@ $(CHECK_OPENROAD) $(CHECKS)/write_netlist.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
 endef
 
-$(CHECK_DIR)/netlist/layout.v: $(CHECK_LAYOUT) $(CHECKS)/write_netlist.tcl
-	$(write_netlist)
-
 $(CHECK_DIR)/netlist/final.v: $(FINAL_LAYOUT) $(CHECKS)/write_netlist.tcl
 	$(write_netlist)
 
 # SCAN SHIFT
-check-scan-shift: $(CHECK_DIR)/netlist/layout.v
+# The chains are shifted on the final netlist, with the tree, hold buffers and ECO in place.
+check-scan-shift: $(CHECK_DIR)/netlist/final.v
 	$(CHECKS)/scan_shift $< $(CHECK_DIR)/scan_shift
 
 # RESET FROM X
