@@ -13,17 +13,26 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Placement v2`_            6929ac5    placement    116,319    -261.0      -1,395.0   -0.7      n/a    18,999
 `Route run 8`_             6929ac5    routed       127,486    +5.7        0.0        +6.4      0      21,906
 `Route run 13`_            6929ac5    ECO          127,486    -2.2        -0.008     +9.6      0      n/a
-`Release`_ placed          bd356ef    placement    127,614    -296.3      -2,120.5   -0.7      n/a    20,385
-`Release`_ clock tree      bd356ef    clock tree   127,614    -73.9       -47.6      +1.3      n/a    21,423
-`Release`_ routed          bd356ef    routed       127,614    -8.9        -0.113     +7.9      0      21,883
-`Release`_ ECO             bd356ef    ECO          127,614    -7.2        -0.018     +7.9      0      21,883
+`First sign-off`_ placed   bd356ef    placement    127,614    -296.3      -2,120.5   -0.7      n/a    20,385
+`First sign-off`_ tree     bd356ef    clock tree   127,614    -73.9       -47.6      +1.3      n/a    21,423
+`First sign-off`_ routed   bd356ef    routed       127,614    -8.9        -0.113     +7.9      0      21,883
+`First sign-off`_ ECO      bd356ef    ECO          127,614    -7.2        -0.018     +7.9      0      21,883
+`Closure`_ default price   a4c2053    routed       127,614    -18.5       -1.780     -1.4      0      21,855
+`Closure`_ default price   a4c2053    ECO          127,614    -9.1        -0.110     +4.5      0      n/a
+`Closure`_ price 10        a4c2053    ECO          127,614    -10.3       -0.090     +9.0      0      n/a
+`Release`_ placed          c4883f1    placement    127,614    -246.2      -1,675.4   -0.5      n/a    20,441
+`Release`_ clock tree      c4883f1    clock tree   127,614    -32.1       -7.8       +1.7      n/a    21,355
+`Release`_ routed          c4883f1    routed       127,614    +0.1        0.0        +6.7      0      21,956
+`Release`_ ECO             c4883f1    ECO          127,614    +0.9        0.0        +9.7      0      21,989
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
 layout constraints, which leave scan_en free so that shift paths are timed too. Cells are those of
 the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
 extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
-release run (96 in run 13), which detailed routing cleared with no violation. Records:
+first sign-off run (96 in run 13, 52 in the release run), which detailed routing cleared with no
+violation. The closure rows with a price are runs of the same commit with the router's repair
+price set as in tools/repair_settings.tcl, which the release adopted. Records:
 
 - `First synthesis`_ (trial_synthesis.rst)
 - `Area reduction`_ (area_reduction.rst)
@@ -31,7 +40,9 @@ release run (96 in run 13), which detailed routing cleared with no violation. Re
 - `Placement v2`_ (placement_v2.rst)
 - `Clock tree, routing and the grid`_ (clock_tree_and_route.rst), runs 3 to 13
 - `Testbench, coverage and mutants`_ (function_checks.rst)
-- `Release`_ (release.rst), the flow and the sign-off run on the last RTL
+- `First sign-off`_ (first_signoff.rst), the flow and the first whole sign-off run on the last RTL
+- `Closure`_ (closure.rst), the grid's vias, the lock-up latches, setup and the Vt share
+- `Release`_ (release.rst), the flow and the whole sign-off run on the released layout
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -41,4 +52,6 @@ release run (96 in run 13), which detailed routing cleared with no violation. Re
 .. _Route run 13: clock_tree_and_route.rst
 .. _Clock tree, routing and the grid: clock_tree_and_route.rst
 .. _Testbench, coverage and mutants: function_checks.rst
+.. _First sign-off: first_signoff.rst
+.. _Closure: closure.rst
 .. _Release: release.rst

@@ -1,9 +1,10 @@
-Release run
-===========
+First whole sign-off run
+========================
 
-The release run builds the RTL of commit ``c170708`` with the flow of commit ``6e19412`` from a clean
-build folder to the ECO'd GDS (``make eco``, 18 minutes at 8 threads), then runs the whole sign-off
-command on it (``signoff run signoff/mimodet.toml -j 4``) and the project's own checks.
+The first whole sign-off run built the RTL of commit ``c170708`` with the flow of commit
+``6e19412`` from a clean build folder to the ECO'd GDS (``make eco``, 18 minutes at 8 threads),
+then ran the whole sign-off command on it (``signoff run signoff/mimodet.toml -j 4``) and the
+project's own checks. Its misses were closed in closure.rst, and release.rst gives the run after.
 
 Flow
 ----
