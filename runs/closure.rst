@@ -88,7 +88,7 @@ Hold stayed at +9.68 ps. The flow aims at 28%, which release.rst gives.
 What stays open
 ---------------
 
-- The routed worst slack is under 1 ps in the flow's timing; sign-off's timing decides
+- The routed worst slack is under 1 ps in the flow's timing; sign-off's timing reads +6.4 ps
   (release.rst).
 - The minsearch and rotate stages stay the longest logic in the block; a further cut of the period
   would need them rebalanced in the RTL.
