@@ -8,34 +8,34 @@ hold the channel buffer, two ping-pong banks of Q, R and reciprocals, and the ve
 
 ![Routed layout: the 18 SRAMs in nine facing pairs along the north edge, M5 (green) and M7 (violet) routing](runs/layout.png)
 
-**Status: not signed off.** The design is complete at full size, passes its testbench, and is
-routed to GDS with no router violation. The whole sign-off run on that layout ends SIGNOFF FAIL:
-25 checks pass, 6 do not apply, and three fail: setup slack by 3.9 ps on two endpoints, DRC on
-12,472 V6 spacing markers in the power grid's via arrays, and the record of figures, which has no
-reference row yet. Each miss is listed in signoff/pending with its figure.
+**Status: signed off.** The whole sign-off run on the layout of commit c4883f1 ends SIGNOFF PASS:
+27 checks pass and 7 do not apply (lock, frozen, antenna, rebuilt, levels, faults, and record,
+which that run wrote). Setup closes by 6.4 ps at SS in sign-off's timing, hold by 9.9 ps at FF.
+The open weaknesses are listed under Open items below and in runs/release.rst.
 
 ## Targets
 
-Figures come from the release run (runs/release.rst) on commit 6e19412 unless a row says otherwise.
+Figures come from the release run (runs/release.rst): the layout of commit c4883f1 (RTL of commit
+c170708) through the whole sign-off command, unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 740.7 ps, setup slack >= 0 | -3.9 ps in func at SS (2 of 43,580 endpoints, in rotate); +61 ps func FF; +2,180 ps shift | sign-off slack |
-| Hold at FF | slack >= 0 | +8.1 ps at FF and +24.4 ps at SS, both modes | sign-off slack |
+| Core clock at SS (0.63 V, 100 C) | 740.7 ps, setup slack >= 0 | +6.4 ps in func at SS (qr's row MAC), +25.7 ps at the outputs; +45.2 ps func FF; +2,155 ps shift | sign-off slack |
+| Hold at FF | slack >= 0 | +9.9 ps at FF and +25.1 ps at SS, both modes | sign-off slack |
 | Decision latency, FIFO read to output register | at most 40 cycles | 38 | testbench workload run |
 | Throughput, cycles per 1000 vectors x lanes | at most 60,600 | 60,000 (6,000 x 10 lanes) | testbench workload run |
-| Standard cells | about 82,000 | 127,614 synthesized at LANES = 10 (151,902 after layout repair) | runs/lane_count.rst, runs/release.rst |
-| Outline | 2:1 at 63% | 373.46 x 186.84 um, 65.3% after routing | floorplan check, checks/utilisation |
-| Clock insertion delay at SS | at most 380 ps | 309.3 ps (u_bank/u_ram_b2) | checks/insertion_delay |
-| Port-register skew | within 30 ps of the mean | 38.4 ps at the lock-up latches by the project's check (other port registers within 8 ps); the sign-off clocks check passes at 34.4 ps against its own bar | checks/port_skew, sign-off clocks |
-| SLVT share | at most 32% of instances | 26.2% | checks/vt_share on the final layout |
-| Static IR drop per rail | at most 3% | 1.42% (9.95 mV) at the workload's 116.7 mW, 44.1 mW of it in the SRAMs | sign-off ir and power |
+| Standard cells | about 82,000 | 127,614 synthesized at LANES = 10 (151,729 after layout repair) | runs/lane_count.rst, runs/release.rst |
+| Outline | 2:1 at 63% | 373.46 x 186.84 um, 68% by cells and SRAMs after routing | floorplan check, checks/utilisation |
+| Clock insertion delay at SS | at most 380 ps | 303.3 ps (u_bank/u_ram_b2) | checks/insertion_delay |
+| Port-register skew | within 30 ps of the mean | 11.8 ps at SS (lock-up latch 5), 6.8 ps at FF; sign-off clocks 9.3 ps | checks/port_skew, sign-off clocks |
+| SLVT share | at most 32% of instances | 28.0% of 151,729 cells on the final layout | checks/vt_share |
+| Static IR drop per rail | at most 3% | VSS 1.67% (11.7 mV), VDD 0.38%, at the workload's 117.6 mW, 44.1 mW of it in the SRAMs | sign-off ir and power |
 | Signal layers | M1 to M7 | M2 to M7 (no signal wire on M8 or M9) | sign-off routing |
 | Router DRC and routing | none | 0 router violations; sign-off routing passes | sign-off routing |
-| Layout DRC | none beyond a stock block's | 12,472 V6 spacing markers (V6.S.1-2-3) in the grid's via arrays, on 145 of 722 windows | sign-off drc |
-| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 101 ps, hold 83 ps; scan hold 401 ps (FF) | checks/flat_two_copy |
+| Layout DRC | none beyond a stock block's | 0 markers beyond the 16 rules that stock blocks break, on the 145 windows that the deck samples | sign-off drc |
+| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 80.9 ps (SS), hold 87.4 ps (FF); scan setup 38.1 ps, hold 426.6 ps | checks/flat_two_copy |
 | Equivalence, placed netlist to RTL | proved | proved | tools/equivalence.sh |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; slack, drc and record fail | runs/release.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 pass, 7 not applicable | runs/release.rst |
 
 ## Layout
 
@@ -66,7 +66,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 tools/README.rst, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, KLayout,
 Verilator and Python 3 with NumPy.
 
-    make ci              # the test command (about 70 minutes): model tests, function checks, flow to GDS, layout gate, equivalence
+    make ci              # the test command (about 75 minutes): model tests, function checks, flow to GDS, layout gate, equivalence
     make signoff         # everything from a clean build to the ECO'd GDS, the whole sign-off run, the project checks
     make bench           # the testbench in every run, through the sign-off command
     make eco             # synthesis, floorplan, placement, clock tree, routing, GDS and the ECO into build/mimodet
@@ -77,8 +77,21 @@ Verilator and Python 3 with NumPy.
 `build/` is the output folder; it is not part of the repository.
 
 CI leaves out the sign-off command's routing check (opens, shorts and a fresh router check),
-which took 114 minutes on the release layout and passed there; CI holds the router's own final
+which took 88 minutes in the release run and passed there; CI holds the router's own final
 violation count to zero instead, and make signoff runs the full routing check.
+
+## Open items
+
+- Five mutants survive the testbench (runs/function_checks.rst). Four change no specified
+  behaviour by the reasoning given there; ctrl's lane-activity count stuck at 1 keeps every lane
+  clock gate open, which no port shows, and has no test.
+- The two-copy run reads paths inside a copy up to 22 ps worse than sign-off reads the block
+  (FAx1 carry arcs about 14 ps slower each); the abutment itself meets with 38 ps or more. The
+  cause is not found (runs/release.rst).
+- The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst), and the placed
+  design meets the period only after the repair that follows the clock tree (-228.5 ps placed
+  before any repair, -32.1 ps after the tree).
+- The setup margin is 6.4 ps at SS in sign-off's timing.
 
 RTL freeze: the RTL is frozen at commit c170708. A later RTL change needs a report, a review finding
 or a failing test that asks for it.
