@@ -57,7 +57,7 @@ south edge; the chain ports sit on the west and east edges at equal heights. The
 | flow/ | floorplan, pins, power grid, scan, clock tree, routing, ECO and picture scripts |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | checks/ | the project's own checks beyond the sign-off command |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| signoff/ | sign-off configuration and the locked limits; a pending list (signoff/pending) holds any miss that is not yet met, and there is none at the release |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
