@@ -27,9 +27,9 @@ read_lef [list $platform_dir/lef/asap7_tech_1x_201209.lef \
     $platform_dir/lef/fakeram_256x128.lef]
 
 # CELLS
-# The platform's small-drive bars, scan flops and clock gates (both placed later or by hand), and
-# flops without a scan twin of the same output polarity (DFFHQx4, DFFLQx4 have Q; the scan flops only QN).
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# The one list of flow/dont_use.cells (exported by flow.mk): the platform's weak drives, scan flops and
+# clock gates (placed later or by hand), and flops without a scan twin of the same output polarity.
+set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # REGISTERS
