@@ -81,3 +81,7 @@ max = 40
 figure = "lane_cycles_per_kvector"  # one vector per 60/LANES cycles, sustained
 value = "bench_cycles_per_kvector * bench_lanes"
 max = 60600
+
+[[goal]]
+figure = "die_area_um2"             # 2:1 outline at 63% starting utilisation of cells and SRAMs
+max = 70000
