@@ -21,12 +21,15 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
-# Scan flops are put in by script and clock gates come from the RTL, so repair uses neither;
-# DFFHQx4 and DFFLQx4 have no scan twin. The platform sets this list, so it is overridden here.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# DON'T USE
+# One list, in dont_use.cells, binds every stage that inserts or resizes cells. The platform sets
+# this variable, so it is overridden here; the floorplan's own repair runs before any of the
+# flow's set_dont_use calls, so dont_use.tcl applies the list ahead of it.
+FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG)))
+override export DONT_USE_CELLS = $(strip $(shell grep -v '^\#' $(FLOW_DIR)/dont_use.cells))
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 
 # FLOORPLAN
-FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG)))
 # A first outline from the netlist; floorplan.tcl replaces it with the snapped 2:1 outline.
 export CORE_UTILIZATION   = 63
 export CORE_ASPECT_RATIO  = 0.5

@@ -18,7 +18,7 @@ read_db $::env(ODB_IN)
 read_sdc $::env(SDC_IN)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+source [file join [file dirname [file normalize [info script]]] dont_use.tcl]
 define_process_corner -ext_model_index 0 X
 set spef [file rootname $::env(ODB_OUT)].spef
 

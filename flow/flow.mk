@@ -8,6 +8,8 @@ FILL_CELLS   ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R F
 FLOW_SDC     ?= $(MIMODET_ROOT)/constraints/func.sdc
 LAYOUT_SDC   ?= $(MIMODET_ROOT)/constraints/layout.sdc
 export LAYOUT_SDC
+# The one don't-use list, for synthesis and the flow's own scripts (the layout flow reads it in config.mk).
+export DONT_USE_CELLS := $(strip $(shell grep -v '^\#' $(MIMODET_ROOT)/flow/dont_use.cells))
 
 include $(MIMODET_ROOT)/tools/tools.mk
 
@@ -16,11 +18,11 @@ LAYOUT_LOGS    = $(BUILD_DIR)/logs/asap7/mimodet/base
 RTL_FILES     := $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[1], f) for f in json.load(open(sys.argv[2]))["files"]))' $(MIMODET_ROOT) $(DESIGN_JSON) 2>/dev/null)
 CONSTRAINTS   := $(wildcard $(MIMODET_ROOT)/constraints/*.sdc)
 SYNTH_CONSTRAINTS := $(FLOW_SDC) $(MIMODET_ROOT)/constraints/interface.sdc
-FLOORPLAN_SCRIPTS := $(addprefix $(MIMODET_ROOT)/flow/,config.mk floorplan_stage.tcl floorplan.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(MIMODET_ROOT)/flow/,config.mk dont_use.cells dont_use.tcl floorplan_stage.tcl floorplan.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,place_post.tcl scan_stitch.tcl)
 CTS_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,cts_pre.tcl cts_post.tcl)
 FINAL_SCRIPTS     := $(addprefix $(MIMODET_ROOT)/flow/,final_pre.tcl)
-ECO_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,eco.tcl vt_recover.tcl)
+ECO_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,eco.tcl vt_recover.tcl dont_use.tcl dont_use.cells)
 
 .PHONY: synth floorplan place place-report place-image check-floorplan cts route final eco \
         stage-report route-image
@@ -28,7 +30,7 @@ ECO_SCRIPTS       := $(addprefix $(MIMODET_ROOT)/flow/,eco.tcl vt_recover.tcl)
 # SYNTHESIS
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT)
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT) $(MIMODET_ROOT)/flow/dont_use.cells
 	mkdir -p $(BUILD_DIR)/synth
 	$(call write_rtl_sources,$(BUILD_DIR)/synth/rtl_sources.tcl)
 	/usr/bin/time -f 'synth: %e s, %M kB' $(SYNTH_RUN) $(BUILD_DIR)/synth/rtl_sources.tcl $(BUILD_DIR)/synth > $(BUILD_DIR)/synth/synth.log 2>&1 \

@@ -38,6 +38,9 @@ foreach inst $slvt {
     if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} $master_name]} continue
     set twin [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master_name]
     if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $twin]} { set barred 1 } }
+    if {$barred} continue
     set slack 1e9
     set clock_driver 0
     foreach iterm [$inst getITerms] {
