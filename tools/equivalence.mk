@@ -9,9 +9,10 @@ SIM_NETLIST_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify
 FLAT_TIMING_RUN = laypnr -exit -no_init -threads $(CHECK_THREADS)
 
 # EQUIVALENCE
-# eqcheck proves the last netlist of the flow equal to the RTL, with scan_en held at 0. It refuses
+# eqcheck proves the last netlist of the flow equal to the RTL, with scan_en held at 0: the ECO'd
+# final layout, after scan stitching, the tree, every repair, the Vt recovery and the ECO. It refuses
 # paths through the build link, so tools/equivalence.sh resolves its folder first.
-EQUIV_LAYOUT ?= $(BUILD_DIR)/3_place.def
+EQUIV_LAYOUT ?= $(BUILD_DIR)/final.def
 EQUIV_DIR    ?= $(CHECK_DIR)/equivalence
 EQUIV_BUDGET ?= 3600
 EQUIV_HINTS  ?= $(BUILD_DIR)/synth/stages
