@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
-.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture signoff clean
+.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture signoff release clean
 
 all: final
 
@@ -31,13 +31,12 @@ early: $(BUILD_DIR)/3_place.def
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/3_place.def --out build/signoff/early
 
 # ROUTED DESIGN
-# Legal placement and macros, connected supplies, constraints that match and constrain
-# everything, and slack in both modes; a miss passes only where signoff/pending lists it. The
-# sign-off routing check runs in make signoff only: on the release layout it had not reported
-# within 80 minutes, so CI holds the router's own final count to zero instead.
-layout-gate: route-gate
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,macros,grid,sdc,constrained,exceptions,slack \
-	    --out build/signoff/layout
+# Legal placement, connected supplies and no don't-use cell on the final layout, and the router's
+# own violation count held to zero. Slack, constraints and the routing check on the routed layout
+# are judged by the whole sign-off run of make signoff; in CI they took 50 minutes and repeated
+# the early run's constraint checks.
+layout-gate: route-gate check-dont-use
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,grid --out build/signoff/layout
 
 route-gate:
 	for log in $(LAYOUT_LOGS)/5_2_route.log $(LAYOUT_LOGS)/7_eco.log; do \
@@ -54,7 +53,8 @@ picture: $(BUILD_DIR)/final.gds
 	GDS=$(BUILD_DIR)/final.gds PNG=$(BUILD_DIR)/layout.png WIDTH=600 klayout -zz -r flow/gds_image.py
 
 # CONTINUOUS INTEGRATION
-# The function checks and the layout run side by side.
+# The function checks and the layout run side by side. The early sign-off of the placed layout runs
+# beside the tree and routing, and the equivalence proof of the final netlist beside the layout gate.
 ci: model-test-quick
 	$(MAKE) -j 2 ci-function ci-layout
 
@@ -63,18 +63,21 @@ ci-function:
 
 ci-layout:
 	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) eco
-	$(MAKE) layout-gate
-	$(MAKE) equivalence
+	$(MAKE) -j 2 early eco
+	$(MAKE) -j 2 layout-gate equivalence
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the ECO included, then the whole sign-off run and the
-# project's own checks. Failures here are the next work.
+# Every level from a clean build to GDS, the ECO included, then the whole sign-off run, the
+# equivalence proof of the final netlist and the project's own checks. SIGNOFF_FLAGS=--release
+# (make release) holds the run to the release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) model-test checks checks-routed
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) model-test equivalence checks checks-routed
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf build/mimodet build/signoff build/checks

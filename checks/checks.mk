@@ -28,11 +28,11 @@ CLOCK_TREE_BUILT ?= 1
 # Highest share of the outline taken by cells and SRAMs; the floorplan starts at 63%.
 UTILISATION_LIMIT ?= 0.75
 
-.PHONY: checks checks-routed check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion-delay \
+.PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion-delay \
         check-port-skew check-flat-two-copy
 
 checks: check-reset-x check-utilisation
-checks-routed: check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy
+checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -42,6 +42,14 @@ endef
 
 $(CHECK_DIR)/netlist/final.v: $(FINAL_LAYOUT) $(CHECKS)/write_netlist.tcl
 	$(write_netlist)
+
+# DON'T-USE CELLS
+# No master of the flow's don't-use list may stand in the final layout, except the filler cells and
+# the scan flops and clock gates that the scan swap and the RTL put in under the netlist's names.
+DONT_USE_LIST ?= $(MIMODET_ROOT)/flow/dont_use.cells
+check-dont-use:
+	python3 $(CHECKS)/dont_use.py --list $(DONT_USE_LIST) --fill "$(FILL_CELLS)" --by-script "SDF* ICG*" \
+	    --synth $(BUILD_DIR)/synth.v $(FINAL_LAYOUT)
 
 # SCAN SHIFT
 # The chains are shifted on the final netlist, with the tree, hold buffers and ECO in place.
