@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
-.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture signoff clean
+.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture unit-picture signoff clean
 
 all: final
 
@@ -52,6 +52,13 @@ route-gate:
 # A small picture of the streamed layout for the README: cell outlines, M5 and M7.
 picture: $(BUILD_DIR)/final.gds
 	GDS=$(BUILD_DIR)/final.gds PNG=$(BUILD_DIR)/layout.png WIDTH=600 klayout -zz -r flow/gds_image.py
+
+# The standard cells of the final layout coloured by unit, with the SRAMs, the pins and a legend,
+# and no routing. runs/units.png is drawn by this target.
+UNIT_PICTURE ?= $(BUILD_DIR)/unit.png
+unit-picture: $(BUILD_DIR)/final.def
+	DEF=$< PNG=$(UNIT_PICTURE) FLOW_HOME=$(FLOW_HOME) WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    klayout -zz -r flow/unit_image.py
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side.
