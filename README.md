@@ -75,6 +75,9 @@ Verilator and Python 3 with NumPy.
     make cases           # regenerate tests/cases from the model
 
 `build/` is the output folder; it is not part of the repository.
+A stage reruns when the content of its inputs changes, not on file dates, so a new checkout over
+a kept build folder reruns nothing (runs record "Stage rebuilds by content"). `tests/stage_rebuilds`
+checks this with `make -n` on a copy of a finished layout.
 
 CI leaves out the sign-off command's routing check (opens, shorts and a fresh router check),
 which took 88 minutes in the release run and passed there; CI holds the router's own final
