@@ -35,6 +35,7 @@ LAYOUT_MAKE  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 export REPAIR_SETTINGS = $(MIMODET_ROOT)/tools/repair_settings.tcl
 export ECO_REPAIR      = $(MIMODET_ROOT)/tools/eco_repair.tcl
 
-# PICTURES AND CHECKS
-# Stock OpenROAD draws the pictures and runs the floorplan check on the DEF.
+# PICTURES, CHECKS AND EXTRACTION
+# Stock OpenROAD draws the pictures, runs the floorplan check on the DEF and extracts the views'
+# parasitics as sign-off does.
 VIEW_RUN = FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS)
