@@ -5,11 +5,12 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
-.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture signoff clean
+.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture signoff views clean
 
 all: final
 
 include flow/flow.mk
+include flow/views.mk
 include checks/checks.mk
 
 # MODEL

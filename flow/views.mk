@@ -1,0 +1,63 @@
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlists, parasitics, timing models and standalone constraints of the final
+# ECO'd layout, for a top that instantiates the block. Every view is written anew from the layout.
+VIEWS_DIR     ?= $(MIMODET_ROOT)/build/views
+VIEWS_WORK     = $(VIEWS_DIR)/work
+VIEWS_LOGS     = $(VIEWS_DIR)/logs
+VIEWS_ODB      = $(BUILD_DIR)/results/asap7/mimodet/eco/6_final.odb
+VIEWS_SPEF     = $(VIEWS_DIR)/spef/mimodet_SS.spef
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+
+# Signals route on M1 to M7, and the grid's straps on M8 and M9 are the supply pins.
+VIEWS_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7
+VIEWS_STRAPS   := M8 M9
+
+# Each step writes its own log, ending with its time, and shows the log's tail if it fails.
+VIEWS_STEP = step() { name=$$1; shift; \
+    /usr/bin/time -f "$$name: %e s, %M kB" env "$$@" > $(VIEWS_LOGS)/$$name.log 2>&1 \
+        || { tail -20 $(VIEWS_LOGS)/$$name.log; echo "views: $$name failed"; return 1; }; \
+    tail -1 $(VIEWS_LOGS)/$$name.log; }
+
+.PHONY: views
+
+views:
+	for file in $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(VIEWS_ODB); do \
+	    test -s $$file || { echo "views: missing $$file"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS) $(VIEWS_DIR)/lef $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib $(VIEWS_DIR)/sdc
+
+# GDS
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/mimodet.gds
+
+# ABSTRACT AND NETLISTS
+	@$(VIEWS_STEP); step layout ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	    $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/views_layout.tcl
+	$(PYTHON) $(MIMODET_ROOT)/flow/views_lef.py $(VIEWS_WORK)/occupied.lef $(VIEWS_WORK)/detailed.lef \
+	    $(VIEWS_DIR)/lef/mimodet.lef --obstruct $(VIEWS_OBSTRUCT) --straps $(VIEWS_STRAPS)
+
+# PARASITICS
+# The kit's extraction rules have one RC corner, so SS, TT and FF are one extraction under
+# three names. The router's own extraction differs from sign-off's (tools/README.rst), so
+# stock OpenROAD extracts the DEF as sign-off does.
+	@$(VIEWS_STEP); step spef DEF=$(BUILD_DIR)/final.def SPEF=$(VIEWS_SPEF) $(VIEW_RUN) $(MIMODET_ROOT)/flow/views_spef.tcl
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/spef/mimodet_TT.spef
+	cp $(VIEWS_SPEF) $(VIEWS_DIR)/spef/mimodet_FF.spef
+
+# CONSTRAINTS
+# One session for each mode and corner, with that corner's libraries alone.
+	@$(VIEWS_STEP); for corner in $(VIEWS_CORNERS); do for mode in $(VIEWS_MODES); do \
+	    step sdc_$${mode}_$$corner ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) CORNER=$$corner \
+	        MODE_SDC=$(MIMODET_ROOT)/constraints/$$mode.sdc SDC_OUT=$(VIEWS_DIR)/sdc/mimodet_$${mode}_$$corner.sdc \
+	        SDC_OUT_LIBERTY=$(VIEWS_WORK)/$${mode}_$${corner}_unclocked.sdc \
+	        $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/views_sdc.tcl || exit 1; \
+	done; done
+
+# TIMING MODELS
+	@$(VIEWS_STEP); for corner in $(VIEWS_CORNERS); do \
+	    step liberty_$$corner ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) CORNER=$$corner \
+	        SDC=$(VIEWS_WORK)/func_$${corner}_unclocked.sdc LIBERTY=$(VIEWS_DIR)/lib/mimodet_$$corner.lib \
+	        $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/views_liberty.tcl || exit 1; \
+	done
+
