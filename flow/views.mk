@@ -8,10 +8,16 @@ VIEWS_ODB      = $(BUILD_DIR)/results/asap7/mimodet/eco/6_final.odb
 VIEWS_SPEF     = $(VIEWS_DIR)/spef/mimodet_SS.spef
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
+VIEWS_STA      = sta -no_init -exit
 
 # Signals route on M1 to M7, and the grid's straps on M8 and M9 are the supply pins.
 VIEWS_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7
 VIEWS_STRAPS   := M8 M9
+
+# Ports that the functional mode gives no arc: scan_en and test_mode are held at 0, and rst_n
+# has a one-period bound but no hold requirement.
+VIEWS_NO_ARCS := scan_en test_mode
+VIEWS_NO_HOLD := rst_n
 
 # Each step writes its own log, ending with its time, and shows the log's tail if it fails.
 VIEWS_STEP = step() { name=$$1; shift; \
@@ -61,3 +67,14 @@ views:
 	        $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/views_liberty.tcl || exit 1; \
 	done
 
+# READ BACK
+	@$(VIEWS_STEP); step check_lef LEF=$(VIEWS_DIR)/lef/mimodet.lef NETLIST=$(VIEWS_DIR)/mimodet.v \
+	    OBSTRUCT="$(VIEWS_OBSTRUCT)" STRAPS="$(VIEWS_STRAPS)" $(VIEW_RUN) $(MIMODET_ROOT)/flow/views_lef_check.tcl
+	@$(VIEWS_STEP); for corner in $(VIEWS_CORNERS); do \
+	    step check_liberty_$$corner LIBERTY=$(VIEWS_DIR)/lib/mimodet_$$corner.lib \
+	        NO_ARCS="$(VIEWS_NO_ARCS)" NO_HOLD="$(VIEWS_NO_HOLD)" $(VIEWS_STA) $(MIMODET_ROOT)/flow/views_liberty_check.tcl || exit 1; \
+	    for mode in $(VIEWS_MODES); do \
+	        step check_sdc_$${mode}_$$corner CORNER=$$corner NETLIST=$(VIEWS_DIR)/mimodet.v \
+	            SDC=$(VIEWS_DIR)/sdc/mimodet_$${mode}_$$corner.sdc $(VIEWS_STA) $(MIMODET_ROOT)/flow/views_sdc_check.tcl || exit 1; \
+	    done; \
+	done
