@@ -70,12 +70,13 @@ ci-layout:
 	$(MAKE) equivalence
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the ECO included, then the whole sign-off run and the
-# project's own checks. Failures here are the next work.
+# Every level from a clean build to GDS, the ECO included, then the whole sign-off run, the
+# project's own checks and the hand-off views. Failures here are the next work.
 signoff:
 	$(MAKE) eco
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) model-test checks checks-routed
+	$(MAKE) views
 
 clean:
 	rm -rf build/mimodet build/signoff build/checks

@@ -43,6 +43,7 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `First sign-off`_ (first_signoff.rst), the flow and the first whole sign-off run on the last RTL
 - `Closure`_ (closure.rst), the grid's vias, the lock-up latches, setup and the Vt share
 - `Release`_ (release.rst), the flow and the whole sign-off run on the released layout
+- `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -55,3 +56,4 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _First sign-off: first_signoff.rst
 .. _Closure: closure.rst
 .. _Release: release.rst
+.. _Hand-off views: views.rst

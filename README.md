@@ -67,10 +67,11 @@ tools/README.rst, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform,
 Verilator and Python 3 with NumPy.
 
     make ci              # the test command (about 75 minutes): model tests, function checks, flow to GDS, layout gate, equivalence
-    make signoff         # everything from a clean build to the ECO'd GDS, the whole sign-off run, the project checks
+    make signoff         # everything from a clean build to the ECO'd GDS, the whole sign-off run, the project checks, the views
     make bench           # the testbench in every run, through the sign-off command
     make eco             # synthesis, floorplan, placement, clock tree, routing, GDS and the ECO into build/mimodet
     make checks checks-routed   # the project's own checks
+    make views           # hand-off views of the final layout (GDS, LEF, netlists, SPEF, Liberty, SDC) into build/views
     make model-test      # the full model tests (about 5 minutes)
     make cases           # regenerate tests/cases from the model
 
