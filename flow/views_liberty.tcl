@@ -2,7 +2,8 @@ source [file join [file dirname [file normalize [info script]]] views_load.tcl]
 
 # CONSTRAINTS
 # The functional mode's standalone constraints of this corner, without a driving cell on the
-# clock port: the timing model counts that cell's delay into every arc.
+# clock port, whose delay a timing model can count into every arc. The router's model came out
+# the same with and without it at SS, so this only guards against a writer that does.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

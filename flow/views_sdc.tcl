@@ -50,7 +50,7 @@ set unclocked [open $::env(SDC_OUT_LIBERTY) w]
 set header [format "# mimodet, %s mode, standalone. Port budgets count from the clock port: the registers' mean\n# clock arrival at %s (early %.2f ps, late %.2f ps) is added to input delays and taken from\n# output delays, the early one where the check takes the clock early." \
     [file rootname [file tail $::env(MODE_SDC)]] $corner $early $late]
 puts $standalone $header
-puts $unclocked "$header\n# The clock port has no driving cell, as the timing model wants."
+puts $unclocked "$header\n# The clock port has no driving cell, for the timing model."
 set moved 0
 foreach line $lines {
     if {[regexp {^# (generated-by|libraries):} $line]} continue
