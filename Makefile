@@ -5,11 +5,12 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
-.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture unit-picture signoff release clean
+.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture unit-picture signoff release views clean
 
 all: final
 
 include flow/flow.mk
+include flow/views.mk
 include checks/checks.mk
 
 # MODEL
@@ -75,13 +76,15 @@ ci-layout:
 
 # SIGN-OFF
 # Every level from a clean build to GDS, the ECO included, then the whole sign-off run, the
-# equivalence proof of the final netlist and the project's own checks. SIGNOFF_FLAGS=--release
-# (make release) holds the run to the release bars, under which nothing may be open.
+# equivalence proof of the final netlist, the hand-off views and the project's own checks, which
+# compare the views with the layout. SIGNOFF_FLAGS=--release (make release) holds the run to the
+# release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) model-test equivalence checks checks-routed
+	$(MAKE) model-test equivalence views
+	$(MAKE) checks checks-routed
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -44,6 +44,7 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Closure`_ (closure.rst), the grid's vias, the lock-up latches, setup and the Vt share
 - `Release`_ (release.rst), the flow and the whole sign-off run on the released layout
 - `Stage rebuilds by content`_, which stages make reruns after a change
+- `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -57,3 +58,4 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Closure: closure.rst
 .. _Release: release.rst
 .. _Stage rebuilds by content: stage_rebuilds.rst
+.. _Hand-off views: views.rst
