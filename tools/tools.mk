@@ -33,6 +33,8 @@ LAYOUT_MAKE  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The router's own settings for the repair after the clock tree, and its routed repair, which
 # stands in for the ECO's generic repair and routing.
 export REPAIR_SETTINGS = $(MIMODET_ROOT)/tools/repair_settings.tcl
+# Settings of the router's timer for the sessions that write timing views.
+export TIMER_SETTINGS  = $(MIMODET_ROOT)/tools/timer_settings.tcl
 export ECO_REPAIR      = $(MIMODET_ROOT)/tools/eco_repair.tcl
 
 # PICTURES, CHECKS AND EXTRACTION
