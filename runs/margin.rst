@@ -1,0 +1,68 @@
+Setup margin
+============
+
+With the don't-use list held in every stage (flow of commit dd827b5), setup closes at SS by
+5.7 ps in the flow's own timing after the ECO and by 9.3 ps in OpenSTA on sign-off's extraction.
+We read the 20 worst setup endpoints of the functional mode at SS, one path each, with
+``checks/worst_paths.tcl`` and ``checks/worst_paths.py`` on the final DEF and sign-off's SPEF of
+the record run, and counted the endpoints near the limit.
+
+Worst paths
+-----------
+
+Delays in ps. Cells and wires split the data path after the launch register's clock pin; launch
+and capture are the clock arrivals at the two registers, late and early as the check takes them.
+
+====  =====  ===========  ============  =====  =====  =====  ======  =======
+Rank  Slack  From         To            Depth  Cells  Wires  Launch  Capture
+====  =====  ===========  ============  =====  =====  =====  ======  =======
+1     9.3    lanes        minsearch     32     567.4  14.9   258.3   217.2
+2     10.1   qr           qr            20     599.8  3.4    262.7   222.8
+3     10.2   expand       expand        14     562.8  1.5    255.3   217.3
+4     10.6   qr           qr            20     599.2  3.4    262.7   222.8
+5     10.8   lanes        lanes         21     600.2  2.7    261.8   220.5
+6     10.9   lanes        lanes         23     601.4  2.8    266.1   225.2
+7     11.0   lanes        lanes         24     609.3  5.0    261.3   224.8
+8     11.1   rotate       rotate        23     582.1  3.5    259.1   220.6
+9     11.2   lanes        lanes         17     566.8  4.8    265.9   217.3
+10    11.5   lanes        lanes         21     599.2  2.7    261.8   221.0
+11    11.5   lanes        lanes         21     589.0  2.1    258.4   221.1
+12    12.2   lanes        lanes         21     590.7  2.1    258.4   221.0
+13    12.2   expand       lanes         20     540.5  2.8    262.1   219.5
+14    12.2   lanes        lanes         22     588.8  2.1    264.9   223.0
+15    12.6   rotate       rotate        28     589.6  4.3    258.8   219.7
+16    12.7   rotate       rotate        23     591.2  3.7    259.1   221.0
+17    12.8   qr           qr            25     602.6  4.2    264.5   222.6
+18    12.9   qr           qr            19     602.6  3.1    264.8   224.0
+19    13.0   qr           qr            18     608.8  3.2    263.7   222.5
+20    13.2   lanes        lanes         16     608.4  3.4    262.5   223.8
+====  =====  ===========  ============  =====  =====  =====  ======  =======
+
+Endpoints under 20 ps of slack: 243 (lanes 95, qr 61, rotate 44, expand 18, minsearch 18,
+backsub 6, ingest 1). Under 30 ps: 960, of which lanes 367, qr 233, rotate 148 and expand 106.
+
+What limits them
+----------------
+
+- Logic depth. Every path is 14 to 32 cells deep with 540 to 610 ps in cells, against 1.5 to
+  15 ps in wires. The stages are adder and multiplier trees of the lanes, qr's row MAC, rotate's
+  products and expand's point order, placed within their own unit.
+- The derates on the clock. Launch arrives 255 to 266 ps late and capture 217 to 225 ps early.
+  Common-path pessimism removal gives back 9 to 36 ps of the 38 to 44 ps between them, so 8 to
+  29 ps of each path goes to the 5% late and early derates on the tree's own branches.
+- The repair's target. The slack is spread evenly over six units, 9.3 to 13.2 ps across the 20
+  paths, which is where the routed repair stops (5 ps margin in its own timing, which reads 3 to
+  5 ps worse than OpenSTA, tools/README.rst).
+
+No path is set by a long wire or a place that is far from its unit: qr's worst path now lies
+within one row, and the release's qr row-MAC lead (6.4 ps) is gone. A useful-skew change would
+have to move one of six units' leaf clocks, and each stage's successor is as close to its own
+limit, so no single branch gives time without taking it from the next stage.
+
+Not done
+--------
+
+We made no layout change for margin. A higher repair margin after routing would spend more SLVT
+cells (28.0% of the 32% allowed) or area, and a shallower insertion would cut the derate's share,
+but both change the released layout and were not tried in this run. The RTL is frozen; a deeper
+pipeline in the lanes and qr would be the lasting fix and needs a report that asks for it.
