@@ -5,8 +5,10 @@ SIM_RUN         = poppy sim --threads $(CHECK_THREADS)
 SIM_NETLIST_RUN = poppy sim --threads $(CHECK_THREADS) -nospecify
 
 # FLAT TIMING OF TWO COPIES
-# laypnr reads the two-copy netlist and both SPEFs in seconds, where sta takes minutes a session.
-FLAT_TIMING_RUN = laypnr -exit -no_init -threads $(CHECK_THREADS)
+# OpenSTA times the pair as sign-off times the block. laypnr took seconds a session, but by default
+# it adds a delay of its own where a gate's inputs switch together, which put FAx1 carry arcs up
+# to 8 ps over the Liberty tables (Tools, Notes). sta takes about five minutes a session.
+FLAT_TIMING_RUN = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # EQUIVALENCE
 # eqcheck proves the last netlist of the flow equal to the RTL, with scan_en held at 0. It refuses
