@@ -76,5 +76,10 @@ check-port-skew:
 	exit $$failed
 
 # TWO ABUTTED COPIES
+# The pair reads sign-off's own extraction of each corner. The router's SPEF put paths inside a
+# copy up to 5 ps off sign-off's reading of the block (runs/flat_timing.rst).
+SIGNOFF_OUT ?= $(abspath $(BUILD_DIR)/../signoff/release)
+SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
 check-flat-two-copy: $(CHECK_DIR)/netlist/final.v
-	TIMER="timeout $(CHECK_TIMEOUT) $(FLAT_TIMING_RUN)" $(CHECKS)/flat_two_copy $< $(FINAL_SPEF) $(CHECK_DIR)/flat_two_copy
+	TIMER="timeout $(CHECK_TIMEOUT) $(FLAT_TIMING_RUN)" $(CHECKS)/flat_two_copy $< $(SIGNOFF_SPEF_DIR) $(CHECK_DIR)/flat_two_copy

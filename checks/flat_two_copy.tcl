@@ -90,7 +90,28 @@ foreach group {chain scan} {
     }
 }
 
+# INSIDE EACH COPY
+# Paths that start and end in one copy are the block's own, and must read as sign-off reads the
+# block: the worst of each is printed beside its endpoint for comparison with sign-off's report.
+set registers [all_registers -cells]
+foreach copy {copy_a copy_b} {
+    set own [lmap cell $registers { expr {[string match $copy/* [get_full_name $cell]] ? $cell : [continue]} }]
+    if {[llength $own] == 0} { error "no registers in $copy" }
+    foreach check {max min} {
+        set ends [find_timing_paths -from $own -to $own -path_delay $check -group_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+            lappend failures "no $check path inside $copy"
+            continue
+        }
+        set end [lindex $ends 0]
+        puts [format "%-6s %-6s %-6s %-6s %12.1f  %s" $mode $corner $copy [dict get {max setup min hold} $check] \
+            [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
+    }
+}
+
 # WHOLE PAIR, FOR REFERENCE
+# The outer ports count from the mean arrival over both copies, so the pair's worst path can be
+# an outer port's that the block alone reads differently.
 report_worst_slack -max
 report_worst_slack -min
 
