@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] kit.tcl]
 
-foreach name {NETLIST PAIR SPEF CORNER MODE} {
+foreach name {NETLIST PAIR SPEF PAIR_SPEF CORNER MODE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 set corner $::env(CORNER)
@@ -14,6 +14,9 @@ link_design mimodet_pair
 foreach copy {copy_a copy_b} {
     read_spef -path $copy $::env(SPEF)
 }
+# The timer keeps a net's parasitics under its driver, so a copy's port nets driven from outside
+# it would be left bare. Their wires are joined into nets of the pair and read last.
+read_spef $::env(PAIR_SPEF)
 
 # CLOCK
 set period [dict get {func 740.7 shift 5000} $mode]
