@@ -33,7 +33,7 @@ c170708) through the whole sign-off command, unless a row says otherwise.
 | Signal layers | M1 to M7 | M2 to M7 (no signal wire on M8 or M9) | sign-off routing |
 | Router DRC and routing | none | 0 router violations; sign-off routing passes | sign-off routing |
 | Layout DRC | none beyond a stock block's | 0 markers beyond the 16 rules that stock blocks break, on the 145 windows that the deck samples | sign-off drc |
-| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 80.9 ps (SS), hold 87.4 ps (FF); scan setup 38.1 ps, hold 426.6 ps | checks/flat_two_copy |
+| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 38.7 ps (SS), hold 173.4 ps (FF); scan setup 36.4 ps, hold 426.6 ps, in OpenSTA on sign-off's parasitics (check of commit b37cd1f on the release layout) | checks/flat_two_copy, runs/flat_timing.rst |
 | Equivalence, placed netlist to RTL | proved | proved | tools/equivalence.sh |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 pass, 7 not applicable | runs/release.rst |
 
@@ -85,9 +85,6 @@ violation count to zero instead, and make signoff runs the full routing check.
 - Five mutants survive the testbench (runs/function_checks.rst). Four change no specified
   behaviour by the reasoning given there; ctrl's lane-activity count stuck at 1 keeps every lane
   clock gate open, which no port shows, and has no test.
-- The two-copy run reads paths inside a copy up to 22 ps worse than sign-off reads the block
-  (FAx1 carry arcs about 14 ps slower each); the abutment itself meets with 38 ps or more. The
-  cause is not found (runs/release.rst).
 - The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst), and the placed
   design meets the period only after the repair that follows the clock tree (-228.5 ps placed
   before any repair, -32.1 ps after the tree).
