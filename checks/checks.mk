@@ -29,10 +29,11 @@ CLOCK_TREE_BUILT ?= 1
 UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion-delay \
-        check-port-skew check-flat-two-copy
+        check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
 
 checks: check-reset-x check-utilisation
-checks-routed: check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy
+checks-routed: check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
+               check-liberty-match
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -83,3 +84,48 @@ SIGNOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
 check-flat-two-copy: $(CHECK_DIR)/netlist/final.v
 	TIMER="timeout $(CHECK_TIMEOUT) $(FLAT_TIMING_RUN)" $(CHECKS)/flat_two_copy $< $(SIGNOFF_SPEF_DIR) $(CHECK_DIR)/flat_two_copy
+
+# TIMING MODELS AGAINST THE FLAT PAIR
+# The pair is timed at each corner from the block's hand-off views, once flat and once with each
+# copy as its timing model, and every port figure must agree to within LIBERTY_MATCH_LIMIT ps.
+# A % in a path stands for the corner.
+VIEWS_DIR             ?= $(MIMODET_ROOT)/build/views
+LIBERTY_MATCH_NETLIST ?= $(VIEWS_DIR)/mimodet.v
+LIBERTY_MATCH_SPEF    ?= $(VIEWS_DIR)/spef/mimodet_%.spef
+LIBERTY_MATCH_LIB     ?= $(VIEWS_DIR)/lib/mimodet_%.lib
+LIBERTY_MATCH_DIR     ?= $(CHECK_DIR)/liberty_match
+LIBERTY_MATCH_LIMIT   ?= 10
+LIBERTY_MATCH_CORNERS ?= SS TT FF
+LIBERTY_MATCH_RUN      = TIMER="timeout $(CHECK_TIMEOUT) $(FLAT_TIMING_RUN)" LIMIT=$(LIBERTY_MATCH_LIMIT) \
+                         $(CHECKS)/liberty_match $(LIBERTY_MATCH_NETLIST) '$(LIBERTY_MATCH_SPEF)'
+
+check-liberty-match:
+	CORNERS="$(LIBERTY_MATCH_CORNERS)" $(LIBERTY_MATCH_RUN) '$(LIBERTY_MATCH_LIB)' $(LIBERTY_MATCH_DIR)
+
+# The check must fail on a model whose setup arc on west_slot is moved by 15 ps at SS, and against
+# the model as written only that pin's figures may move. The flat figures of the last
+# check-liberty-match are reused where they exist.
+LIBERTY_MUTANT_DIR = $(LIBERTY_MATCH_DIR)/mutant
+LIBERTY_MUTANT_LIB = $(subst %,SS,$(LIBERTY_MATCH_LIB))
+
+check-liberty-match-mutant:
+	mkdir -p $(LIBERTY_MUTANT_DIR)
+	python3 $(CHECKS)/liberty_mutate.py $(LIBERTY_MUTANT_LIB) $(LIBERTY_MUTANT_DIR)/mimodet_SS.lib \
+	    --pin west_slot --type setup_rising --shift 15
+	if [ -s $(LIBERTY_MATCH_DIR)/flat.SS.tsv ]; then cp $(LIBERTY_MATCH_DIR)/flat.SS.tsv $(LIBERTY_MUTANT_DIR)/; fi
+	if CORNERS=SS REUSE_FLAT=1 $(LIBERTY_MATCH_RUN) '$(LIBERTY_MUTANT_DIR)/mimodet_%.lib' $(LIBERTY_MUTANT_DIR) \
+	    > $(LIBERTY_MUTANT_DIR)/check.log 2>&1; then \
+	    echo "check-liberty-match-mutant: FAIL: the check passed a model with a moved arc"; exit 1; \
+	fi
+	grep -E "west_slot|FAIL" $(LIBERTY_MUTANT_DIR)/check.log
+	VIEW=model CORNER=SS LIBERTY=$(LIBERTY_MUTANT_LIB) PAIR=$(LIBERTY_MUTANT_DIR)/pair.v FIGURES=$(LIBERTY_MUTANT_DIR)/written.SS.tsv \
+	    timeout $(CHECK_TIMEOUT) $(FLAT_TIMING_RUN) $(CHECKS)/liberty_match.tcl > $(LIBERTY_MUTANT_DIR)/written.SS.log 2>&1
+	if python3 $(CHECKS)/liberty_compare.py $(LIBERTY_MUTANT_DIR)/written.SS.tsv $(LIBERTY_MUTANT_DIR)/model.SS.tsv \
+	    --corner SS --limit $(LIBERTY_MATCH_LIMIT) --names written,moved > $(LIBERTY_MUTANT_DIR)/against_written.log; then \
+	    echo "check-liberty-match-mutant: FAIL: the moved arc changed no figure"; exit 1; \
+	fi
+	cat $(LIBERTY_MUTANT_DIR)/against_written.log
+	if grep -E ": (input|output|abut|through)" $(LIBERTY_MUTANT_DIR)/against_written.log | grep -v west_slot; then \
+	    echo "check-liberty-match-mutant: FAIL: figures of other pins moved"; exit 1; \
+	fi
+	echo "check-liberty-match-mutant: PASS, the check failed on the moved arc alone"
