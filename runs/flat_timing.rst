@@ -34,29 +34,34 @@ from ``u_expand.u_points.second_order[0][2]`` to ``u_expand.point2[0]``:
 
 .. code-block:: text
 
-   router's timer (report_dcalc)
-     A v -> CON ^   input_net_transition = 57.9340, Ceff = 1.5034
-     Table value = 40.6410
-     Inputs that switch together: delay 7.4898, slew 3.8429
-     path:  1.5051  70.5939  50.5373  420.3243 ^ copy_a/_150978_/CON (FAx1_ASAP7_75t_L)
+   OpenSTA, report_dcalc -from copy_a/_150978_/A -to copy_a/_150978_/CON
+     A v -> CON ^   input_net_transition = 57.8959   Delay = 40.6349   Slew = 67.0568
+   OpenSTA, the path through it
+     1.5051  68.2772  42.6666  397.0391 ^ copy_a/_150978_/CON (FAx1_ASAP7_75t_L)
 
-   OpenSTA (report_dcalc)
-     A v -> CON ^   Delay = 40.6349   Slew = 67.0568
-     path:  1.5051  68.2772  42.6666  397.0391 ^ copy_a/_150978_/CON (FAx1_ASAP7_75t_L)
+==========================  ===============  ================  ==========
+Figure                      router's timer   OpenSTA           difference
+==========================  ===============  ================  ==========
+input slew (ps)             57.93            57.90             0.04
+effective load (fF)         1.503            1.503             0
+table delay (ps)            40.64            40.63             0.01
+inputs switching together   7.49             none              7.49
+delay after derate (ps)     50.54            42.67             7.87
+slew out (ps)               70.59            68.28             2.31
+==========================  ===============  ================  ==========
 
-With the same input slew and load, the router's timer reads 40.64 + 7.49 = 48.13 ps, or 50.54 ps
-after the 1.05 derate, where OpenSTA reads 42.67 ps. The carry arc of the next adder on that path
-(``_182411_``, ``CI`` to ``CON``) took another 8.4 ps of delay and 11.3 ps of slew. On the three
-conditional arcs of each input (two ``when`` arcs and the default) both timers took the worst, and
-the table values agreed to 0.01 ps.
+The carry arc of the next adder on that path (``_182411_``, ``CI`` to ``CON``) took another
+8.4 ps of delay and 11.3 ps of slew for its inputs switching together. Each input of FAx1 has three
+arcs to ``CON`` (two with a ``when`` condition and a default), and both timers took the worst of
+them, with table values that agreed to 0.01 ps.
 
-With ``set_joint_inputs 0`` the router's timer agreed with OpenSTA on every path we compared to
-0.1 ps. Because the run must read as sign-off reads, it now runs in OpenSTA (``FLAT_TIMING_RUN``,
-described with the tools), and reads sign-off's extraction of each corner.
+With the router's joint-input delay turned off (Tools, Notes) its timer agreed with OpenSTA on
+every path we compared to 0.1 ps. Because the run must read as sign-off reads, it now runs in
+OpenSTA (``FLAT_TIMING_RUN``) and reads sign-off's extraction of each corner.
 
-A third fault showed once OpenSTA ran the pair. The timer keeps a net's parasitics under its
-driver, so a copy's port net driven from outside the copy was left without wires: the clock port
-lost 7.1 fF, and every abutted net lost the east copy's half. The check now joins the port nets of
+A third fault, outside the copies, showed once OpenSTA ran the pair. OpenSTA keeps a net's
+parasitics under its driver, so a copy's port net driven from outside the copy was left without
+wires. The clock port lost 7.1 fF, and every abutted net lost the east copy's half. The check now joins the port nets of
 both copies into nets of the pair (checks/pair_spef.py) and reads them last. This moved no path
 inside a copy, but it moved the abutment: the net from ``east_chunk[1]`` to ``west_chunk[1]``
 carries 30.6 fF and reaches its receiver with a 200 ps slew.

@@ -43,6 +43,8 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `First sign-off`_ (first_signoff.rst), the flow and the first whole sign-off run on the last RTL
 - `Closure`_ (closure.rst), the grid's vias, the lock-up latches, setup and the Vt share
 - `Release`_ (release.rst), the flow and the whole sign-off run on the released layout
+- `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
+- `Liberty match`_ (liberty_match.rst), the timing models against the flat pair
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -55,3 +57,5 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _First sign-off: first_signoff.rst
 .. _Closure: closure.rst
 .. _Release: release.rst
+.. _Flat timing: flat_timing.rst
+.. _Liberty match: liberty_match.rst
