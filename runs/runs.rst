@@ -45,6 +45,8 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Release`_ (release.rst), the flow and the whole sign-off run on the released layout
 - `Stage rebuilds by content`_, which stages make reruns after a change
 - `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
+- `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
+- `Liberty match`_ (liberty_match.rst), the timing models against the flat pair
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -59,3 +61,5 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Release: release.rst
 .. _Stage rebuilds by content: stage_rebuilds.rst
 .. _Hand-off views: views.rst
+.. _Flat timing: flat_timing.rst
+.. _Liberty match: liberty_match.rst
