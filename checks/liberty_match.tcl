@@ -35,8 +35,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # DERATES
-# The flat pair takes the block's derates. The model's arcs were written under them already, so
-# the model run derates its cells by exactly 1, which also overrides any design-wide derate.
+# The flat pair takes the block's derates. The router writes the model's delay arcs underated (each
+# clock-to-output read 1.05 times shorter than flat at SS), so a top derates them as it derates any
+# cell, and the model run does the same. Its timing checks are not derated.
 if {$view eq "flat"} {
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
@@ -47,10 +48,9 @@ if {$view eq "flat"} {
 } else {
     set models [get_lib_cells */mimodet]
     if {[llength $models] != 1} { error "no single model cell mimodet in $::env(LIBERTY)" }
-    foreach side {-early -late} {
-        set_timing_derate $side 1.0 -cell_delay $models
-        set_timing_derate $side 1.0 -cell_check $models
-    }
+    set_timing_derate -early 0.95 -cell_delay $models
+    set_timing_derate -late 1.05 -cell_delay $models
+    foreach side {-early -late} { set_timing_derate $side 1.0 -cell_check $models }
 }
 
 # OUTER PORTS
