@@ -161,6 +161,13 @@ Outputs read 5 to 9 ps lower in the standalone file because a budget taken from 
 has no common clock path with a reference register to credit. Inputs gain 0.35 ps. The two timers
 agree to 0.2 ps on the standalone file.
 
+The worst output is east_scan[7], which the lock-up latch u_ctrl.u_lockup_7 launches on the
+falling edge. It meets the project's constraints in the router by 0.59 ps and misses the
+standalone ones by 4.83 ps. Sign-off reads the outputs with a different reference register
+(u_backsub.early_parts_re[10] against u_expand.bank_a33[13] in the router), so the project
+column is not sign-off's figure. The release layout's standalone file missed here too (-13.2 ps
+with the timer's default), and that was not flagged then.
+
 Read back
 ---------
 
@@ -196,6 +203,9 @@ whole ``make views``         6.4 min
 Not checked
 -----------
 
+- The functional standalone file at SS leaves east_scan[0] to east_scan[7] up to 4.9 ps short, as
+  above. A top that times the block with it will see these outputs fail. We have changed neither
+  the budget nor the file.
 - The comparison with flat timing of two copies is not part of this run. The two-copy figures
   are those of the release layout.
 - The abstract's pins are not compared with the GDS's pin shapes, and the LEF has no antenna data.
