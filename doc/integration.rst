@@ -3,15 +3,19 @@ mimodet integration notes
 =========================
 
 mimodet is one flat ASAP7 macro, 373.464 x 186.84 um, that detects 4x4 MIMO symbols at 1.35 GHz.
-It holds 151,729 standard cells and eighteen fakeram_256x128 SRAMs, which stand in a band along
+It holds 152,809 standard cells and eighteen fakeram_256x128 SRAMs, which stand in a band along
 its north edge. The modem places four copies in one row. Each copy takes its own channel, vector
 and decision streams on its south edge, and the copies pass a chain of slot, stall, chunk and scan
 signals from west to east through their side edges.
 
-Unless a row says otherwise, every figure here comes from the release run, which built the layout
-of commit ``c4883f1`` from the RTL of commit ``c170708`` and ended the whole sign-off run on it
-with SIGNOFF PASS (run record Release run). Pin positions and the grid are read from the final
-DEF of that run. A later layout must be measured again.
+The layout described here is the one to be released. The flow of commit ``dd827b5`` built it from
+the RTL of commit ``c170708`` with one don't-use list in every stage, and CI of commit ``a293890``
+wrote the same final DEF byte for byte. Pin positions, the grid and the cell placement are read
+from that DEF. The pins, the grid, the rows and the SRAM placement are the same as in the earlier
+release layout of commit ``c4883f1``. The views and their clock figures come from ``make views``
+at commit ``b221424`` on this layout (run record Hand-off views), and sign-off figures from
+sign-off's record run on this layout. Each table names its source, and a later layout must be
+measured again.
 
 
 Views
@@ -19,22 +23,32 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into ``build/views/``:
 
-============  ================================  ===============================================
-View          File                              Content
-============  ================================  ===============================================
-layout        ``mimodet.gds``                   the streamed layout with the kit's cells merged
-abstract      ``mimodet.lef``                   outline, pins and obstructions
-netlist       ``mimodet.v``                     the routed netlist, with and without the
-                                                physical cells (filler and tap cells)
-timing        ``lib/mimodet_{SS,TT,FF}.lib``    functional mode, one file a corner
-parasitics    ``spef/mimodet_{SS,TT,FF}.spef``  one file a corner
-constraints   ``sdc/mimodet_func.sdc``,         functional and scan-shift modes
-              ``sdc/mimodet_shift.sdc``
-============  ================================  ===============================================
+============  ========================================  ===============================================
+View          File                                      Content
+============  ========================================  ===============================================
+layout        ``mimodet.gds``                           the final GDS with the kit's cells merged
+abstract      ``lef/mimodet.lef``                       outline, 359 signal pins, VDD and VSS on the M8
+                                                        and M9 straps, M1 to M7 blocked
+netlist       ``mimodet.v``                             the routed netlist without filler and tap cells
+                                                        (152,827 instances, 18 of them SRAMs)
+netlist       ``mimodet_physical.v``                    the same with filler and tap cells and supply
+                                                        pins (709,315 instances)
+timing        ``lib/mimodet_{SS,TT,FF}.lib``            functional mode, one file a corner
+parasitics    ``spef/mimodet_{SS,TT,FF}.spef``          one extraction under three names
+constraints   ``sdc/mimodet_{func,shift}_{SS,TT,FF}``   functional and scan-shift modes, one file a
+              ``.sdc``                                  mode and corner
+============  ========================================  ===============================================
 
-Both SDC files stand alone. They source no other file, so the chip can read them as they are.
-The kit has a single set of RC rules, so the three SPEF files carry the same parasitics and differ
-only in the corner they are read with.
+Every SDC file stands alone. It sources no other file, so the chip can read it as it is. Its port
+budgets count from the clk pin and include the registers' mean clock arrival of its corner, which
+is why each corner has its own file. The kit has a single set of RC rules, so the three SPEF files
+carry the same parasitics and differ only in the corner they are read with.
+
+The functional file of SS leaves the outputs east_scan[0] to east_scan[7] up to 4.9 ps short of
+their 260 ps budget, because the lock-up latches launch them on the falling edge and the file has
+no reference register whose common clock path could be credited (run record Hand-off views). A
+chip that times one copy with that file will see it. A neighbour takes west_scan only while
+scan_en is 1, which the shift mode times at 5.0 ns.
 
 =======  =========  ============  ============================================
 Corner   Supply     Temperature   Use
@@ -143,19 +157,26 @@ arrival at the block's registers, so the chip balances its registers on a copy's
 that arrival, not against the clk pin. The longest insertion is at an SRAM clock pin, because the
 SRAMs are clocked last on the tree.
 
-=======  ===============================  ===========================================
-Corner   Mean register arrival            Longest insertion
-=======  ===============================  ===========================================
-SS       245.2 ps (sign-off clocks)       303.3 ps at u_bank/u_ram_b2 (``make
-                                          check-insertion-delay``, limit 380 ps)
-TT       (figure from make views)         (figure from make views)
-FF       (figure from make views)         (figure from make views)
-=======  ===============================  ===========================================
+=======  =============================  ===============  ==================
+Corner   Mean register arrival          Sign-off's mean  Longest insertion
+         (early, late)
+=======  =============================  ===============  ==================
+SS       242.4 ps (222.6, 262.3)        (record run)     304.5 ps
+TT       179.6 ps (165.4, 193.9)        (record run)     224.7 ps
+FF       144.7 ps (133.6, 155.8)        (record run)     180.5 ps
+=======  =============================  ===============  ==================
 
-At SS sign-off read 24.8 ps of clock skew and 9.3 ps of port skew, the spread of the port
+The register arrivals are those of the views' constraint sessions, which wrote them into the
+standalone SDC of each corner. The longest insertion is at u_bank/u_ram_b4 at every corner, as
+``make check-insertion-delay`` measures it (late, with the SDC's derate and the router's own
+extraction, limit 380 ps at SS). We ran its script at TT and FF as well. The timing models carry the
+insertion from an ideal clock edge without clk's driving cell (258.0 ps late at SS), on sign-off's
+extraction.
+
+At SS sign-off read (record run) of clock skew and (record run) of port skew, the spread of the port
 registers about the mean. All four copies have the same tree, so the chip must deliver clk to the
-four pins with the least skew it can. Skew between neighbours comes straight off the margins of
-the abutment (Chain).
+four pins with the least skew it can. Skew between neighbours comes straight off the margins of the
+abutment (Chain).
 
 
 Chain
@@ -168,9 +189,8 @@ stall k cycles late and a chunk index k higher. The chain registers take no rese
 reset keeps forwarding the chain for its neighbours. The interface specification (Chain) gives
 the effect of a stall on the streams.
 
-In the release layout the slot, stall and chunk registers sit 110 to 137 um from the west edge,
-so both the west inputs and the east outputs cross part of the block. The lock-up latches sit at
-the east edge.
+The slot, stall and chunk registers sit 101 to 145 um from the west edge, so both the west inputs
+and the east outputs cross part of the block. The lock-up latches sit at the east edge.
 
 Scan chain i of the row runs from west_scan[i] of copy 0 through the chains of all four copies to
 east_scan[i] of copy 3. The last stage of each copy's chain is the lock-up latch u_ctrl/u_lockup_i,
@@ -189,7 +209,8 @@ Shift runs at 5.0 ns with scan_en at 1. scan_en and test_mode are pins of every 
 drives all four.
 
 The project's flat timing of two abutted copies (``make check-flat-two-copy``) drove both clk
-pins from one ideal clock and gave these margins across the abutment:
+pins from one ideal clock. It has run on the earlier release layout of commit ``c4883f1`` only, and
+gave these margins across the abutment there:
 
 ==============  ========  =============  ================
 Paths           Check     Corner         Slack (ps)
@@ -213,8 +234,8 @@ straps on M9 and M8:
 
 - M9 carries 0.8 um straps over the full height, 2 um apart and alternating, so each net repeats
   every 4 um. VSS lies at x = 0.6 + 4k um (94 straps) and VDD at x = 2.6 + 4k um (93 straps).
-- M8 holds, in the release layout, only pieces 2.0 to 2.7 um long in the pin channels of the
-  macro band, 1.6 um tall and repeating every 8 um of each net, from y = 104.04 to 185.64 um.
+- M8 holds only pieces 2.0 to 2.7 um long in the pin channels of the macro band, 1.6 um tall and
+  repeating every 8 um of each net, from y = 104.04 to 185.64 um.
 - Via stacks of two cut columns join each M9 strap to the rails of its net that it crosses, and
   the SRAMs' M4 supply stripes to the M9 straps above them. Every cut layer of a stack keeps a
   114 nm pitch.
@@ -229,8 +250,10 @@ Static IR drop
 --------------
 
 The limit is 3% static drop per rail, from the supply to a cell. It is shared between the levels,
-because the drops of chip and block add. Sign-off measured the block alone at the 117.6 mW of the
-workload (TT, 44.1 mW of it in the SRAMs), with every M9 pin shape held at an ideal supply:
+because the drops of chip and block add. The figures below are sign-off's on the earlier release
+layout of commit ``c4883f1``, and this layout's wait for the record run: (record run). Sign-off
+measured the block alone at the 117.6 mW of the workload (TT, 44.1 mW of it in the SRAMs), with
+every M9 pin shape held at an ideal supply:
 
 ======  ===============  ======================  ===========================
 Rail    Block drop       Left for the chip       At 0.70 V
@@ -291,14 +314,18 @@ setup and hold) and are estimates:
 What is not signed off
 ======================
 
-- The row. Flat timing covers two abutted copies, not four, and no DRC or LVS has run on copies
-  abutted at their shared edges. The block's DRC ran on 145 of the die's 722 windows, and 116,480
-  markers in the 16 rules that stock blocks break too were not judged.
+- The row. Flat timing covers two abutted copies of the earlier release layout, not four, and has
+  not run on this layout. No DRC or LVS has run on copies abutted at their shared edges. The
+  block's DRC ran on (record run) of the die's windows, and (record run) markers in the rules that
+  stock blocks break too were not judged.
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
-  The TT and FF clock figures above wait for that target.
+  The standalone functional SDC of SS leaves east_scan up to 4.9 ps short (Views).
 - The SRAMs entered DRC and LVS as their LEF pins only. The kit has no LVS deck, so LVS traced the
   metal to the cells' pins and extracted no device, and it has no antenna rules.
 - The clock tree and grid of the chip, and the drop from its supply to the M9 straps.
 - M5 access to the south pins of the odd copies, which sit off the even copies' track grid.
-- Inside a copy, the flat two-copy timing reads paths up to 22 ps worse than sign-off reads the
-  block alone, and the cause is not found. Setup inside the block closes by 6.4 ps at SS.
+- Inside a copy, the flat two-copy timing of the release layout read paths up to 22 ps worse than
+  sign-off read the block alone. That run kept the router's timer at its default, which adds a
+  delay for gate inputs that switch together (Tools, Notes). It has not been run again with the
+  setting off, so the cause is likely but not shown. Setup inside the block closes by 9.3 ps at
+  SS in sign-off's record run.
