@@ -100,7 +100,8 @@ FF      117.1 ps            158.6 ps            144.7 (133.6, 155.8) ps     439.
 ======  ==================  ==================  ==========================  ==============
 
 The longest clock pin in the writing session, without clk's driver, is u_bank.u_ram_b4's at every
-corner: 270.9 ps at SS, 203.7 ps at TT and 166.6 ps at FF.
+corner: 270.9 ps at SS, 203.7 ps at TT and 166.6 ps at FF. Sign-off's clocks check of the record run
+reads the same registers' means at all three corners.
 
 No port arc runs through an SRAM: the structural fan-out of every input ends at registers and
 the fan-in of every output starts at registers (0 of 358 ports reach an SRAM). The SRAM's
@@ -161,12 +162,13 @@ Outputs read 5 to 9 ps lower in the standalone file because a budget taken from 
 has no common clock path with a reference register to credit. Inputs gain 0.35 ps. The two timers
 agree to 0.2 ps on the standalone file.
 
-The worst output is east_scan[7], which the lock-up latch u_ctrl.u_lockup_7 launches on the
-falling edge. It meets the project's constraints in the router by 0.59 ps and misses the
-standalone ones by 4.83 ps. Sign-off reads the outputs with a different reference register
-(u_backsub.early_parts_re[10] against u_expand.bank_a33[13] in the router), so the project
-column is not sign-off's figure. The release layout's standalone file missed here too (-13.2 ps
-with the timer's default), and that was not flagged then.
+The worst output is east_scan[7], which the lock-up latch u_ctrl.u_lockup_7 launches on the falling
+edge. It meets the project's constraints in the router by 0.59 ps and misses the standalone ones by
+4.83 ps. Sign-off reads the same output at +34.9 ps with the project's constraints in its record
+run. Its reference register is u_backsub.early_parts_re[10] where the router's is
+u_expand.bank_a33[13], which is the likely cause, but we did not separate the two. The release
+layout's standalone file missed here too (-13.2 ps with the timer's default), and that was not
+flagged then.
 
 Read back
 ---------
