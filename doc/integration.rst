@@ -17,6 +17,13 @@ at commit ``b221424`` on this layout (run record Hand-off views), and sign-off f
 sign-off's record run on this layout. Each table names its source, and a later layout must be
 measured again.
 
+The record run ended SIGNOFF FAIL on one check. Its rtl check found 6 of 20,774 registers whose next
+states differ from the RTL (u_expand.points4[24] to [28] and one more). Every difference comes
+through two registers of u_expand.u_points.second_order that the check could not pair by name
+between the RTL and the final netlist. The equivalence check of the same run passed, and the other
+26 checks passed. The figures below do not depend on that check, but the layout is not signed off
+until it passes.
+
 
 Views
 =====
@@ -161,22 +168,22 @@ SRAMs are clocked last on the tree.
 Corner   Mean register arrival          Sign-off's mean  Longest insertion
          (early, late)
 =======  =============================  ===============  ==================
-SS       242.4 ps (222.6, 262.3)        (record run)     304.5 ps
-TT       179.6 ps (165.4, 193.9)        (record run)     224.7 ps
-FF       144.7 ps (133.6, 155.8)        (record run)     180.5 ps
+SS       242.4 ps (222.6, 262.3)        242.4 ps         304.5 ps
+TT       179.6 ps (165.4, 193.9)        179.6 ps         224.7 ps
+FF       144.7 ps (133.6, 155.8)        144.7 ps         180.5 ps
 =======  =============================  ===============  ==================
 
 The register arrivals are those of the views' constraint sessions, which wrote them into the
-standalone SDC of each corner. The longest insertion is at u_bank/u_ram_b4 at every corner, as
-``make check-insertion-delay`` measures it (late, with the SDC's derate and the router's own
-extraction, limit 380 ps at SS). We ran its script at TT and FF as well. The timing models carry the
-insertion from an ideal clock edge without clk's driving cell (258.0 ps late at SS), on sign-off's
-extraction.
+standalone SDC of each corner. Sign-off's clocks check of the record run reads the same means. The
+longest insertion is at u_bank/u_ram_b4 at every corner, as ``make check-insertion-delay`` measures
+it (late, with the SDC's derate and the router's own extraction, limit 380 ps at SS). We ran its
+script at TT and FF as well. The timing models carry the insertion from an ideal clock edge without
+clk's driving cell (258.0 ps late at SS), on sign-off's extraction.
 
-At SS sign-off read (record run) of clock skew and (record run) of port skew, the spread of the port
-registers about the mean. All four copies have the same tree, so the chip must deliver clk to the
-four pins with the least skew it can. Skew between neighbours comes straight off the margins of the
-abutment (Chain).
+At SS sign-off read 26.6 ps of clock skew and 12.3 ps of port skew, the spread of the port registers
+about the mean. All four copies have the same tree, so the chip must deliver clk to the four pins
+with the least skew it can. Skew between neighbours comes straight off the margins of the abutment
+(Chain).
 
 
 Chain
@@ -250,22 +257,22 @@ Static IR drop
 --------------
 
 The limit is 3% static drop per rail, from the supply to a cell. It is shared between the levels,
-because the drops of chip and block add. The figures below are sign-off's on the earlier release
-layout of commit ``c4883f1``, and this layout's wait for the record run: (record run). Sign-off
-measured the block alone at the 117.6 mW of the workload (TT, 44.1 mW of it in the SRAMs), with
-every M9 pin shape held at an ideal supply:
+because the drops of chip and block add. Sign-off's record run measured the block alone at the
+116.9 mW of the workload (TT, 44.1 mW of it in the SRAMs), with every M9 pin shape held at an
+ideal supply:
 
 ======  ===============  ======================  ===========================
 Rail    Block drop       Left for the chip       At 0.70 V
 ======  ===============  ======================  ===========================
-VSS     1.67% (11.7 mV)  1.33%                   9.3 mV
-VDD     0.38%            2.62%                   18.3 mV
+VSS     0.64% (4.5 mV)   2.36%                   16.5 mV
+VDD     0.48% (3.3 mV)   2.52%                   17.7 mV
 ======  ===============  ======================  ===========================
 
-The grid of the chip must therefore hold every M9 strap of every copy within 9.3 mV of its ground
-and 18.3 mV of its supply. A grid that keeps both rails within 1.33% meets both. A copy draws about
-168 mA at that power (117.6 mW at 0.70 V), and the row about 672 mA. The SRAM power in these
-figures is an estimate (Estimates), and so is the drop.
+The grid of the chip must therefore hold every M9 strap of every copy within 16.5 mV of its ground
+and 17.7 mV of its supply. A grid that keeps both rails within 2.36% meets both. A copy draws about
+167 mA at that power (116.9 mW at 0.70 V), and the row about 668 mA. The SRAM power in these
+figures is an estimate (Estimates), and so is the drop. The earlier release layout read 1.67% on
+VSS and 0.38% on VDD.
 
 
 Reset
@@ -316,7 +323,7 @@ What is not signed off
 
 - The row. Flat timing covers two abutted copies of the earlier release layout, not four, and has
   not run on this layout. No DRC or LVS has run on copies abutted at their shared edges. The
-  block's DRC ran on (record run) of the die's windows, and (record run) markers in the rules that
+  block's DRC ran on 145 of the die's 722 windows, and 116,659 markers in the 16 rules that
   stock blocks break too were not judged.
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
   The standalone functional SDC of SS leaves east_scan up to 4.9 ps short (Views).
