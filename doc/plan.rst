@@ -416,7 +416,7 @@ south band below the band and halo      86 um                           100.8 um
 cell density in the south band          41%                             48%
 ======================================  ==============================  ===============
 
-The figures from synthesis are those of the release run (layout of commit ``c4883f1``), which
+The figures from synthesis are those of the second sign-off run (layout of commit ``c4883f1``), which
 synthesizes the same netlist as the first whole sign-off run (commit ``6e19412``).
 
 Macro band
@@ -525,7 +525,7 @@ Chain  Flops
 1-7    2,581
 =====  ==========
 
-The chain lengths are those of the release run (layout of commit ``c4883f1``).
+The chain lengths are those of the second sign-off run (layout of commit ``c4883f1``).
 
 
 RTL freeze

@@ -83,12 +83,12 @@ Of the 52,778 SLVT cells, 40,294 had 25 ps or more. A trial to 30% on the layout
    vt: 19 cells restored
    vt: 7260 cells back to LVT; 45518 of 151729 cells SLVT (30.0%), worst setup 0.93 ps
 
-Hold stayed at +9.68 ps. The flow aims at 28%, which release.rst gives.
+Hold stayed at +9.68 ps. The flow aims at 28%, which second_signoff.rst gives.
 
 What stays open
 ---------------
 
 - The routed worst slack is under 1 ps in the flow's timing; sign-off's timing reads +6.4 ps
-  (release.rst).
+  (second_signoff.rst).
 - The minsearch and rotate stages stay the longest logic in the block; a further cut of the period
   would need them rebalanced in the RTL.

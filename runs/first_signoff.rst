@@ -4,7 +4,7 @@ First whole sign-off run
 The first whole sign-off run built the RTL of commit ``c170708`` with the flow of commit
 ``6e19412`` from a clean build folder to the ECO'd GDS (``make eco``, 18 minutes at 8 threads),
 then ran the whole sign-off command on it (``signoff run signoff/mimodet.toml -j 4``) and the
-project's own checks. Its misses were closed in closure.rst, and release.rst gives the run after.
+project's own checks. Its misses were closed in closure.rst, and second_signoff.rst gives the run after.
 
 Flow
 ----

@@ -4,7 +4,7 @@ Flat timing of two copies against sign-off
 The project's flat run of two abutted copies (checks/flat_two_copy) read paths inside a copy up
 to 22 ps worse than sign-off's timing of the block alone. We timed the same paths and arcs side by
 side in the router's timer and in OpenSTA (``sta``), on the released layout (flow of commit
-``c4883f1``, sign-off output of the release run), in functional mode. The scripts are those of
+``c4883f1``, sign-off output of the second sign-off run, second_signoff.rst), in functional mode. The scripts are those of
 commits ``255be77``, ``1cdaaf2`` and ``b37cd1f``.
 
 Cause
@@ -70,7 +70,7 @@ Before and after
 ----------------
 
 Worst path inside a copy, functional mode. Sign-off's figures are those of the block in the
-release run's timing reports (``sta.tsv``), for the same endpoint.
+second sign-off run's timing reports (``sta.tsv``), for the same endpoint.
 
 =================================  =====================  =====================  ================
 Figure                             before (router's       after (OpenSTA,        sign-off
@@ -110,7 +110,7 @@ SS      38.7 (80.9)    292.1 (198.6)  36.4 (38.1)    481.9 (482.3)
 FF      355.2 (400.4)  173.4 (87.4)   190.1 (191.5)  426.6 (426.6)
 ======  =============  =============  =============  =============
 
-Figures are in ps, with the router's reading of the release run in parentheses. The abutted nets
+Figures are in ps, with the router's reading of the second sign-off run in parentheses. The abutted nets
 are slower with both halves of their wire, so setup across the abutment fell by up to 45 ps and
 hold rose. Both copies read the same figures inside, since they read one SPEF.
 

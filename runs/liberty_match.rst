@@ -55,7 +55,7 @@ The views of ``make views`` did not exist yet, so we wrote throw-away models of 
 layout (flow of commit ``c4883f1``) with the router's ``write_timing_model``, one corner a
 session, from the functional constraints without a driving cell on the clock port, on sign-off's
 extraction and with the router's joint-input delay turned off. The netlist and SPEF were those of
-the release run's sign-off output. The check of commit ``789b970`` read them at each corner:
+the second sign-off run's output. The check of commit ``789b970`` read them at each corner:
 
 ======  ==================  ===============================  ==================
 Corner  Worst difference    Where                            Figures compared

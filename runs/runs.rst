@@ -20,17 +20,17 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Closure`_ default price   a4c2053    routed       127,614    -18.5       -1.780     -1.4      0      21,855
 `Closure`_ default price   a4c2053    ECO          127,614    -9.1        -0.110     +4.5      0      n/a
 `Closure`_ price 10        a4c2053    ECO          127,614    -10.3       -0.090     +9.0      0      n/a
-`Release`_ placed          c4883f1    placement    127,614    -246.2      -1,675.4   -0.5      n/a    20,441
-`Release`_ clock tree      c4883f1    clock tree   127,614    -32.1       -7.8       +1.7      n/a    21,355
-`Release`_ routed          c4883f1    routed       127,614    +0.1        0.0        +6.7      0      21,956
-`Release`_ ECO             c4883f1    ECO          127,614    +0.9        0.0        +9.7      0      21,989
+`Second sign-off`_ placed  c4883f1    placement    127,614    -246.2      -1,675.4   -0.5      n/a    20,441
+`Second sign-off`_ tree    c4883f1    clock tree   127,614    -32.1       -7.8       +1.7      n/a    21,355
+`Second sign-off`_ routed  c4883f1    routed       127,614    +0.1        0.0        +6.7      0      21,956
+`Second sign-off`_ ECO     c4883f1    ECO          127,614    +0.9        0.0        +9.7      0      21,989
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
 layout constraints, which leave scan_en free so that shift paths are timed too. Cells are those of
 the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
 extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
-first sign-off run (96 in run 13, 52 in the release run), which detailed routing cleared with no
+first sign-off run (96 in run 13, 52 in the second sign-off run), which detailed routing cleared with no
 violation. The closure rows with a price are runs of the same commit with the router's repair
 price set as in tools/repair_settings.tcl, which the release adopted. Records:
 
@@ -42,7 +42,7 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Testbench, coverage and mutants`_ (function_checks.rst)
 - `First sign-off`_ (first_signoff.rst), the flow and the first whole sign-off run on the last RTL
 - `Closure`_ (closure.rst), the grid's vias, the lock-up latches, setup and the Vt share
-- `Release`_ (release.rst), the flow and the whole sign-off run on the released layout
+- `Second sign-off`_ (second_signoff.rst), the flow and the whole sign-off run on the layout of c4883f1
 - `Stage rebuilds by content`_, which stages make reruns after a change
 - `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
 - `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
@@ -58,7 +58,7 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Testbench, coverage and mutants: function_checks.rst
 .. _First sign-off: first_signoff.rst
 .. _Closure: closure.rst
-.. _Release: release.rst
+.. _Second sign-off: second_signoff.rst
 .. _Stage rebuilds by content: stage_rebuilds.rst
 .. _Hand-off views: views.rst
 .. _Flat timing: flat_timing.rst

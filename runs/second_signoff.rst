@@ -1,5 +1,5 @@
-Release run
-===========
+Second sign-off run
+===================
 
 The release run builds the RTL of commit ``c170708`` with the flow of commit ``c4883f1`` to the
 ECO'd GDS (``make eco`` at 8 threads, 22 minutes from a clean build folder), then runs the whole
