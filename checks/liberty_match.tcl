@@ -35,21 +35,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # DERATES
-# The flat pair takes the block's derates. The router writes the model's delay arcs underated (each
-# clock-to-output read 1.05 times shorter than flat at SS), so a top derates them as it derates any
-# cell, and the model run does the same. Its timing checks are not derated.
+# Both pairs take the block's derates, as a top sets them for all of its cells, so the driving
+# cells on the outer ports are derated in both. The router writes the model's setup and hold arcs
+# derated and its delay arcs underated (each clock-to-output read 1.05 times shorter than flat at
+# SS), so the model cell keeps the delay derate and has its checks held at 1.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 if {$view eq "flat"} {
-    set_timing_derate -early 0.95 -cell_delay
-    set_timing_derate -late 1.05 -cell_delay
-    set_timing_derate -early 0.95 -net_delay
-    set_timing_derate -late 1.05 -net_delay
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 } else {
     set models [get_lib_cells */mimodet]
     if {[llength $models] != 1} { error "no single model cell mimodet in $::env(LIBERTY)" }
-    set_timing_derate -early 0.95 -cell_delay $models
-    set_timing_derate -late 1.05 -cell_delay $models
     foreach side {-early -late} { set_timing_derate $side 1.0 -cell_check $models }
 }
 
