@@ -57,7 +57,9 @@ if {$view eq "flat"} {
 # budgets from. A figure is independent of the delay given, which only moves the slack.
 set inputs [lmap port [all_inputs] { expr {[get_name $port] in {clk scan_en test_mode} ? [continue] : $port} }]
 set outputs [all_outputs]
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# rst_n's one-period bound ignores the clock tree, which no setup arc of a model can hold, so both
+# pairs time it as the synchroniser's own setup against the clock port. The bound travels in the
+# hand-off constraints. The synchroniser resamples rst_n, so there is no hold figure.
 set_false_path -hold -from [get_ports rst_n]
 
 set figures [open $::env(FIGURES) w]
