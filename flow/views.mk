@@ -9,6 +9,7 @@ VIEWS_SPEF     = $(VIEWS_DIR)/spef/mimodet_SS.spef
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
 VIEWS_STA      = sta -no_init -exit
+VIEWS_TIMER    = sta -no_init -exit -threads $(FLOW_THREADS)
 
 # Signals route on M1 to M7, and the grid's straps on M8 and M9 are the supply pins.
 VIEWS_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7
@@ -18,6 +19,10 @@ VIEWS_STRAPS   := M8 M9
 # has a one-period bound but no hold requirement.
 VIEWS_NO_ARCS := scan_en test_mode
 VIEWS_NO_HOLD := rst_n
+
+# In the row each copy's chain inputs are driven by its west neighbour's outputs, not by the
+# constraints' driving cell, so their arcs stay as the router writes them.
+VIEWS_CHAIN_INPUTS := west_slot west_stall west_chunk west_scan
 
 # Each step writes its own log, ending with its time, and shows the log's tail if it fails.
 VIEWS_STEP = step() { name=$$1; shift; \
@@ -61,10 +66,24 @@ views:
 	done; done
 
 # TIMING MODELS
+# The router writes each input's arcs from an ideal edge at the pin, with the port net inside
+# them, and ignores the driving cell of the constraints. A top then drives the pin as a lumped
+# capacitance, which on a long port net reads up to 18 ps late at SS. Each input's setup and hold
+# arcs therefore take the difference, in sign-off's timer, between the driving cell into the port
+# net and the top's arrival and slew at the pin as an ideal edge.
 	@$(VIEWS_STEP); for corner in $(VIEWS_CORNERS); do \
 	    step liberty_$$corner ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) CORNER=$$corner \
-	        SDC=$(VIEWS_WORK)/func_$${corner}_unclocked.sdc LIBERTY=$(VIEWS_DIR)/lib/mimodet_$$corner.lib \
+	        SDC=$(VIEWS_WORK)/func_$${corner}_unclocked.sdc LIBERTY=$(VIEWS_WORK)/written_$$corner.lib \
 	        $(LAYOUT_RUN) $(MIMODET_ROOT)/flow/views_liberty.tcl || exit 1; \
+	    step drive_$$corner CORNER=$$corner NETLIST=$(VIEWS_DIR)/mimodet.v LIBERTY=$(VIEWS_WORK)/written_$$corner.lib \
+	        SDC=$(VIEWS_DIR)/sdc/mimodet_func_$$corner.sdc DRIVE=$(VIEWS_WORK)/drive_$$corner.tsv \
+	        $(VIEWS_TIMER) $(MIMODET_ROOT)/flow/views_drive.tcl || exit 1; \
+	    step boundary_$$corner CORNER=$$corner NETLIST=$(VIEWS_DIR)/mimodet.v SPEF=$(VIEWS_DIR)/spef/mimodet_$$corner.spef \
+	        SDC=$(VIEWS_DIR)/sdc/mimodet_func_$$corner.sdc DRIVE=$(VIEWS_WORK)/drive_$$corner.tsv \
+	        BOUNDARY=$(VIEWS_WORK)/boundary_$$corner.tsv $(VIEWS_TIMER) $(MIMODET_ROOT)/flow/views_boundary.tcl || exit 1; \
+	    $(PYTHON) $(MIMODET_ROOT)/flow/views_boundary.py $(VIEWS_WORK)/written_$$corner.lib \
+	        $(VIEWS_WORK)/boundary_$$corner.tsv $(VIEWS_DIR)/lib/mimodet_$$corner.lib \
+	        --keep $(VIEWS_CHAIN_INPUTS) || exit 1; \
 	done
 
 # READ BACK
