@@ -89,11 +89,11 @@ violation count to zero instead, and make signoff runs the full routing check.
 - Five mutants survive the testbench (runs/function_checks.rst). Four change no specified
   behaviour by the reasoning given there; ctrl's lane-activity count stuck at 1 keeps every lane
   clock gate open, which no port shows, and has no test.
-- The timing models fail the check against the flat pair (runs/liberty_match.rst). Models of the
-  released layout written by the router carry no derate on their clock-to-output arcs, which
-  read about 26 ps short at SS (max) and the abutment 15 to 31 ps optimistic, and no model can
-  hold rst_n's bound, which ignores the clock tree. The views of `make views` have not been
-  checked yet.
+- The timing models of the new layout pass the check against the flat pair once the views
+  correct each stream input's arcs for the driving cell of the constraints
+  (runs/liberty_match.rst). A top that drives those inputs through another cell sees up to
+  18 ps of the error at SS on the longest port nets, which buffers at the pins would remove. No
+  model holds rst_n's one-period bound, which travels in the hand-off constraints.
 - The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst), and the placed
   design meets the period only after the repair that follows the clock tree (-228.5 ps placed
   before any repair, -32.1 ps after the tree).
