@@ -67,9 +67,10 @@ Run on the views of the new layout
 ----------------------------------
 
 The check read the views of the new layout (weak cells barred in every stage), first as written by
-the views flow of commit ``80f4639`` and then as written by ``make views`` of commit ``f6db0f5``,
-with the check of commit ``a42cd7c``. Both runs time the same netlist and SPEF, so the flat
-figures are those of one flat run a corner.
+the views flow of commit ``80f4639``, with the check of that commit, and then as written by ``make
+views`` of commit ``f6db0f5``, with the check of commit ``a42cd7c``. The second run reused the
+flat figures of a flat run of commit ``a42cd7c`` (``REUSE_FLAT=1``), since both sets of views hold
+the same netlist and SPEF.
 
 =======  ==================================  ==================================  ========  ======
 Corner   Views and check of ``80f4639``      Views of ``f6db0f5``, check of      Compared  Faults
