@@ -17,12 +17,10 @@ at commit ``b221424`` on this layout (run record Hand-off views), and sign-off f
 sign-off's record run on this layout. Each table names its source, and a later layout must be
 measured again.
 
-The record run ended SIGNOFF FAIL on one check. Its rtl check found 6 of 20,774 registers whose next
-states differ from the RTL (u_expand.points4[24] to [28] and one more). Every difference comes
-through two registers of u_expand.u_points.second_order that the check could not pair by name
-between the RTL and the final netlist. The equivalence check of the same run passed, and the other
-26 checks passed. The figures below do not depend on that check, but the layout is not signed off
-until it passes.
+The rtl check of that record run could not pair two bits of u_expand.u_points.second_order between
+the RTL and the final netlist by name, and failed the six registers that they feed. Those bits are
+listed under retimed in the sign-off configuration, eqcheck proves the whole final netlist equal
+to the RTL, and the release run's rtl check passed (runs/release.rst).
 
 
 Views
@@ -215,17 +213,18 @@ Chain   Flops a copy      Flops a row
 Shift runs at 5.0 ns with scan_en at 1. scan_en and test_mode are pins of every copy, and the chip
 drives all four.
 
-The project's flat timing of two abutted copies (``make check-flat-two-copy``) drove both clk
-pins from one ideal clock. It has run on the earlier release layout of commit ``c4883f1`` only, and
-gave these margins across the abutment there:
+The project's flat timing of two abutted copies (``make check-flat-two-copy``) drives both clk
+pins from one ideal clock, in OpenSTA on sign-off's extraction with the port nets of both copies
+joined. On the release layout it gave these margins across the abutment in the functional mode
+(runs/release.rst):
 
 ==============  ========  =============  ================
 Paths           Check     Corner         Slack (ps)
 ==============  ========  =============  ================
-chain           setup     SS             80.9
-chain           hold      FF             87.4
-scan            setup     SS             38.1
-scan            hold      FF             426.6
+chain           setup     SS             110.6
+chain           hold      FF             140.5
+scan            setup     SS             56.8
+scan            hold      FF             419.2
 ==============  ========  =============  ================
 
 Any skew between the clk pins of neighbours adds to or takes from these figures. A receiving copy
@@ -321,8 +320,7 @@ setup and hold) and are estimates:
 What is not signed off
 ======================
 
-- The row. Flat timing covers two abutted copies of the earlier release layout, not four, and has
-  not run on this layout. No DRC or LVS has run on copies abutted at their shared edges. The
+- The row. Flat timing covers two abutted copies, not four. No DRC or LVS has run on copies abutted at their shared edges. The
   block's DRC ran on 145 of the die's 722 windows, and 116,659 markers in the 16 rules that
   stock blocks break too were not judged.
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
@@ -331,8 +329,6 @@ What is not signed off
   metal to the cells' pins and extracted no device, and it has no antenna rules.
 - The clock tree and grid of the chip, and the drop from its supply to the M9 straps.
 - M5 access to the south pins of the odd copies, which sit off the even copies' track grid.
-- Inside a copy, the flat two-copy timing of the release layout read paths up to 22 ps worse than
-  sign-off read the block alone. That run kept the router's timer at its default, which adds a
-  delay for gate inputs that switch together (Tools, Notes). It has not been run again with the
-  setting off, so the cause is likely but not shown. Setup inside the block closes by 9.3 ps at
-  SS in sign-off's record run.
+- Flat timing of two copies now runs in OpenSTA on sign-off's extraction, and reads the worst
+  path inside a copy as sign-off reads the block (9.2 against 9.3 ps of setup at SS, 9.1 ps of
+  hold at FF, runs/release.rst).

@@ -24,13 +24,17 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Second sign-off`_ tree    c4883f1    clock tree   127,614    -32.1       -7.8       +1.7      n/a    21,355
 `Second sign-off`_ routed  c4883f1    routed       127,614    +0.1        0.0        +6.7      0      21,956
 `Second sign-off`_ ECO     c4883f1    ECO          127,614    +0.9        0.0        +9.7      0      21,989
+`Release 1.0`_ placed      c98eacf    placement    127,614    -202.0      -1,532.4   -0.3      n/a    20,404
+`Release 1.0`_ tree        c98eacf    clock tree   127,614    -1.1        -0.004     +9.6      n/a    21,727
+`Release 1.0`_ routed      c98eacf    routed       127,614    +2.0        0.0        +4.5      0      22,039
+`Release 1.0`_ ECO         c98eacf    ECO          127,614    +5.7        0.0        +9.0      0      22,061
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
 layout constraints, which leave scan_en free so that shift paths are timed too. Cells are those of
 the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
 extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
-first sign-off run (96 in run 13, 52 in the second sign-off run), which detailed routing cleared with no
+first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1.0), which detailed routing cleared with no
 violation. The closure rows with a price are runs of the same commit with the router's repair
 price set as in tools/repair_settings.tcl, which the release adopted. Records:
 
@@ -43,6 +47,10 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `First sign-off`_ (first_signoff.rst), the flow and the first whole sign-off run on the last RTL
 - `Closure`_ (closure.rst), the grid's vias, the lock-up latches, setup and the Vt share
 - `Second sign-off`_ (second_signoff.rst), the flow and the whole sign-off run on the layout of c4883f1
+- `Don't-use cells`_ (dont_use.rst), the don't-use list held in every stage
+- `Setup margin`_ (margin.rst), the worst paths of the release layout by unit
+- `CI time`_ (ci_time.rst), each job of CI before and after
+- `Release 1.0`_ (release.rst), the release run from a clean checkout
 - `Stage rebuilds by content`_, which stages make reruns after a change
 - `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
 - `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
@@ -59,6 +67,10 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _First sign-off: first_signoff.rst
 .. _Closure: closure.rst
 .. _Second sign-off: second_signoff.rst
+.. _Don't-use cells: dont_use.rst
+.. _Setup margin: margin.rst
+.. _CI time: ci_time.rst
+.. _Release 1.0: release.rst
 .. _Stage rebuilds by content: stage_rebuilds.rst
 .. _Hand-off views: views.rst
 .. _Flat timing: flat_timing.rst
