@@ -19,8 +19,8 @@ measured again.
 
 The rtl check of that record run could not pair two bits of u_expand.u_points.second_order between
 the RTL and the final netlist by name, and failed the six registers that they feed. Those bits are
-listed under retimed in the sign-off configuration, eqcheck proves the whole final netlist equal
-to the RTL, and the release run's rtl check passed (runs/release.rst).
+listed under retimed in the sign-off configuration, the equivalence proof of the whole final
+netlist against the RTL passes, and the release run's rtl check passed (runs/release.rst).
 
 
 Views

@@ -40,10 +40,10 @@ reason = "lock-up latches on east_scan keep hold margin against the neighbouring
 # Synthesis names the bits of nearest_points' pairwise order (an unpacked array of packed words)
 # second_order[f][e], where the RTL reader flattens them to one index, and the rtl check pairs them
 # by function alone. On the layout of dd827b5 it left two of them unpaired and failed the six
-# points4 registers that they feed. eqcheck proves the whole final netlist equal to the RTL.
+# points4 registers that they feed. The equivalence proof (make equivalence) covers the whole final netlist.
 [[retimed]]
 registers = ["u_expand.u_points.second_order*"]
-reason = "synthesis names the two-dimensional order array by both indices; eqcheck proves the final netlist"
+reason = "synthesis names the two-dimensional order array by both indices; the equivalence proof covers the whole final netlist"
 
 # RESET
 
