@@ -56,6 +56,9 @@ the ECO, equivalence of the final netlist, the early sign-off, the floorplan and
 the function checks with mutants and coverage all run. The second rehearsal passed and wrote the
 same final DEF as the flow run of commit dd827b5, byte for byte.
 
+A third rehearsal, of commit 2151ed9 (the view scripts and checks of release 1.0, which CI does
+not run), passed in 22.3 minutes beside the release run's sign-off, and wrote the same final DEF.
+
 What is left
 ------------
 
