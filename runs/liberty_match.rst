@@ -93,6 +93,12 @@ every stream input within 2.0 ps (SS). Three changes brought it there:
   net (below). With the first two changes alone the check still failed at SS (56 faults, worst
   +17.82 ps at input_setup a_vec_tdata[85]) and TT (14, +12.28 ps), and passed at FF (+9.01 ps).
 
+The release layout is the same layout, rebuilt byte for byte from a clean checkout of ``c98eacf``.
+``make views`` and the check of commit ``43d5f0f`` ran on that build again and gave the same table:
++6.71 ps at SS, +5.32 ps at TT and +3.61 ps at FF, all at input_setup west_slot, 1,389 figures a
+corner, no fault, and ``check-liberty-match-mutant`` caught the moved arc. The models that the view
+scripts of ``c98eacf`` wrote failed there as in the first column (runs/release.rst).
+
 Cause of the stream-input differences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -166,8 +172,8 @@ A layout with an input buffer close to each pin would keep the port nets short a
 correction. On this layout every input with an Elmore delay under 27 ps was within the limit
 without it.
 
-Run on the released layout
---------------------------
+Run on the layout of c4883f1
+----------------------------
 
 The views of ``make views`` did not exist yet, so we wrote throw-away models of the released
 layout (flow of commit ``c4883f1``) with the router's ``write_timing_model``, one corner a

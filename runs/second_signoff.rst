@@ -83,7 +83,7 @@ does not apply in the run that writes runs/signoff.csv; later runs compare again
 =============================  =========================================  ======================
 Figure                         Value                                      Bar
 =============================  =========================================  ======================
-setup slack, func SS           +6.4 ps (qr row 2 MAC, high1_q to out_sum)  0
+setup slack, func SS           +6.4 ps (qr row 2 MAC, to out_sum)         0
 setup slack, func SS outputs   +25.7 ps (east_scan[3] from its latch)     0
 setup slack, func FF / shift   +45.2 ps / +2,155 ps                       0
 hold slack, FF / SS            +9.9 ps / +25.1 ps, both modes             0

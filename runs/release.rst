@@ -1,0 +1,142 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``c98eacf``: the RTL of commit ``c170708`` built by the flow of commit
+``dd827b5``, which holds one don't-use list in every stage (dont_use.rst). A clean clone of
+``c98eacf`` with an empty build folder ran ``make release``: every stage to the ECO'd GDS, then
+``signoff run signoff/mimodet.toml -j 4 --release``, then the model tests, the equivalence proof of
+the final netlist, the views and the project's own checks. The flow rebuilt the final DEF of
+commit ``dd827b5`` byte for byte, as CI of commit ``a293890`` had.
+
+Flow
+----
+
+=====================  ==========  ==========  ========  =======  ====================================
+Stage                  WNS (ps)    TNS (ps)    Hold      Cells    Note
+                                               (ps)
+=====================  ==========  ==========  ========  =======  ====================================
+synthesis                                                127,614  20,657 registers, unchanged since
+                                                                  c4883f1
+placement (ideal)      -202.0      -1,532,358  -0.3      135,914  no setup repair yet, SLVT 19.5%
+clock tree, repaired   -1.1        -3.5        +9.6      148,879  SLVT 28.7%
+routed, extracted      +2.0        0           +4.5      152,527  0 router violations, SLVT 28.0%
+ECO, extracted         +5.7        0           +9.0      152,809  no Vt swap needed, SLVT 27.9%
+=====================  ==========  ==========  ========  =======  ====================================
+
+The flow's figures are in its own timer with the layout constraints (tools/README.rst). Global
+routing ended with 41 tracks of overflow, which detailed routing cleared. No master of the
+don't-use list is left in the final layout.
+
+Sign-off
+--------
+
+The sign-off run under ``--release`` took 127 minutes (``-j 4``, while the project's checks ran
+beside it):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rtl          7 of 7 items passed, 3509 s
+   PASS  slack        36 of 36 items passed, 2072 s
+   PASS  routing      5 of 5 items passed, 6150 s
+   PASS  drc          3 of 3 items passed, 7545 s
+   PASS  mutants      2 of 2 items passed, 7607 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mimodet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ===============================================================
+Figure                      Release run
+==========================  ===============================================================
+setup, func                 +9.3 ps at SS, +44.1 ps at TT, +49.9 ps at FF
+setup, shift                +2,164.6 ps at SS
+hold                        +23.3 ps at SS, +15.3 ps at TT, +9.1 ps at FF, both modes
+goals                       latency 38 cycles (40), 60,000 lane cycles per 1000 vectors
+                            (60,600), die area 69,778 um2 (70,000)
+clock                       latency 242.4 ps, skew 26.6 ps, port skew 12.3 ps, slew 25.6 ps
+power                       116.9 mW at the workload, 44.1 mW of it in the SRAMs, 2.8 mW
+                            leakage
+static IR drop              VSS 0.64% (4.48 mV at rebuffer24362), VDD 0.48% (3.33 mV)
+cells                       127,596 synthesized, 152,809 placed, 21,963 um2
+wire                        1,062,639 um, 1,415,282 vias, 0 opens or shorts
+DRC                         0 violations on 145 windows, 116,659 markers in stock rules
+mutants                     86.7% of all, 95.0% of control; coverage 100% lines, 99.8%
+                            branches
+timed endpoints             87,248
+==========================  ===============================================================
+
+The lock check compared the limits with the locked ones, which now carry the die-area goal. The
+rtl check passed with the bits of ``u_expand.u_points.second_order`` listed under retimed
+(commit ``0251d32``): on the record run of this layout it had left two of them unpaired by name
+and failed the six ``points4`` registers that they feed, while the equivalence proof of the whole
+final netlist passed. The record check compared 19 figures with runs/signoff.csv of ``c98eacf``,
+recorded from the second sign-off run; the file was then recorded again from the record run of
+this layout (``a344dc3``), whose figures equal the release run's.
+
+Project checks
+--------------
+
+The project's checks ran on the release layout at commit ``c98eacf`` beside the sign-off run
+(``make -k equivalence views checks checks-routed`` in the same clone, with their own output
+folders), and again inside ``make release`` after it. The views and the check of the timing
+models were then run again on the same layout with the view scripts of commit ``43d5f0f``
+(liberty_match.rst), because the models written by ``c98eacf`` failed that check.
+
+=======================  ============================================================  ======
+Check                    Figure                                                        Result
+=======================  ============================================================  ======
+equivalence              the ECO'd final netlist proved equal to the RTL (eqcheck)     pass
+four-state reset         126 control registers (58 gated) known after both resets      pass
+utilisation              65.3% of the outline by cells and SRAMs                       pass
+don't-use cells          none in 709,315 instances (39,670 fillers and 20,684 scan     pass
+                         flops and clock gates of the netlist aside)
+scan shift               8 chains on the final netlist, 5,226 cycles                   pass
+SLVT share               27.9% (42,704 cells)                                          pass
+insertion delay (SS)     304.5 ps at u_bank/u_ram_b4 (limit 380)                       pass
+port-register skew       16.0 ps at SS (u_ctrl.u_lockup_4), 8.3 ps at FF (limit 30)    pass
+two abutted copies       across the abutment at SS: chain setup 110.6 ps, scan setup   pass
+                         56.8 ps; at FF: chain hold 140.5 ps, scan hold 419.2 ps
+inside a copy            setup 9.2 ps at SS, hold 9.1 ps at FF, as sign-off reads the  pass
+                         block (9.3 and 9.1 ps)
+timing models, 10 ps     SS 67 and TT 13 figures over 10 ps, FF 1; worst rst_n          fail
+(views of c98eacf)       -203.5 ps at SS, stream inputs up to 17.8 ps
+timing models, 10 ps     worst +6.71 ps at SS, +5.32 ps at TT, +3.61 ps at FF, 1,389     pass
+(views of 43d5f0f)       figures a corner; the arc moved by 15 ps is caught
+=======================  ============================================================  ======
+
+Views
+-----
+
+``make views`` built from the final ECO'd database into ``build/views``: ``mimodet.gds``,
+``lef/mimodet.lef``, ``mimodet.v`` and ``mimodet_physical.v``, ``spef/mimodet_{SS,TT,FF}.spef``,
+``lib/mimodet_{SS,TT,FF}.lib`` and ``sdc/mimodet_{func,shift}_{SS,TT,FF}.sdc``. Nothing generated
+is committed. views.rst describes them, and doc/integration.rst tells a top how to use them.
+
+Layout DRC
+----------
+
+The sign-off deck runs on 145 of the die's 722 windows, drawn by a seed. We ran the drc check
+again with four other seeds (``signoff run signoff/mimodet.toml -j 3 --only drc --seed N``, each
+with its own ``--out``) on the same layout, built by the flow of ``dd827b5``.
+
+======  ========  =============  =============================  ===========
+Seed    Windows   Violations     Markers in the 16 stock rules  Time (s)
+======  ========  =============  =============================  ===========
+record  145       0              116,659                        7,579
+1       145       0              118,950                        4,159
+2       145       0              116,298                        4,152
+3       145       0              114,951                        4,150
+4       145       0              117,331                        4,285
+======  ========  =============  =============================  ===========
+
+The five draws cover about 347 distinct windows of the 722, as checks/drc_windows.py places each
+window on a 38 x 19 grid by the centre of its gate and via shapes; that count can be a few low
+where two windows' centres fall in one tile. The other windows were not checked.
+
+Open
+----
+
+- The models hold the stream inputs' arcs for the BUFx4 driver of the block's constraints
+  (liberty_match.rst).
+- The standalone functional SDC at SS leaves east_scan up to 4.9 ps short (views.rst).
+- About half of the die's DRC windows were run.
