@@ -112,6 +112,13 @@ Views
 ``lib/mimodet_{SS,TT,FF}.lib`` and ``sdc/mimodet_{func,shift}_{SS,TT,FF}.sdc``. Nothing generated
 is committed. views.rst describes them, and doc/integration.rst tells a top how to use them.
 
+Pictures
+--------
+
+runs/units.png (``make unit-picture``) shows the release layout's cells coloured by unit, and
+runs/layout.png (``make picture``) its routing on M5 and M7, both drawn from the build of the
+release run.
+
 Layout DRC
 ----------
 
