@@ -98,6 +98,9 @@ check on the routed layout are left to make signoff (runs/ci_time.rst).
 
 ## Open items
 
+- The release run's `make release` ran at c98eacf, whose own timing models failed the 10 ps check.
+  The passing models are those of 43d5f0f, written by `make views` from the same build, and no
+  whole `make release` has run at the head of the repository.
 - Five mutants survive the testbench (runs/function_checks.rst). Four change no specified
   behaviour by the reasoning given there; ctrl's lane-activity count stuck at 1 keeps every lane
   clock gate open, which no port shows, and has no test.
