@@ -78,7 +78,9 @@ Project checks
 
 The project's checks ran on the release layout at commit ``c98eacf`` beside the sign-off run
 (``make -k equivalence views checks checks-routed`` in the same clone, with their own output
-folders), and again inside ``make release`` after it. The views and the check of the timing
+folders), and again inside ``make release`` after it, with the same results. ``make release``
+therefore ended with an error at its last step, the check of the timing models that ``c98eacf``
+wrote (SS 67, TT 13 and FF 1 figures over 10 ps), after 205 minutes in all. The views and the check of the timing
 models were then run again on the same layout with the view scripts of commit ``43d5f0f``
 (liberty_match.rst), because the models written by ``c98eacf`` failed that check.
 
