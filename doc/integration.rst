@@ -80,7 +80,7 @@ Copy    Origin x (um)     Chain
 3       1,120.392         east ports to the chip
 ======  ================  ==========================
 
-The row is 1,493.856 x 186.84 um. We have looked at R0 only. MY would put the chain inputs on the
+The row is 1,493.856 x 186.84 um. Only R0 has been looked at. MY would put the chain inputs on the
 east edge and reverse the south pin order, and has not been tried.
 
 Every east pin lies on the same M4 track as its west twin, and the pin shapes reach 0.084 um into
@@ -93,7 +93,7 @@ The width is 6,916 sites and a whole number of the 36 nm pitch of M1 to M4 acros
 not a whole number of the M5, M7 and M9 pitches (48, 64 and 80 nm), and each of them leaves 24 nm
 over. Copies 1 and 3 therefore sit 24 nm off the vertical track grid of copies 0 and 2 on those
 layers, and so do their south pins on M5. The chip must either give each copy its own M5 track
-grid near the south edge or reach the odd copies' pins off its tracks. We have tried neither.
+grid near the south edge or reach the odd copies' pins off its tracks. Neither has been tried.
 
 
 Pins
@@ -174,8 +174,8 @@ FF       144.7 ps (133.6, 155.8)        144.7 ps         180.5 ps
 The register arrivals are those of the views' constraint sessions, which wrote them into the
 standalone SDC of each corner. Sign-off's clocks check of the record run reads the same means. The
 longest insertion is at u_bank/u_ram_b4 at every corner, as ``make check-insertion-delay`` measures
-it (late, with the SDC's derate and the router's own extraction, limit 380 ps at SS). We ran its
-script at TT and FF as well. The timing models carry the insertion from an ideal clock edge without
+it (late, with the SDC's derate and the router's own extraction, limit 380 ps at SS). Its script
+was run at TT and FF as well. The timing models carry the insertion from an ideal clock edge without
 clk's driving cell (258.0 ps late at SS), on sign-off's extraction.
 
 At SS sign-off read 26.6 ps of clock skew and 12.3 ps of port skew, the spread of the port registers

@@ -83,12 +83,12 @@ boundaries, -M + 2 times the number of boundaries at or below z, so it is clampe
 
 The paper sorts its layers so that the weakest stream becomes layer 1, and applies successive
 partial expansion to that layer ("A Highly Parallelized MIMO Detector for Vector-Based
-Reconfigurable Architectures", section III-C, subsections 1 and 2). We sort the other way and
-apply it to the strongest layer, because the requirements ask for it. The slice of the strongest
-layer is also the most reliable single decision, while the weakest layer, detected first, gets
-the five-point expansion where an error would otherwise propagate to every other layer. The sort
-key differs as well. The paper ranks layers by the post-detection SNR of its equation (10), and we
-rank by the extended column norm during the QR, which needs no matrix inverse.
+Reconfigurable Architectures", section III-C, subsections 1 and 2). This design sorts the other way
+and applies it to the strongest layer, because the requirements ask for it. The slice of the
+strongest layer is also the most reliable single decision, while the weakest layer, detected first,
+gets the five-point expansion where an error would otherwise propagate to every other layer. The
+sort key differs as well. The paper ranks layers by the post-detection SNR of its equation (10),
+and this design ranks by the extended column norm during the QR, which needs no matrix inverse.
 
 Ties
 ----
@@ -374,7 +374,7 @@ Clocks and modes
 - Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV derates on cells and nets and
   10% on the typical-only SRAM.
 - After clock to output, setup, uncertainty and OCV, a cycle leaves about 600 ps for logic and
-  wire. We expect a 16x16 multiply to take two stages. Long paths are fixed in the RTL during the
+  wire. A 16x16 multiply is expected to take two stages. Long paths are fixed in the RTL during the
   trial netlist until placed slack at SS, with scan, clock gates, OCV and uncertainty, is within 5%
   of the period.
 - Insertion delay is at most 380 ps at SS, and the registers on port paths lie within 30 ps of the

@@ -1,7 +1,7 @@
 CI time
 =======
 
-CI (``make ci``, the test command) took about 75 minutes at the release. We timed each job on
+CI (``make ci``, the test command) took about 75 minutes at the release. Each job was timed on
 two rehearsals, each a clean clone run through ``.ci/run`` with an empty HOME on this machine
 (15 cores). The first is the release's CI of commit 0254494, taken from the dates of its reports
 and logs; the second is commit a293890, after the changes below, run while a whole sign-off run

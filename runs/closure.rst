@@ -43,7 +43,7 @@ stopped with a note that, at its default price, 1% of the period was worth only 
    [INFO RSZ-9933] Room was not short (16205 um^2 free, 78.5 % of the cells): further steps gained
    less than they cost (rows marked x). At this slack 1 % of the period is worth 1.7 % of area.
 
-We therefore tried the repair's price of speed, and two ways of repairing the routed database. The
+The repair's price of speed and two ways of repairing the routed database were therefore tried. The
 ECO rows with the routed repair use the router's own repair on extracted wires, which reroutes and
 extracts round by round. Slack is in ps at SS on the flow's extraction, TNS in ns.
 

@@ -4,7 +4,7 @@ Don't-use cells in every stage
 The release layout (flow of commit c4883f1) held 5,439 cells of the platform's weak drives
 (``*xp*``, such as INVxp33 and NOR2xp67), which synthesis is barred from. The don't-use list bound
 synthesis and the stock stages that call ``set_dont_use`` (placement, resizing, the tree and global
-routing), but not the floorplan. The floorplan's own setup repair runs before any hook of ours, so
+routing), but not the floorplan. The floorplan's own setup repair runs before any project hook, so
 it had no list and put in 14,661 weak cells. Later stages kept most of them, and the ECO's Vt
 recovery then swapped SLVT weak cells for LVT weak twins (9 warnings LPN-0157).
 

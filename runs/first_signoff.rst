@@ -62,8 +62,8 @@ latch, and neither has been decided.
 
 The two-copy run judges the paths across the abutment. The pair's other paths read -259.5 ps of
 setup and -210.5 ps of hold at SS in the functional mode. These cross no abutment and the single
-block meets them in sign-off, so we expect them to come from the wrapper's constraints (its
-stream ports have no budgets), but we have not traced them, and they stay a listed weakness.
+block meets them in sign-off, so they are expected to come from the wrapper's constraints (its
+stream ports have no budgets), but they have not been traced, and they stay a listed weakness.
 
 Sign-off
 --------

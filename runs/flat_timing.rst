@@ -2,8 +2,8 @@ Flat timing of two copies against sign-off
 ==========================================
 
 The project's flat run of two abutted copies (checks/flat_two_copy) read paths inside a copy up
-to 22 ps worse than sign-off's timing of the block alone. We timed the same paths and arcs side by
-side in the router's timer and in OpenSTA (``sta``), on the released layout (flow of commit
+to 22 ps worse than sign-off's timing of the block alone. The same paths and arcs were timed side
+by side in the router's timer and in OpenSTA (``sta``), on the released layout (flow of commit
 ``c4883f1``, sign-off output of the second sign-off run, second_signoff.rst), in functional mode. The scripts are those of
 commits ``255be77``, ``1cdaaf2`` and ``b37cd1f``.
 
@@ -56,7 +56,7 @@ arcs to ``CON`` (two with a ``when`` condition and a default), and both timers t
 them, with table values that agreed to 0.01 ps.
 
 With the router's joint-input delay turned off (Tools, Notes) its timer agreed with OpenSTA on
-every path we compared to 0.1 ps. Because the run must read as sign-off reads, it now runs in
+every path compared to 0.1 ps. Because the run must read as sign-off reads, it now runs in
 OpenSTA (``FLAT_TIMING_RUN``) and reads sign-off's extraction of each corner.
 
 A third fault, outside the copies, showed once OpenSTA ran the pair. OpenSTA keeps a net's

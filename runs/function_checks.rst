@@ -32,7 +32,7 @@ the same figures as ``c84ce2f``.
 Surviving mutants
 -----------------
 
-The run on ``c170708`` left six survivors. One of them now fails a run. We hold the other five to
+The run on ``c170708`` left six survivors. One of them now fails a run. The other five are held to
 change no output of the block under any input, by the reasoning below; four of them change no
 specified behaviour either, and one changes only the lane clock gating. Each of the six was also
 applied to a copy of the RTL and run through all eleven runs: only the lane 9 mutant

@@ -1,7 +1,7 @@
 Lane count
 ==========
 
-LANES sizes the block. We synthesized it at every lane count that meets or nearly meets the
+LANES sizes the block. It was synthesized at every lane count that meets or nearly meets the
 latency limit, with the project's synthesis script (commit ``6929ac5``):
 
 ======  =========  ===================================  ===============
@@ -19,7 +19,7 @@ units, P = 60/LANES). The figure at 10 lanes is the workload run's ``FIGURE late
 
 Four lanes come nearest to the planned 82,000 cells, but miss the decision-latency limit by seven
 cycles, and six lanes by two. No unit can give up that many cycles: rotate, backsub and expand
-are already within one or two cycles of their multipliers' depth at 740.7 ps. We therefore build
-10 lanes, the smallest count that meets the latency limit, and record that the block is 42% over
+are already within one or two cycles of their multipliers' depth at 740.7 ps. The block therefore
+has 10 lanes, the smallest count that meets the latency limit, and is recorded as 42% over
 the planned cell count. The sign-off command's size bar (1.5 times the locked 164,000-cell
 ceiling) is not at risk.

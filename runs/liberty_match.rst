@@ -122,7 +122,7 @@ BUFx4 into 25.1 fF (35.5 ps, 80.1 ps slew),    71.3 ps           194 ps
 then an ideal 80.1 ps ramp through the net
 =============================================  ================  ==================
 
-The difference follows the port net's Elmore delay from the pin to its load, which we summed from
+The difference follows the port net's Elmore delay from the pin to its load, as summed from
 the SPEF. Over the 294 inputs of one copy at SS, with the first two changes in, the input_setup
 difference correlates with it at r = 0.96 and grows by 0.34 ps a picosecond (input_hold by
 -0.29 ps):
@@ -175,7 +175,7 @@ without it.
 Run on the layout of c4883f1
 ----------------------------
 
-The views of ``make views`` did not exist yet, so we wrote throw-away models of the released
+The views of ``make views`` did not exist yet, so throw-away models were written of the released
 layout (flow of commit ``c4883f1``) with the router's ``write_timing_model``, one corner a
 session, from the functional constraints without a driving cell on the clock port, on sign-off's
 extraction and with the router's joint-input delay turned off. The netlist and SPEF were those of
@@ -217,7 +217,7 @@ input_hold         -3.8      -13.4 (a_vec_tdata[85])     -0.3
   at SS than the flat pair does.
 - Twelve south stream inputs of each copy read 10.0 to 13.4 ps less hold in the model at SS
   (vec_tdata[85] the most), and vec_tdata[85] 12.1 ps more setup. At TT and FF these stay under
-  the limit. We have not looked at why.
+  the limit. The cause has not been looked at.
 
 These are faults of the throw-away models and of what a timing model can hold, not of the check.
 The views that ``make views`` writes must be read by the check before they are handed off.

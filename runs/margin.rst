@@ -3,9 +3,9 @@ Setup margin
 
 With the don't-use list held in every stage (flow of commit dd827b5), setup closes at SS by
 5.7 ps in the flow's own timing after the ECO and by 9.3 ps in OpenSTA on sign-off's extraction.
-We read the 20 worst setup endpoints of the functional mode at SS, one path each, with
+The 20 worst setup endpoints of the functional mode at SS were read, one path each, with
 ``checks/worst_paths.tcl`` and ``checks/worst_paths.py`` on the final DEF and sign-off's SPEF of
-the record run, and counted the endpoints near the limit.
+the record run, and the endpoints near the limit were counted.
 
 Worst paths
 -----------
@@ -62,7 +62,7 @@ limit, so no single branch gives time without taking it from the next stage.
 Not done
 --------
 
-We made no layout change for margin. A higher repair margin after routing would spend more SLVT
+No layout change was made for margin. A higher repair margin after routing would spend more SLVT
 cells (28.0% of the 32% allowed) or area, and a shallower insertion would cut the derate's share,
 but both change the released layout and were not tried in this run. The RTL is frozen; a deeper
 pipeline in the lanes and qr would be the lasting fix and needs a report that asks for it.

@@ -124,7 +124,7 @@ release run.
 Layout DRC
 ----------
 
-The sign-off deck runs on 145 of the die's 722 windows, drawn by a seed. We ran the drc check
+The sign-off deck runs on 145 of the die's 722 windows, drawn by a seed. The drc check was run
 again with four other seeds (``signoff run signoff/mimodet.toml -j 3 --only drc --seed N``, each
 with its own ``--out``) on the same layout, built by the flow of ``dd827b5``.
 

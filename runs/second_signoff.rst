@@ -30,7 +30,7 @@ first sign-off run and the trials behind them.
 In the Vt recovery, replace_cell warned 9 times that an LVT twin falls under the flow's don't-use
 patterns (``*xp*``). Such weak cells were already in the layout (5,439 of them, put in by the
 router's repair, against none in the synthesized netlist), so the patterns bind synthesis but not
-the router's repair; we have not looked further.
+the router's repair. It has not been looked into further.
 
 Project checks
 --------------
@@ -54,8 +54,8 @@ The two-copy run now gives the outer ports the block's own budgets from the regi
 arrival. Its hold misses on those ports are gone (worst hold of the pair +3.7 ps at FF, inside a
 copy). Its worst setup inside a copy reads -21.8 ps at SS, against +6.4 ps in sign-off's timing of
 the block alone. On one such path in qr, each FAx1 carry output came out about 14 ps slower in the
-pair run than in the flow's timing of the block, with the same slews and loads. We have not found
-why, and that figure is not a miss of the abutment. It stays a listed weakness of the check.
+pair run than in the flow's timing of the block, with the same slews and loads. The cause has not
+been found, and that figure is not a miss of the abutment. It stays a listed weakness of the check.
 
 Sign-off
 --------

@@ -29,9 +29,10 @@ Fix
 - A missing or unreadable input, a config.mk line that is not a plain assignment, or a missing
   stage list of the stock flow fails the stamp, and with it the make.
 
-We split config.mk by stage rather than rerunning from the floorplan on every change. Each stage
-script of the stock flow unsets, before our hooks run, every variable that the flow documents for
-other stages only, and the stamp applies the same list from the flow's variable descriptions.
+config.mk is split by stage so that not every change reruns the flow from the floorplan. Each stage
+script of the stock flow unsets, before the project's hooks run, every variable that the flow
+documents for other stages only, and the stamp applies the same list from the flow's variable
+descriptions.
 Variables that the flow documents for no stage (``CORNER``, ``DONT_USE_CELLS``,
 ``MIN_CLK_ROUTING_LAYER`` and others) go into the stamp of every stage. The split is therefore
 as sound as the flow's own list, and it would not hold with ``KEEP_VARS=1``.
@@ -39,7 +40,7 @@ as sound as the flow's own list, and it would not hold with ``KEEP_VARS=1``.
 Results
 -------
 
-We ran ``tests/stage_rebuilds`` at commit ``c8ef980`` on copies of the release layout and of the
+``tests/stage_rebuilds`` was run at commit ``c8ef980`` on copies of the release layout and of the
 layout with weak cells barred in every stage, and it passed on both. The test copies the stage
 outputs, writes the stamps as if the working tree had built them, and asks ``make -n eco`` which
 stage targets it would remake. The before column is ``make -n eco`` with the make file of commit

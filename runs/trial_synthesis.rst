@@ -22,7 +22,7 @@ rest of the block            10,700    memories' registers, queues, control
 ===========================  ========  ===============================================
 
 Fewer lanes could not close the gap: LANES = 4 still gave 162,581 cells, and the latency limit of
-40 cycles holds only from 10 lanes up (47 cycles at 4). We therefore cut expand, the lanes and qr
+40 cycles holds only from 10 lanes up (47 cycles at 4). Therefore expand, the lanes and qr were cut
 rather than the lane count (see Area reduction).
 
 Placement of this netlist was legal and passed the floorplan check, with the setup slack at SS far

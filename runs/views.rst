@@ -5,7 +5,7 @@ A top that instantiates mimodet needs the block's GDS, an abstract, a netlist, p
 models and constraints. ``make views`` writes them from the final ECO'd layout of the build folder
 into ``build/views`` (``VIEWS_DIR``), with no step by hand. The views below are those of the layout
 to be released, built by the flow of commit ``dd827b5`` with one don't-use list in every stage
-(CI of commit ``a293890`` wrote the same final DEF byte for byte). We wrote them with the scripts
+(CI of commit ``a293890`` wrote the same final DEF byte for byte). They come from the scripts
 of commit ``b221424`` at ``FLOW_THREADS=4``, and every figure here comes from that run unless it
 says otherwise.
 
@@ -50,8 +50,8 @@ The kit's extraction rules have a single RC corner, so the SS, TT and FF files a
 extraction, and no scale factor is applied. The script sets the via resistances that sign-off
 sets (V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2, V8 and V9 6.3), because the technology
 LEF has none. The router's own extraction read 9% more total capacitance than sign-off's (Tools,
-Notes), so stock OpenROAD extracts final.def. Our SPEF equals ``parasitics/SS.spef`` of sign-off's
-record run on this layout byte for byte but for the ``*DATE`` line.
+Notes), so stock OpenROAD extracts final.def. The resulting SPEF equals ``parasitics/SS.spef`` of
+sign-off's record run on this layout byte for byte but for the ``*DATE`` line.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -140,8 +140,8 @@ inputs. Each file names its corner and both means in its first lines. The clock,
 case analysis, reset exceptions, derates, driving cells and loads are kept, and the supply ports
 are left out because the netlist lacks them.
 
-We read the SS functional file against the project's constraints in the router's timing, with the
-timer setting off, on the ECO'd database and our SPEF. OpenSTA read the standalone file on
+The SS functional file was read against the project's constraints in the router's timing, with
+the timer setting off, on the ECO'd database and the views' SPEF. OpenSTA read the standalone file on
 mimodet.v and the same SPEF. Slacks of the worst path:
 
 ==========================  ============  ===========  ===========
@@ -166,7 +166,7 @@ The worst output is east_scan[7], which the lock-up latch u_ctrl.u_lockup_7 laun
 edge. It meets the project's constraints in the router by 0.59 ps and misses the standalone ones by
 4.83 ps. Sign-off reads the same output at +34.9 ps with the project's constraints in its record
 run. Its reference register is u_backsub.early_parts_re[10] where the router's is
-u_expand.bank_a33[13], which is the likely cause, but we did not separate the two. The release
+u_expand.bank_a33[13], which is the likely cause, but the two were not separated. The release
 layout's standalone file missed here too (-13.2 ps with the timer's default), and that was not
 flagged then.
 
@@ -206,8 +206,8 @@ Not checked
 -----------
 
 - The functional standalone file at SS leaves east_scan[0] to east_scan[7] up to 4.9 ps short, as
-  above. A top that times the block with it will see these outputs fail. We have changed neither
-  the budget nor the file.
+  above. A top that times the block with it will see these outputs fail. Neither the budget
+  nor the file has been changed.
 - The comparison with flat timing of two copies is not part of this run. The two-copy figures
   are those of the release layout.
 - The abstract's pins are not compared with the GDS's pin shapes, and the LEF has no antenna data.
