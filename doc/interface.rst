@@ -15,7 +15,7 @@ Ports
 ===========  ===  =====  =====  ======================================================================
 Port         Dir  Width  Edge   Function
 ===========  ===  =====  =====  ======================================================================
-clk          in   1      south  the only clock, at the exact centre of the south edge
+clk          in   1      south  the only clock, on the M5 track nearest the south centre
 rst_n        in   1      south  reset, active low, asynchronous, synchronised inside
 scan_en      in   1      south  scan shift enable, 0 in functional operation
 test_mode    in   1      south  bypasses the reset synchroniser for scan test, 0 in functional operation
@@ -84,8 +84,10 @@ Index      Pins, west to east
 323-326    dec_tuser, dec_tlast, dec_tvalid, dec_tready
 =========  ================================================
 
-clk lies at x = W/2 exactly, on an M5 track (W is the outline width, chosen so that this holds).
-Pin k < 198 lies at x = W/2 - (198 - k)(W/2 - 2 um)/198 and pin k > 198 at
+W is the outline width, a whole multiple of 8.64 um so that copies tile the row (Floorplan,
+Outline, in the specification). The M5 tracks lie at x = 12 nm + k 48 nm, so W/2 falls 12 nm
+west of a track. clk lies on that track, at x = W/2 + 12 nm, and its 24 nm wide shape reaches back
+to W/2. Pin k < 198 lies at x = W/2 - (198 - k)(W/2 - 2 um)/198 and pin k > 198 at
 x = W/2 + (k - 198)(W/2 - 2 um)/128, each on the nearest M5 track. At the planned 344 um outline
 the pitch is 0.86 um west of clk and 1.33 um east of it, and the end pins are 2 um from the
 corners.

@@ -27,7 +27,11 @@ puts [format "utilisation %.1f%% of a %s x %s um core" [expr {100 * $utilisation
 if {$utilisation < 0.62 || $utilisation > 0.78} { fail [format "utilisation %.1f%% is outside 62%% to 78%%" [expr {100 * $utilisation}]] }
 
 # MACROS
-# Upright only, in facing pairs flush with the north edge: R180 on the west of each pair, MX on the east.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
+# Upright only, in facing pairs at the north edge: R180 on the west of each pair, MX on the east. The
+# band may stand less than one M4 pitch below the edge, which puts the SRAM pins on M4 tracks.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [list $inst [[$inst getBBox] xMin]] }
@@ -39,15 +43,13 @@ foreach inst $macros {
     set orient [$inst getOrient]
     set expected [expr {$index % 2 == 0 ? "R180" : "MX"}]
     if {$orient ne $expected} { fail "[$inst getName] is $orient, not $expected" }
-    if {[[$inst getBBox] yMax] != [$die yMax]} { fail "[$inst getName] is not flush with the north edge" }
+    set drop [expr {[$die yMax] - [[$inst getBBox] yMax]}]
+    if {$drop < 0 || $drop >= $m4_pitch} { fail "[$inst getName] stands [um $drop] um below the north edge" }
     incr index
 }
 
 # MACRO PINS
 # The router reaches an SRAM pin (a 24 nm square on M4) only along an M4 track through its centre.
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set m4_origin [lindex [$m4_grid getGridY] 0]
-set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
 foreach inst $macros {
     set off_track 0
     foreach iterm [$inst getITerms] {
@@ -102,9 +104,14 @@ foreach name $south_pins {
     set previous $name
 }
 lassign [pin_box clk] x_low y_low x_high y_high
+# clk stands on the M5 track nearest the south centre, with its shape touching the centre.
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
-if {abs(($x_low + $x_high) / 2.0 - $centre) > 1} {
-    fail "clk centre at [um [expr {($x_low + $x_high) / 2}]] um, not at the south centre [um $centre] um"
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set nearest_track [expr {$m5_origin + round(($centre - $m5_origin) / $m5_pitch) * $m5_pitch}]
+if {($x_low + $x_high) / 2.0 != $nearest_track || $x_low > $centre || $x_high < $centre} {
+    fail "clk at [um $x_low] to [um $x_high] um, not on the M5 track at [um $nearest_track] um touching the centre [um $centre] um"
 }
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - [lindex [$m4_grid getGridY] 0]}]

@@ -21,45 +21,62 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Width: the south centre lies on an M5 track and the width is whole sites, so clk sits
-# exactly at the centre. Height: whole rows, and the SRAM pins, flipped against the north
-# edge, land on M4 tracks. Flipped (R180 or MX), a pin lies as far below the north edge as the
-# LEF puts it above the macro's own origin; the 84 um macro is a whole number of M4 pitches but
-# the pins sit half a pitch off its centre line, so the unflipped distance misses every track.
+# Four copies abut east to west in a row, so the width is a whole number of sites and of every
+# vertical layer's pitch: each copy then starts on the same site, track and strap pattern as the
+# one before. That step is 8.64 um on this kit, and its half is whole rows, so the 2:1 outline
+# snaps to the step nearest the area's width. The outline may not exceed the die-area goal.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set m5_grid [$block findTrackGrid [$tech findLayer M5]]
-set m5_origin [lindex [$m5_grid getGridX] 0]
-set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc greatest_divisor {a b} {
+    while {$b != 0} { lassign [list $b [expr {$a % $b}]] a b }
+    return $a
+}
+
+set width_step $site_width
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL"} continue
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} { utl::error FLW 905 "floorplan: no tracks on [$layer getName]" }
+    set positions [$grid getGridX]
+    set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
+    set width_step [expr {$width_step / [greatest_divisor $width_step $pitch] * $pitch}]
+}
+if {$width_step % 2 != 0 || ($width_step / 2) % $row_height != 0} {
+    utl::error FLW 906 "floorplan: half the width step [expr {double($width_step) / $dbu}] um is not whole rows"
+}
+
+set target_width [expr {2.0 * sqrt(($cell_area + $macro_area) / $utilisation / 2.0) * $dbu}]
+set die_width [expr {max(1, round($target_width / $width_step)) * $width_step}]
+set die_height [expr {$die_width / 2}]
+
+set limits_file [file join $flow_dir .. signoff mimodet.limits.toml]
+set area_goal {}
+set limits [open $limits_file]
+set goal_figure {}
+while {[gets $limits line] >= 0} {
+    regexp {^figure\s*=\s*"([^"]+)"} $line found goal_figure
+    if {$goal_figure eq "die_area_um2" && [regexp {^max\s*=\s*([0-9.]+)} $line found area_goal]} break
+}
+close $limits
+if {$area_goal eq {}} { utl::error FLW 907 "floorplan: no die_area_um2 goal in $limits_file" }
+set die_area [expr {double($die_width) * $die_height / $dbu / $dbu}]
+if {$die_area > $area_goal} {
+    utl::error FLW 908 [format "floorplan: %.1f um2 outline exceeds the die-area goal of %s um2" $die_area $area_goal]
+}
+
+# The SRAM pins, flipped against the north edge, lie as far below the band's top as the LEF puts
+# them above the macro's origin. The height is whole M4 pitches, and those pins sit half a pitch
+# off, so the band is lowered by that remainder to put every SRAM pin on an M4 track.
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
 set m4_origin [lindex [$m4_grid getGridY] 0]
 set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_origin}]
-
-set target_height [expr {round(sqrt(($cell_area + $macro_area) / $utilisation / 2.0) * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
 set sram_master [[ord::get_db] findMaster $sram_master_name]
 set sram_width [$sram_master getWidth]
 set sram_height [$sram_master getHeight]
 set pin_box [lindex [[lindex [[$sram_master findMTerm clk] getMPins] 0] getGeometry] 0]
 set pin_from_top [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set rows [expr {round(double($target_height) / $row_height)}]
-for {set step 0} {$step < 1000} {incr step} {
-    foreach count [list [expr {$rows + $step}] [expr {$rows - $step}]] {
-        set die_height [expr {$count * $row_height}]
-        if {($die_height - $pin_from_top - $m4_origin) % $m4_pitch == 0} break
-    }
-    if {($die_height - $pin_from_top - $m4_origin) % $m4_pitch == 0} break
-}
-
-# The width follows the snapped height, so the outline stays 2:1 to within one width step.
-set half_tracks [expr {round(double($die_height - $m5_origin) / $m5_pitch)}]
-for {set step 0} {$step < 1000} {incr step} {
-    foreach tracks [list [expr {$half_tracks + $step}] [expr {$half_tracks - $step}]] {
-        set die_width [expr {2 * ($m5_origin + $tracks * $m5_pitch)}]
-        if {$die_width % $site_width == 0} break
-    }
-    if {$die_width % $site_width == 0} break
-}
+set band_drop [expr {($die_height - $pin_from_top - $m4_origin) % $m4_pitch}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
     $cell_area $macro_area [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
@@ -109,7 +126,7 @@ if {$sram_count != [llength $srams]} {
 # The stack must fit the recomputed outline: the band, its halo and the south band of rows
 # below it, and across, every macro with a channel of at least least_channel in each pair.
 set pair_count [expr {[llength $srams] / 2}]
-set band_bottom [expr {$die_height - $sram_height}]
+set band_bottom [expr {$die_height - $band_drop - $sram_height}]
 set spare_width [expr {$die_width - [llength $srams] * $sram_width}]
 set channel [expr {$spare_width / $pair_count}]
 if {$band_bottom - round($halo * $dbu) < round($least_south_band * $dbu)} {

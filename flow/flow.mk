@@ -68,7 +68,8 @@ $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.inputs
 # Outline, macros, keep-outs, pins and scan swap, then taps and the power grid; the database of
 # each step stays in the results folder, and the DEF serves sign-off and pictures.
 floorplan_files       = $(call flow_files,dont_use.cells dont_use.tcl floorplan_stage.tcl floorplan.tcl pins.tcl pin_order.tcl \
-                        scan_swap.tcl tapcell.tcl pdn.tcl write_def.tcl) $(CONSTRAINTS) $(REPAIR_SETTINGS)
+                        scan_swap.tcl tapcell.tcl pdn.tcl write_def.tcl) $(CONSTRAINTS) $(REPAIR_SETTINGS) \
+                        $(MIMODET_ROOT)/signoff/mimodet.limits.toml
 floorplan_variables   = $(LAYOUT_VARIABLES)
 floorplan_flow_stages = synth floorplan
 
@@ -83,7 +84,7 @@ $(BUILD_DIR)/2_floorplan.def: $(STAMP_DIR)/floorplan.inputs $(STAMP_DIR)/synth.v
 
 # PLACEMENT
 # Global placement, scan stitching by place, repair and detailed placement.
-place_files       = $(call flow_files,dont_use.cells place_post.tcl scan_stitch.tcl write_def.tcl report_place.tcl save_image.tcl \
+place_files       = $(call flow_files,dont_use.cells place_pre.tcl place_post.tcl scan_stitch.tcl write_def.tcl report_place.tcl save_image.tcl \
                     read_layout.tcl check_floorplan.tcl pin_order.tcl) $(LAYOUT_SDC)
 place_variables   = $(LAYOUT_VARIABLES)
 place_flow_stages = place

@@ -16,7 +16,7 @@ set band_bottom [expr {double($band_bottom) / $dbu}]
 # CORE GRID
 # Rails on M1 and M2 along the rows, upright straps on M9 and level straps on M8; both strap
 # layers are the block's supply pins. The rails reach M9 through via stacks of two cut columns
-# every 4 um of each net: a stack of single cuts from M2 to M9 has about 100 ohm, and at 8 um
+# every 4.32 um of each net: a stack of single cuts from M2 to M9 has about 100 ohm, and at 8 um
 # with one column the drop at the flow's default activity reached 129 mV (20%) against 49 mV.
 # M8 runs parallel to the rails, and pdngen keeps every stack clear of an M8 strap by the strap's
 # wide-metal spacing, so an M8 strap over the rows would leave the rails under it with no via
@@ -25,7 +25,13 @@ set band_bottom [expr {double($band_bottom) / $dbu}]
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.2 -pitch 4.0 -offset 1.0
+# The M9 pitch of each net is half the width step of the outline, so it divides the width and the
+# next copy in the row continues the pattern: VDD at 1.0 um plus 4.32 um steps, VSS half a pitch on.
+set strap_pitch 4.32
+if {[[$block getDieArea] dx] % round($strap_pitch * $dbu) != 0} {
+    utl::error FLW 950 "pdn: the M9 pitch of $strap_pitch um does not divide the width"
+}
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing [expr {$strap_pitch / 2 - 0.8}] -pitch $strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset [expr {$band_bottom + 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 # Cut arrays take the pitch of the deck's spacing rules only with -cut_pitch. At the default the

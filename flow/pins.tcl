@@ -22,7 +22,7 @@ proc place_port {name layer x y} {
 
 # SOUTH EDGE
 # The front-end buffer's order, west to east: channel, clock group, vectors, decisions; bits ascend
-# west to east. clk sits exactly at the centre; the channel fills the west half and the vectors
+# west to east. clk sits at the centre; the channel fills the west half and the vectors
 # and decisions the east half, so the decision pins end at the east corner beside decout.
 set m5_grid [$block findTrackGrid [$tech findLayer $south_layer]]
 set m5_origin [lindex [$m5_grid getGridX] 0]
@@ -30,7 +30,9 @@ set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
 set centre [expr {$die_width / 2}]
 set corner_margin [expr {round(2.0 * $dbu)}]
 
-place_port clk $south_layer $centre 0
+# The centre falls between two M5 tracks on a width that tiles the row, so clk takes the track
+# nearest to it, and its shape still touches the centre.
+place_port clk $south_layer [snap_to_track $centre $m5_origin $m5_pitch] 0
 set west_pitch [expr {double($centre - $corner_margin) / [llength $west_of_clock]}]
 set index 0
 foreach name [lreverse $west_of_clock] {
