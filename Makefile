@@ -36,7 +36,7 @@ early: $(BUILD_DIR)/3_place.def
 # own violation count held to zero. Slack, constraints and the routing check on the routed layout
 # are judged by the whole sign-off run of make signoff; in CI they took 50 minutes and repeated
 # the early run's constraint checks.
-layout-gate: route-gate check-dont-use
+layout-gate: route-gate check-dont-use check-port-registers
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,grid --out build/signoff/layout
 
 route-gate:

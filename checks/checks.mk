@@ -29,11 +29,12 @@ CLOCK_TREE_BUILT ?= 1
 UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
-        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
+        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant \
+        check-port-registers
 
 checks: check-reset-x check-utilisation
-checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
-               check-liberty-match
+checks-routed: check-dont-use check-port-registers check-scan-shift check-vt-share check-insertion-delay check-port-skew \
+               check-flat-two-copy check-liberty-match
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -70,6 +71,12 @@ check-vt-share:
 
 check-utilisation:
 	DEF=$(CHECK_LAYOUT) UTILISATION_LIMIT=$(UTILISATION_LIMIT) $(CHECK_OPENROAD) $(CHECKS)/utilisation.tcl
+
+# PORT REGISTERS
+# Each port's first or last register lies within PORT_REACH_UM of its pin.
+PORT_REACH_UM ?= 15
+check-port-registers:
+	DEF=$(FINAL_LAYOUT) PORT_REACH_UM=$(PORT_REACH_UM) $(CHECK_OPENROAD) $(CHECKS)/port_registers.tcl
 
 # CLOCK
 check-insertion-delay:

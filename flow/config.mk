@@ -51,6 +51,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
 export SKIP_REPORT_METRICS    = 0
 

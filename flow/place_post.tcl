@@ -1,3 +1,7 @@
+# PORT REGISTERS
+# Held at their pins through global placement only; legalisation may now move them.
+foreach inst $::port_registers { $inst setPlacementStatus PLACED }
+
 source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
 
 # PORT BUFFERS
