@@ -29,11 +29,12 @@ CLOCK_TREE_BUILT ?= 1
 UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
-        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
+        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant \
+        check-lef-gds
 
 checks: check-reset-x check-utilisation
 checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
-               check-liberty-match
+               check-liberty-match check-lef-gds
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -137,3 +138,16 @@ check-liberty-match-mutant:
 	    echo "check-liberty-match-mutant: FAIL: figures of other pins moved"; exit 1; \
 	fi
 	echo "check-liberty-match-mutant: PASS, the check failed on the moved arc alone"
+
+# ABSTRACT AGAINST GDS
+# Every pin rect of the hand-off LEF must be a pin shape of its net in the GDS, on drawn metal and
+# under a label of its name, and every pin shape and label of the GDS must be in the LEF. The
+# supplies are compared on the strap layers only, because the abstract leaves out their rails.
+LEF_GDS_LEF    ?= $(VIEWS_DIR)/lef/mimodet.lef
+LEF_GDS_GDS    ?= $(VIEWS_DIR)/mimodet.gds
+LEF_GDS_TECH   ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+LEF_GDS_STRAPS ?= $(VIEWS_STRAPS)
+LEF_GDS_RUN     = timeout $(CHECK_TIMEOUT) python3 $(CHECKS)/lef_gds.py
+
+check-lef-gds:
+	$(LEF_GDS_RUN) $(LEF_GDS_LEF) --gds $(LEF_GDS_GDS) --tech $(LEF_GDS_TECH) --straps $(LEF_GDS_STRAPS)
