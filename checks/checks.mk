@@ -30,7 +30,7 @@ UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
         check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant \
-        check-lef-gds
+        check-lef-gds check-lef-gds-mutant
 
 checks: check-reset-x check-utilisation
 checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
@@ -151,3 +151,29 @@ LEF_GDS_RUN     = timeout $(CHECK_TIMEOUT) python3 $(CHECKS)/lef_gds.py
 
 check-lef-gds:
 	$(LEF_GDS_RUN) $(LEF_GDS_LEF) --gds $(LEF_GDS_GDS) --tech $(LEF_GDS_TECH) --straps $(LEF_GDS_STRAPS)
+
+# The check must fail on a copy of the LEF with chan_tdata[5] one M5 track east, dec_tdata[3]
+# renamed and west_scan[3] left out, and on those pins alone.
+LEF_MUTANT_DIR  = $(CHECK_DIR)/lef_gds
+LEF_MUTANT_PINS = chan_tdata[5] dec_tdata[3] dec_tdata[24] west_scan[3]
+
+check-lef-gds-mutant:
+	mkdir -p $(LEF_MUTANT_DIR)
+	python3 $(CHECKS)/lef_mutate.py $(LEF_GDS_LEF) $(LEF_MUTANT_DIR)/mimodet.lef \
+	    --move 'chan_tdata[5]' 0.048 0 --rename 'dec_tdata[3]' 'dec_tdata[24]' --drop 'west_scan[3]'
+	if $(LEF_GDS_RUN) $(LEF_MUTANT_DIR)/mimodet.lef --gds $(LEF_GDS_GDS) --tech $(LEF_GDS_TECH) \
+	    --straps $(LEF_GDS_STRAPS) > $(LEF_MUTANT_DIR)/check.log 2>&1; then \
+	    cat $(LEF_MUTANT_DIR)/check.log; echo "check-lef-gds-mutant: FAIL: the check passed a damaged LEF"; exit 1; \
+	fi
+	cat $(LEF_MUTANT_DIR)/check.log
+	grep -q "^lef_gds: FAIL: [0-9]* differences" $(LEF_MUTANT_DIR)/check.log \
+	    || { echo "check-lef-gds-mutant: FAIL: the check stopped before comparing"; exit 1; }
+	for pin in $(foreach pin,$(LEF_MUTANT_PINS),'$(pin)'); do \
+	    grep -qF "lef_gds: $$pin: " $(LEF_MUTANT_DIR)/check.log \
+	        || { echo "check-lef-gds-mutant: FAIL: no difference reported on $$pin"; exit 1; }; \
+	done
+	if grep "^lef_gds: [^ ]*: " $(LEF_MUTANT_DIR)/check.log | grep -v "^lef_gds: FAIL: " \
+	    | grep -vF $(foreach pin,$(LEF_MUTANT_PINS),-e 'lef_gds: $(pin): '); then \
+	    echo "check-lef-gds-mutant: FAIL: differences on other pins"; exit 1; \
+	fi
+	echo "check-lef-gds-mutant: PASS, the check failed on the damaged pins alone"
