@@ -65,6 +65,13 @@ FF       0.77 V     0 C           hold
 
 The SRAM has a typical view only, which every corner uses (Estimates).
 
+The abstract was read back against the GDS by the project's check (``make check-lef-gds``) on the
+release 1.0 views. Each of its 683 pin rects is a pin shape of the same net and layer in the GDS
+and lies on drawn metal, each of the 361 pins has a label of its name on every layer it uses, every
+pin shape and label of the GDS on M4, M5, M8 and M9 is in the abstract, and SIZE equals the GDS
+outline. The GDS also marks the M1 and M2 rails of VDD and VSS as pins, which the abstract leaves
+out (Supply).
+
 
 Placing the row
 ===============
@@ -152,6 +159,17 @@ Index  Pin       y (um)   Index  Pin       y (um)
 6      scan[3]   42.156   14     scan[7]   91.644
 7      chunk[3]  48.348   15     stall     97.836
 =====  ========  =======  =====  ========  =======
+
+
+Antenna
+-------
+
+The kit has no antenna rules, and its technology, cell and SRAM LEFs carry no antenna figures, so
+the abstract has no ANTENNA statements on its pins. A top's antenna checker will therefore see no
+gate area behind an input pin and no diffusion behind an output pin, and will find nothing to
+repair on the nets into the block. With this kit there is no rule to check. A top that applies
+antenna rules of its own must check the nets that reach the block on a flat layout with the
+block's GDS merged, or add gate and diffusion areas to the pins before its router reads them.
 
 
 Clock
