@@ -186,6 +186,54 @@ Read back
 
 Each read-back of ``make views`` was seen to fail once on a bad input (commit ``17675f0``).
 
+Abstract against the GDS
+------------------------
+
+``make check-lef-gds`` (in ``make checks-routed``) reads ``lef/mimodet.lef`` back against
+``mimodet.gds`` in KLayout's Python module. The layer map is taken from the kit's KLayout
+technology file, whose LEF/DEF map puts drawn metal on datatype 0, pin shapes on 251 and labels on
+2, and the flow's merge names the net of every pin shape in a GDS property. The check requires:
+
+- every LEF pin rect to equal a pin shape of the same net and layer, clipped to the outline, and
+  to lie on drawn metal of that layer, which may sit in via or SRAM cells,
+- a label of the pin's name inside one of its rects on every layer that the pin uses,
+- every pin shape and label of the GDS to belong to a LEF pin, except the supplies' M1 and M2
+  rails, which the abstract leaves out (Abstract),
+- VDD and VSS on M8 and M9 only, and SIZE equal to the DIEAREA outline.
+
+A missing file, an unparsed LEF line, a pin shape without a net name and a label on a layer that
+is no label layer each fail the check.
+
+It was run at commit ``50f7d9f`` on the release 1.0 views (those of commit ``43d5f0f`` on the
+layout of ``c98eacf``, whose ``mimodet.gds`` equals the release build's ``final.gds`` byte for
+byte) and passed in 20 s and 0.7 GB::
+
+    lef_gds: LEF mimodet 373.464 x 186.84 um, 361 pins (359 signal, 2 supply), 683 pin rects on M4 M5 M8 M9, 0 antenna statements
+    lef_gds: GDS mimodet outline on DIEAREA 373.464 x 186.84 um, 683 pin shapes and 363 labels compared
+    lef_gds: supply rails left out of the abstract: 748 shapes on M1, 748 shapes on M2, 4 labels
+    lef_gds: 683 LEF rects equal a GDS pin shape of their net, 683 lie on drawn metal, 363 pin layers carry their label
+    lef_gds: PASS
+
+``make check-lef-gds-mutant`` runs the check on a copy of the LEF with chan_tdata[5] one M5 track
+(48 nm) east, dec_tdata[3] renamed dec_tdata[24] and west_scan[3] left out. The check failed with
+11 differences, all on those pins, and the target passed:
+
+==============  =============  ===============================================================
+Damage          Differences    Reported
+==============  =============  ===============================================================
+moved           5              rect is no pin shape of its net, the GDS pin shape is missing,
+                               rect not on drawn M5, label off the rect, no label in the rect
+renamed         4              rect is dec_tdata[3]'s pin shape, no label of the new name,
+                               pin shape and label of dec_tdata[3] without a LEF pin
+left out        2              pin shape and label of west_scan[3] without a LEF pin
+==============  =============  ===============================================================
+
+The check was also run once on further bad inputs, and failed on each: a PROPERTY line in the macro
+(unparsed), SIZE 0.04 um taller (outline), one VDD strap taken out of M9 (pin shape missing), a
+missing LEF and a missing GDS, the strap layers given as M8 alone (191 differences), and a copy of
+the GDS with clk's label removed, the drawn M5 under dec_tdata[0] cut and an extra label ``spare``,
+where it reported exactly those three differences.
+
 Run time
 --------
 
@@ -210,7 +258,9 @@ Not checked
   the budget nor the file.
 - The comparison with flat timing of two copies is not part of this run. The two-copy figures
   are those of the release layout.
-- The abstract's pins are not compared with the GDS's pin shapes, and the LEF has no antenna data.
+- The LEF has no antenna data, because the kit has none (mimodet integration notes, Antenna).
+- The LEF's obstructions, and the pins' DIRECTION and USE, are not compared with the GDS, which
+  holds no direction or use. The comparison of pins with the GDS ran on the release 1.0 views only.
 - The physical netlist is not read back.
 - The models hold no power or leakage groups, and only the functional mode has a model.
 - The standalone constraints of TT and FF, and of the shift mode, are read back but not compared
