@@ -29,11 +29,12 @@ CLOCK_TREE_BUILT ?= 1
 UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
-        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
+        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant \
+        check-row-grid check-row-grid-cases
 
-checks: check-reset-x check-utilisation
+checks: check-reset-x check-utilisation check-row-grid-cases
 checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
-               check-liberty-match
+               check-liberty-match check-row-grid
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -83,6 +84,39 @@ check-port-skew:
 	        CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) $(CHECK_OPENROAD) $(CHECKS)/port_skew.tcl || failed=1; \
 	done; \
 	exit $$failed
+
+# ROW GRID
+# Four copies abut in one row, so the final layout must tile: a width that the site and every x track
+# pitch divide, supply straps that the next copy continues, signal pins on their tracks, east pins on
+# their west twin's track and clk on the M5 track nearest the south centre.
+ROW_GRID_LAYOUT   ?= $(FINAL_LAYOUT)
+ROW_GRID_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+ROW_GRID_CASES    ?= $(MIMODET_ROOT)/tests/cases/row_grid
+ROW_GRID_DIR      ?= $(CHECK_DIR)/row_grid
+ROW_GRID           = timeout $(CHECK_TIMEOUT) python3 $(CHECKS)/row_grid.py --tech-lef $(ROW_GRID_TECH_LEF)
+
+check-row-grid:
+	$(ROW_GRID) $(ROW_GRID_LAYOUT)
+
+# The good case must pass. The bad case must fail the four rules that its edits break, and the good
+# case widened by one site must fail the width.
+check-row-grid-cases:
+	mkdir -p $(ROW_GRID_DIR)
+	$(ROW_GRID) $(ROW_GRID_CASES)/good.def
+	sed 's/^DIEAREA ( 0 0 ) ( 371520 /DIEAREA ( 0 0 ) ( 371574 /' $(ROW_GRID_CASES)/good.def > $(ROW_GRID_DIR)/wide.def
+	failed=0; \
+	for case in bad:straps,tracks,twins,clock wide:width; do \
+	    name=$${case%%:*}; \
+	    def=$(ROW_GRID_CASES)/$$name.def; test -s $$def || def=$(ROW_GRID_DIR)/$$name.def; \
+	    if $(ROW_GRID) $$def > $(ROW_GRID_DIR)/$$name.log; then \
+	        echo "check-row-grid-cases: FAIL: the check passed $$name.def"; failed=1; \
+	    fi; \
+	    grep -E "^[a-z]+ +(PASS|FAIL)|ERROR" $(ROW_GRID_DIR)/$$name.log; \
+	    for rule in $$(echo $${case#*:} | tr , ' '); do \
+	        grep -Eq "^$$rule +FAIL" $(ROW_GRID_DIR)/$$name.log || { echo "check-row-grid-cases: FAIL: $$name.def passed $$rule"; failed=1; }; \
+	    done; \
+	done; \
+	test $$failed -eq 0 && echo "check-row-grid-cases: PASS, the check failed each bad case on its rules"
 
 # TWO ABUTTED COPIES
 # The pair reads sign-off's own extraction of each corner. The router's SPEF put paths inside a
