@@ -451,10 +451,10 @@ def check_straps(layout, rule, um, supplies):
             if partner in centres or partner - width2 in centres:
                 continue
             missing += 1
-            across = min(ordered, key=lambda other: abs(other + width2 - partner)) + width2
+            following = min(other for other in centres | {other + width2 for other in centres} if other > centre)
             rule.violations.append(
-                f"{net} {layer} {um(2 * width)} um strap at x {um(centre)} has no partner at {um(partner)} "
-                f"(the east copy's nearest is at {um(across)})")
+                f"{net} {layer} {um(2 * width)} um strap at x {um(centre)} has no partner at {um(partner)}, "
+                f"the next is at {um(following)}")
         rule.notes.append(
             f"{net} {layer} {um(2 * width)} um: {len(ordered)} upright straps, pitch {um(pitch)} um, "
             f"width leaves {um(width2 % pitch)} um, {missing} not continued")
