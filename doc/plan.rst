@@ -398,37 +398,42 @@ Outline
 -------
 
 The outline is a rectangle twice as wide as tall, at 63% utilisation of standard cells and
-SRAMs together, so H = sqrt((A + 25,281 um2) / (2 x 0.63)) and W = 2H for a standard-cell area A.
-The floorplan script recomputes it from the synthesized netlist. It snaps the width so that the
-centre of the south edge lies on an M5 track and the width is whole sites, and the height so that
-the flipped SRAM pins land on M4 tracks.
+SRAMs together, so W = 2 sqrt((A + 25,281 um2) / (2 x 0.63)) for a standard-cell area A. Four
+copies abut in a row, so the width is a whole multiple of the site (54 nm) and of every vertical
+routing pitch (36, 48, 64 and 80 nm), which is a step of 8.64 um. Each copy then starts on the
+same sites, tracks and strap pattern as its neighbour. Half a step is 16 rows, so H = W/2 is whole
+rows. The floorplan script recomputes W from the synthesized netlist, snaps it to the nearest
+step, and stops if the outline exceeds the die-area goal of the specification (70,000 um2).
 
 ======================================  ==============================  ===============
 Item                                    Planned                         From synthesis
 ======================================  ==============================  ===============
 SRAM area (18 x 16.72 x 84.0)           25,281 um2                      same
-standard-cell area A                    12,000 um2                      18,184 um2
-outline W x H                           344 x 172 um                    373.46 x 186.84 um
+standard-cell area A                    12,000 um2                      18,176 um2
+outline W x H                           344 x 172 um                    371.52 x 185.76 um
+                                                                        (43 steps, 688 rows)
+die area                                59,168 um2                      69,014 um2
 macro band width                        300.96 um of macros + 9 pin     same
                                         channels, 84.0 um tall
-pin channel (W - 300.96) / 9            4.78 um                         8.06 um
-south band below the band and halo      86 um                           100.8 um
-cell density in the south band          41%                             48%
+pin channel (W - 300.96) / 9            4.78 um                         7.84 um
+south band below the band and halo      86 um                           99.7 um
 ======================================  ==============================  ===============
 
-The figures from synthesis are those of the second sign-off run (layout of commit ``c4883f1``), which
-synthesizes the same netlist as the first whole sign-off run (commit ``6e19412``).
+The figures from synthesis are those of release 1.1, whose netlist equals that of release 1.0
+(371.52 um is the step nearest the 371.4 um that the area asks for).
 
 Macro band
 ----------
 
-All 18 macros stand upright in one band flush with the north edge. Only R0, R180, MX and MY are
+All 18 macros stand upright in one band at the north edge. Only R0, R180, MX and MY are
 allowed, because a FinFET kit fixes the fin and gate direction for the whole die (the LEF's
 SYMMETRY line would accept R90, so the floorplan check enforces this). The band is nine facing
 pairs. The left macro of each pair is R180, with its pins on its east edge, and the right macro is
 MX, with its pins on its west edge. Both have clk, addr, ce and we at their south end. Pairs abut
 back to back, and the end macros are flush with the west and east edges, so the band spans the
-whole width and its nine channels share what the macros leave.
+whole width and its nine channels share what the macros leave. The band's top stands 24 nm below the
+north edge. The height is whole M4 pitches and the flipped SRAM pins sit half a pitch off them, so
+that drop puts every SRAM pin on an M4 track.
 
 Pairs, west to east, follow the data flow and the south pin order:
 
@@ -462,7 +467,7 @@ Keep-outs and rows
   because its rows would be shorter than the 14 um that taps need. Its wires use M5 to M7.
 - A 2 um halo under the band keeps rows off the macros' south edges.
 - Every macro is flush with the core edge or at least 14 um plus its halo from it. With the band
-  flush north and spanning the width, no short rows remain beside a macro.
+  at the north edge and spanning the width, no short rows remain beside a macro.
 
 South band
 ----------
@@ -476,7 +481,20 @@ South band
   expand under the R pairs. The lanes fill the centre and east, with minsearch, the output queue
   and decout at the east end beside the decision pins. The running minimum is a one-cycle loop and
   is placed compactly.
-- Input and output registers lie within about 15 um of their pins.
+- Input and output registers lie within about 15 um of their pins. A port's register is the one
+  that it reaches through buffers, inverters and the fewest other gates (at most two): beat_data,
+  beat_user, beat_last and chan_tready in ingest, both vector slots and vec_tready in the FIFO,
+  out_data and out_valid of the output queue, the first synchroniser flop for rst_n, and each
+  lock-up latch for its east_scan pin. These registers are fixed at their pins during global
+  placement, so the logic behind them is placed around them, and are then legalised with the
+  rest. chan_tvalid and dec_tready enable whole words and take no register of their own, because
+  the word's registers already sit beside them.
+- The chain passes slot, stall and chunk through one register each. It sits at the west input,
+  and the east output crosses the width from it. Either side of the register has the 480 ps that
+  the 260 ps budget leaves, and the crossing takes well under half of that. Registering at the
+  input keeps the input's own path to a few microns, which suits a budget that the neighbouring
+  copy sets. west_scan[i] enters the first flop of chain i, which the scan stitch takes from the
+  west end of its band.
 
 Pins are on the south edge (M5) and on the west and east edges (M4), in the order and at the
 positions that the interface specification gives.
@@ -485,7 +503,8 @@ Power grid
 ----------
 
 M1 and M2 carry the rails. Straps run on M8 and M9 only, with via stacks down to the rails and onto
-the SRAMs' M4 power pins. Signals use M1 to M7. Static IR drop is at most 3% per rail, with 2 mW
+the SRAMs' M4 power pins. The M9 straps of each net repeat every 4.32 um, half the outline's step, so the
+pattern runs on unbroken through the row. Signals use M1 to M7. Static IR drop is at most 3% per rail, with 2 mW
 added for every SRAM (all 18 are accessed in steady state) on top of the workload's power.
 
 Every via stack keeps its cuts on a 114 nm pitch in both directions, two columns wide. At the cut
