@@ -68,6 +68,7 @@ ci: model-test-quick
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) check-lane-gates check-lane-gates-mutant
 
 ci-layout:
 	$(MAKE) place

@@ -28,10 +28,11 @@ CLOCK_TREE_BUILT ?= 1
 # Highest share of the outline taken by cells and SRAMs; the floorplan starts at 63%.
 UTILISATION_LIMIT ?= 0.75
 
-.PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
-        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
+.PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-lane-gates check-lane-gates-mutant \
+        check-vt-share check-utilisation check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match \
+        check-liberty-match-mutant
 
-checks: check-reset-x check-utilisation
+checks: check-reset-x check-lane-gates check-utilisation
 checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
                check-liberty-match
 
@@ -62,6 +63,16 @@ check-scan-shift: $(CHECK_DIR)/netlist/final.v
 RESET_X_NETLIST ?=
 check-reset-x:
 	$(CHECKS)/reset_x $(DESIGN_JSON) $(CHECK_DIR)/reset_x $(RESET_X_NETLIST)
+
+# LANE CLOCK GATES
+# Every run of the top-level testbench on the RTL, with the lane gate rule bound into mimodet. The
+# second target runs them on a copy of ctrl whose lane count never reaches zero, and passes only if
+# each run fails on the rule.
+check-lane-gates:
+	$(CHECKS)/lane_gates $(DESIGN_JSON) $(CHECK_DIR)/lane_gates
+
+check-lane-gates-mutant:
+	$(CHECKS)/lane_gates --mutant $(DESIGN_JSON) $(CHECK_DIR)/lane_gates_mutant
 
 # LAYOUT FIGURES
 # Repair adds SLVT cells up to the last stage, so the share is judged on the final layout.
