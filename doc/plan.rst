@@ -386,6 +386,11 @@ Clocks and modes
   functional enable or the reset, so gated flops see every reset cycle, and no enable is computed
   inside its own gated domain. What the ports do in and after reset is in the interface
   specification.
+- The lanes start each vector together, so their clock gates share one enable. It is high in
+  every cycle of the internal reset and from the cycle in which expand starts the lanes through
+  their last result, P + 4 cycles in all (10 at 10 lanes), and low in every other cycle. Under a
+  sustained load each window lasts past the next start, so the lane gates close only in gaps of the
+  vector stream and while detection is idle.
 - The chain registers sit beside the east edge, so the east outputs leave from short paths and the
   west inputs cross the block. Two abutted copies then need the input path of one and the output
   path of the other to fit in 740.7 - 22 ps, which the flat timing of two copies checks.
@@ -548,6 +553,12 @@ Verification
   reset, ties, saturation, config_errors, channel_halves and chain. The workload run prints
   ``FIGURE lanes``, ``FIGURE cycles_per_kvector`` and ``FIGURE latency_cycles`` and gives the
   activity for power.
+- A checker bound into mimodet (``tests/lane_gate_check.sv``) holds every lane gate enable to the
+  rule in Clocks and modes, in each run of the top-level testbench on the RTL, and fails a run in
+  which the gates never had to close. It reads internal nets, which the sign-off command's
+  testbench runs may not, so it runs only in the project checks (``make check-lane-gates``, with
+  ``make check-lane-gates-mutant`` as its failing case) and not in sign-off's bench, gate-level or
+  mutant runs.
 - Project scripts cover the scan shift through every chain, a four-state reset simulation, flat
   timing of two abutted copies and the Liberty views against it, the floorplan check, utilisation,
   Vt mix, insertion delay and port-register skew.
