@@ -90,7 +90,90 @@ fails (the ties run), and the real RTL passes every run.
   nothing (the tree keys carry the invalid flag, the running minimum loads only a valid result, and
   the index advances only on a valid result), so no output changes. What changes is specified:
   each lane sits behind its own clock gate, which needs to open only from the lane's start through
-  its last result, P + 4 = 10 cycles, so the mutant spends clock power on idle lanes. The bench
-  cannot see it: the gates have no port, and the sign-off command's design check fails a bench that
-  reaches inside the design. The sign-off command's own rule counts such a power-saving enable as
-  equivalent once its proof finishes, which it did not within its time here.
+  its last result, P + 4 = 10 cycles, so the mutant spends clock power on idle lanes. No port
+  shows it, and the sign-off command bars a bench that reaches inside the design, so sign-off's
+  runs cannot catch it. The lane gate check below fails every run on it. The sign-off command's own
+  rule counts such a power-saving enable as equivalent once its proof finishes, which it did not
+  within its time here.
+
+Lane clock gates
+----------------
+
+Since commit ``28c089a`` a checker bound into mimodet (``tests/lane_gate_check.sv``) holds the
+shared enable of the lane gates to the rule in the specification (Clocks and modes). The enable
+must be high in every cycle of the internal reset and for P + 4 cycles from each lane start, and
+low in every other cycle. A run in which the gates never had to close also fails. The checker
+reads mimodet's internal nets, so it is not listed in ``design.json`` and sign-off's bench,
+gate-level and mutant runs do not include it. ``make check-lane-gates`` runs the eleven testbench
+runs on the RTL with it in the simulator, in four states. ``make check-lane-gates-mutant`` runs them
+again on a copy of ``rtl/ctrl.sv`` in the build folder with the surviving mutant applied (bit 0 of
+the lane count's decrement held at 1), and passes only if each run fails on the rule while the
+bench itself still prints BENCH PASS.
+
+Both targets were run on commit ``28c089a`` and passed, in 14 s and 15 s. Every run on the mutant
+exited with status 1, and each reported the same first mismatch:
+
+.. code-block:: text
+
+   lane gate enables 1111111111 where the gating rule gives 0000000000 (rst 0, lanes_start 0, 0 cycles left)
+   lane_gates: PASS, all 11 runs failed on the mutant through the gating rule
+
+==================  ==============  =============  ==========  ===========
+Run                 Cycles checked  Gates closed   RTL         Mutant
+                                                   mismatches  mismatches
+==================  ==============  =============  ==========  ===========
+workload            109,711         29,745         0           29,744
+modulation          13,864          9,172          0           9,171
+short_chunks        2,813           1,389          0           1,388
+stalls, seed 1      5,072           2,110          0           2,109
+stalls, seed 2      5,015           2,070          0           2,069
+reset               4,022           2,533          0           2,526
+ties                4,909           1,469          0           1,468
+saturation          2,472           904            0           903
+config_errors       3,031           1,205          0           1,204
+channel_halves      2,469           1,135          0           1,134
+chain               3,439           1,535          0           1,534
+==================  ==============  =============  ==========  ===========
+
+The same bench with the checker was also built by hand in Verilator, as the sign-off command builds
+it. All eleven runs passed on the RTL, and the workload run on the mutant stopped on its first
+mismatch:
+
+.. code-block:: text
+
+   %Error: lane_gate_check.sv:44: Assertion failed in mimodet_tb.dut.u_lane_gate_check: lane gate
+   enables 1111111111 where the gating rule gives 0000000000 (rst 0, lanes_start 0, 0 cycles left)
+
+The sign-off command's function checks were run again on commit ``28c089a`` with 4 cores
+(``--only lock,design,bench`` and ``--only lock,design,bench,mutants``, each with its own output
+folder). Design, bench and mutants passed, and lock had nothing to compare in this checkout. The
+draw, the RTL and the testbench are those of ``c84ce2f``, so the figures are unchanged:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        14 of 14 items passed, 26 s
+   PASS  mutants      2 of 2 items passed, 596 s
+
+================================  ========  =========  =========
+Figure                            Bar       c84ce2f    28c089a
+================================  ========  =========  =========
+mutants caught (30 drawn)         85%       86.7%      86.7%
+control mutants caught (20)       70%       95.0%      95.0%
+decision latency (cycles)         40        38         38
+cycles per 1000 vectors x lanes   60,600    60,000     60,000
+================================  ========  =========  =========
+
+Sign-off's five survivors remain: output_queue, backsub, qr_rsqrt and qr in the draw over all
+modules, and the ctrl mutant in the control draw. Sign-off still counts the ctrl mutant as a
+survivor, because its runs use only the testbench of ``design.json``. The project check above is
+what catches it. The other four change no output by the reasoning above, and no test was added for
+them.
+
+Not checked:
+
+- The checker runs only on the RTL. It was not tried on the synthesized or the final netlist.
+- The failure on a run in which no gate had to close was never seen, because every run has idle
+  cycles after reset. The report of an enable that is low where the rule needs it high was seen
+  only with a scratch copy of the checker that held the window open for a million cycles.
+- Coverage and the gate-level runs were not part of these sign-off runs.

@@ -101,9 +101,11 @@ check on the routed layout are left to make signoff (runs/ci_time.rst).
 - The release run's `make release` ran at c98eacf, whose own timing models failed the 10 ps check.
   The passing models are those of 43d5f0f, written by `make views` from the same build, and no
   whole `make release` has run at the head of the repository.
-- Five mutants survive the testbench (runs/function_checks.rst). Four change no specified
-  behaviour by the reasoning given there; ctrl's lane-activity count stuck at 1 keeps every lane
-  clock gate open, which no port shows, and has no test.
+- Five mutants survive sign-off's testbench runs (runs/function_checks.rst). Four change no
+  specified behaviour by the reasoning given there. The fifth, ctrl's lane-activity count stuck
+  at 1, keeps every lane clock gate open, which no port shows. The project's lane gate check
+  (`make check-lane-gates`, part of CI) fails every run on it, but it reads internal nets, so
+  sign-off's mutant count leaves it out, and it runs on the RTL alone.
 - The timing models hold their stream inputs' setup and hold arcs for the BUFx4 driver of the
   block's constraints, corrected from flat timing of the port nets (runs/liberty_match.rst). A top
   that drives those pins through another cell must time them again. The chain inputs keep the arcs
