@@ -65,7 +65,8 @@ foreach entry $::sram_clocks {
 # from the registers' mean arrival, which the half period leaves short by some 10 ps. Its clock
 # pin moves from its leaf net to the net that feeds that leaf, one level up the tree, behind a
 # BUFx2 of its own. Straight on that net the latches came 36 to 38 ps before the mean at SS,
-# beyond the 30 ps that port registers may lie from it; the buffer brings them to about 20 ps.
+# beyond the 30 ps that port registers may lie from it. The buffer is SLVT: in LVT the outputs
+# missed the standalone budget, which has no common clock path to credit, by 2.1 ps at SS.
 foreach inst [$block getInsts] {
     if {![regexp {^u_ctrl[./]u_lockup_[0-9]+$} [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
@@ -79,7 +80,7 @@ foreach inst [$block getInsts] {
     $clock_pin connect $parent
     set name [string map {. _ / _} [$inst getName]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/CLK] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name ${name}_clock_buffer -net_name ${name}_clock
     puts "cts: [$inst getName] on [$parent getName] behind ${name}_clock_buffer"
