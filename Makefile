@@ -5,7 +5,8 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
-.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture unit-picture signoff release views clean
+.PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture unit-picture signoff \
+        signoff-run signoff-side release views clean
 
 all: final
 
@@ -36,7 +37,7 @@ early: $(BUILD_DIR)/3_place.def
 # own violation count held to zero. Slack, constraints and the routing check on the routed layout
 # are judged by the whole sign-off run of make signoff; in CI they took 50 minutes and repeated
 # the early run's constraint checks.
-layout-gate: route-gate check-dont-use check-port-registers
+layout-gate: route-gate check-dont-use check-port-registers check-row-grid
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,placement,grid --out build/signoff/layout
 
 route-gate:
@@ -78,14 +79,21 @@ ci-layout:
 # SIGN-OFF
 # Every level from a clean build to GDS, the ECO included, then the whole sign-off run, the
 # equivalence proof of the final netlist, the hand-off views and the project's own checks, which
-# compare the views with the layout. SIGNOFF_FLAGS=--release (make release) holds the run to the
-# release bars, under which nothing may be open.
+# compare the views with the layout. The sign-off run and the rest go side by side; only the two
+# abutted copies wait, because they read sign-off's own extraction. SIGNOFF_FLAGS=--release (make
+# release) holds the run to the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) eco
+	$(MAKE) -j 2 signoff-run signoff-side
+	$(MAKE) check-flat-two-copy
+
+signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-side:
 	$(MAKE) model-test equivalence views
-	$(MAKE) checks checks-routed
+	$(MAKE) checks $(CHECKS_ROUTED_LAYOUT)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

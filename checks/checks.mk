@@ -34,8 +34,10 @@ UTILISATION_LIMIT ?= 0.75
         check-row-grid-cases
 
 checks: check-reset-x check-lane-gates check-utilisation check-row-grid-cases
-checks-routed: check-dont-use check-port-registers check-row-grid check-scan-shift check-vt-share check-insertion-delay \
-               check-port-skew check-flat-two-copy check-liberty-match check-lef-gds
+# Every routed check but the two copies, which read sign-off's own extraction.
+CHECKS_ROUTED_LAYOUT := check-dont-use check-port-registers check-row-grid check-scan-shift check-vt-share \
+                        check-insertion-delay check-port-skew check-liberty-match check-lef-gds
+checks-routed: $(CHECKS_ROUTED_LAYOUT) check-flat-two-copy
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
