@@ -29,11 +29,12 @@ CLOCK_TREE_BUILT ?= 1
 UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
-        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
+        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant \
+        check-row-drc check-row-drc-shifted
 
 checks: check-reset-x check-utilisation
 checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
-               check-liberty-match
+               check-liberty-match check-row-drc
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -137,3 +138,26 @@ check-liberty-match-mutant:
 	    echo "check-liberty-match-mutant: FAIL: figures of other pins moved"; exit 1; \
 	fi
 	echo "check-liberty-match-mutant: PASS, the check failed on the moved arc alone"
+
+# DRC ACROSS THE ABUTMENT
+# The kit's deck runs on a strip ROW_DRC_STRIP um either side of the shared edge of two abutted
+# copies, over the full height, and on the same strip of each copy alone. Any marker of the pair
+# that neither copy has alone fails the check.
+ROW_DRC_GDS     ?= $(BUILD_DIR)/final.gds
+ROW_DRC_DIR     ?= $(CHECK_DIR)/row_drc
+ROW_DRC_STRIP   ?= 10
+ROW_DRC_TIMEOUT ?= $(CHECK_TIMEOUT)
+ROW_DRC_RUN      = FLOW_HOME=$(FLOW_HOME) python3 $(CHECKS)/row_drc.py $(ROW_DRC_GDS) --strip $(ROW_DRC_STRIP) \
+                   --threads $(CHECK_THREADS) --timeout $(ROW_DRC_TIMEOUT)
+
+check-row-drc:
+	$(ROW_DRC_RUN) $(ROW_DRC_DIR)
+
+# The check must fail on a pair whose second copy stands 20 nm west of the abutment, and fail by
+# added markers (exit status 1), not by a run that broke.
+check-row-drc-shifted:
+	$(ROW_DRC_RUN) $(ROW_DRC_DIR)/shifted --shift -0.020; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "check-row-drc-shifted: FAIL: the check ended with $$status on the shifted pair, not with added markers"; exit 1; \
+	fi; \
+	echo "check-row-drc-shifted: PASS, the check failed on the shifted pair"
