@@ -16,6 +16,15 @@ from xml.etree import ElementTree
 import klayout.db as db
 import klayout.rdb as rdb
 
+# The report of a hierarchical run keeps a marker in its cell and names one instance of that cell
+# only, so each output is flattened first.
+FLAT_OUTPUT = """class DRC::DRCLayer
+  alias_method :hierarchical_output, :output
+  def output(*arguments)
+    flatten.hierarchical_output(*arguments)
+  end
+end
+"""
 DIE_AREA = (235, 0)
 DRAWN, PIN = 0, 251
 STRIPS = ("pair", "west", "east")
@@ -135,13 +144,13 @@ def write_deck(arguments, work, threads):
     if not text:
         raise CannotRun(f"{path} holds no DRC script")
 
-    # Only the thread count is changed, to keep within the check's share of the machine.
+    # The rules stay as the kit wrote them. The thread count keeps the runs within the check's share.
     text, count = re.subn(r"^threads\(\s*\d+\s*\)", f"threads({threads})", text, flags=re.M)
     if count != 1:
         raise CannotRun(f"{path} sets its threads {count} times, not once")
     deck = os.path.join(work, f"deck_{threads}.drc")
     with open(deck, "w") as handle:
-        handle.write(text + '\nputs "row_drc: deck finished"\n')
+        handle.write(FLAT_OUTPUT + text + '\nputs "row_drc: deck finished"\n')
     return deck, path, expected_rules(text)
 
 
@@ -223,34 +232,19 @@ def read_markers(report, rules, dbu):
         raise CannotRun(f"{report} has rules that the deck does not name: {', '.join(sorted(unknown)[:5])}")
     names = {category.rdb_id(): rule_name(category) for category in categories}
 
-    # Markers stand in the cell where the deck found them; each is moved up to the strip's top.
-    cells = {cell.rdb_id(): cell for cell in database.each_cell()}
-    transforms = {}
-
-    def to_top(cell_id, depth=0):
-        if cell_id not in transforms:
-            references = list(cells[cell_id].each_reference())
-            if depth > 64:
-                raise CannotRun(f"{report} nests its cells too deep")
-            if not references:
-                transforms[cell_id] = [db.DCplxTrans()]
-            else:
-                transforms[cell_id] = [above * reference.trans for reference in references
-                                   for above in to_top(reference.parent_cell_id, depth + 1)]
-        return transforms[cell_id]
-
+    top = [cell.rdb_id() for cell in database.each_cell() if cell.name() == database.top_cell_name]
     markers, boxes = collections.defaultdict(collections.Counter), {}
     for item in database.each_item():
+        if [item.cell_id()] != top:
+            raise CannotRun(f"{report} holds markers below its top cell")
         rule = names[item.category_id()]
         for value in item.each_value():
             shape = shape_of(value)
             if shape is None:
                 raise CannotRun(f"unparsed marker in {report}: {value.to_s()}")
-            for trans in to_top(item.cell_id()):
-                moved = trans * shape
-                key = marker_key(moved, dbu)
-                markers[rule][key] += 1
-                boxes[key] = moved.bbox()
+            key = marker_key(shape, dbu)
+            markers[rule][key] += 1
+            boxes[key] = shape.bbox()
     return markers, boxes, set(names.values())
 
 
@@ -263,7 +257,16 @@ def compare(found):
     return rows
 
 
+def interrupted(number, frame):
+    stopping.set()
+    for process in list(running):
+        stop(process)
+    sys.exit(f"row_drc: FAIL: stopped by signal {number}")
+
+
 def main():
+    signal.signal(signal.SIGTERM, interrupted)
+    signal.signal(signal.SIGINT, interrupted)
     options = arguments()
     work = os.path.abspath(options.work)
     os.makedirs(work, exist_ok=True)
@@ -317,8 +320,9 @@ def main():
     print(f"row_drc: {len(rules)} rules, {sum(row[1] for row in rows)} markers in the pair's strip, "
           f"{sum(row[2] + row[3] for row in rows)} in the copies' strips alone, {gone} of these not in the pair")
     if added:
-        print(f"row_drc: FAIL: the abutment adds {added} markers in {sum(1 for row in rows if row[4])} rules, "
-              f"listed in {work}/added.txt")
+        broken = sum(1 for row in rows if row[4])
+        print(f"row_drc: FAIL: the abutment adds {added} marker{'s' * (added != 1)} in {broken} "
+              f"rule{'s' * (broken != 1)}, listed in {work}/added.txt")
         return 1
     print("row_drc: PASS, the abutment adds no marker")
     return 0
