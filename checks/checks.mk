@@ -9,6 +9,7 @@ CHECKS       := $(MIMODET_ROOT)/checks
 CHECK_THREADS  := 4
 CHECK_TIMEOUT  ?= 3600
 CHECK_OPENROAD  = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(CHECK_THREADS)
+CHECK_STA       = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 export CHECK_TIMEOUT
 
 include $(MIMODET_ROOT)/tools/equivalence.mk
@@ -31,12 +32,13 @@ UTILISATION_LIMIT ?= 0.75
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-lane-gates check-lane-gates-mutant \
         check-vt-share check-utilisation check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match \
         check-liberty-match-mutant check-port-registers check-lef-gds check-lef-gds-mutant check-row-grid \
-        check-row-grid-cases
+        check-row-grid-cases check-row-drc check-row-drc-shifted check-standalone-sdc
 
 checks: check-reset-x check-lane-gates check-utilisation check-row-grid-cases
 # Every routed check but the two copies, which read sign-off's own extraction.
 CHECKS_ROUTED_LAYOUT := check-dont-use check-port-registers check-row-grid check-scan-shift check-vt-share \
-                        check-insertion-delay check-port-skew check-liberty-match check-lef-gds
+                        check-insertion-delay check-port-skew check-liberty-match check-lef-gds check-standalone-sdc \
+                        check-row-drc
 checks-routed: $(CHECKS_ROUTED_LAYOUT) check-flat-two-copy
 
 # NETLISTS FROM THE LAYOUTS
@@ -229,3 +231,38 @@ check-lef-gds-mutant:
 	    echo "check-lef-gds-mutant: FAIL: differences on other pins"; exit 1; \
 	fi
 	echo "check-lef-gds-mutant: PASS, the check failed on the damaged pins alone"
+
+# DRC ACROSS THE ABUTMENT
+# The kit's deck runs on a strip ROW_DRC_STRIP um either side of the shared edge of two abutted
+# copies, over the full height, and on the same strip of each copy alone. Any marker of the pair
+# that neither copy has alone fails the check.
+ROW_DRC_GDS     ?= $(BUILD_DIR)/final.gds
+ROW_DRC_DIR     ?= $(CHECK_DIR)/row_drc
+ROW_DRC_STRIP   ?= 10
+ROW_DRC_TIMEOUT ?= 7200
+ROW_DRC_RUN      = FLOW_HOME=$(FLOW_HOME) python3 $(CHECKS)/row_drc.py $(ROW_DRC_GDS) --strip $(ROW_DRC_STRIP) \
+                   --threads $(CHECK_THREADS) --timeout $(ROW_DRC_TIMEOUT)
+
+check-row-drc:
+	$(ROW_DRC_RUN) $(ROW_DRC_DIR)
+
+# The check must fail on a pair whose second copy stands 20 nm west of the abutment, and fail by
+# added markers (exit status 1), not by a run that broke.
+check-row-drc-shifted:
+	$(ROW_DRC_RUN) $(ROW_DRC_DIR)/shifted --shift -0.020; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "check-row-drc-shifted: FAIL: the check ended with $$status on the shifted pair, not with added markers"; exit 1; \
+	fi; \
+	echo "check-row-drc-shifted: PASS, the check failed on the shifted pair"
+
+# THE DELIVERED CONSTRAINTS
+# The final netlist and its SPEF are timed with each standalone SDC of the views, one session a mode
+# and corner with that corner's libraries alone, as a chip would time one copy. Any negative setup
+# or hold slack fails, and so does any problem that check_setup finds in the constraints.
+STANDALONE_SDC_DIR     ?= $(CHECK_DIR)/standalone_sdc
+STANDALONE_SDC_MODES   ?= func shift
+STANDALONE_SDC_CORNERS ?= SS TT FF
+
+check-standalone-sdc:
+	TIMER="$(CHECK_STA)" MODES="$(STANDALONE_SDC_MODES)" CORNERS="$(STANDALONE_SDC_CORNERS)" \
+	    $(CHECKS)/standalone_sdc $(VIEWS_DIR) $(STANDALONE_SDC_DIR)
