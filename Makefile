@@ -83,17 +83,23 @@ ci-layout:
 # abutted copies wait, because they read sign-off's own extraction. SIGNOFF_FLAGS=--release (make
 # release) holds the run to the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
+# Each step runs even after another has failed, so that one run reports every miss, and the
+# target fails if any did.
 signoff:
 	$(MAKE) eco
-	$(MAKE) -j 2 signoff-run signoff-side
-	$(MAKE) check-flat-two-copy
+	status=0; \
+	$(MAKE) -k -j 2 signoff-run signoff-side || status=1; \
+	$(MAKE) check-flat-two-copy || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-side:
-	$(MAKE) model-test equivalence views
-	$(MAKE) checks $(CHECKS_ROUTED_LAYOUT)
+	status=0; \
+	$(MAKE) -k model-test equivalence views || status=1; \
+	$(MAKE) -k checks $(CHECKS_ROUTED_LAYOUT) || status=1; \
+	exit $$status
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
