@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed twice, each time by reviewers who had only the requirements and the plan
 and worked concrete cases through it. The first review gave DR-1 to
-DR-13 and the second SR-1 to SR-3. Each row keeps the failing case, its severity, the fix that the
+DR-13 and the second SR-1 to SR-3. The hand-off of release 1.0 was then read as the chip that
+places four copies in a row reads it, which gave HR-1 to HR-5, fixed in release 1.1. Each row keeps the failing case, its severity, the fix that the
 plan and the specification now carry, and what covers it. Runs are those of the top-level
 testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model tests are in
 ``model/test_model.py``.
@@ -141,3 +142,39 @@ testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model 
      - ``decout_tb.sv`` (queue filled to no free entry, chunk ends in flight, random
        backpressure), run reset (sink not ready until the queue is full), runs stalls and
        short_chunks (chunks of length 0 and 1)
+   * - HR-1
+     - The 373.464 um width is whole sites but not whole pitches of M5 to M9 (48, 64 and 80 nm).
+       Copies 1 and 3 sat 24 nm off the vertical tracks of copies 0 and 2, and the 4 um M9 pattern
+       broke at each abutment, where the kit's deck found an M9 spacing marker between the
+       copies' edge straps.
+     - serious
+     - The width is a whole number of 8.64 um steps (371.52 um), the M9 straps of each net repeat
+       every 4.32 um, every pin stands on its track and clk on the M5 track nearest the centre.
+     - row-grid check, row DRC check, floorplan check
+   * - HR-2
+     - The placer put port registers up to 242 um from their pins (vec_tready, vec_tdata,
+       dec_tdata), so port nets carried up to four buffers across half the die inside the port
+       arcs of the timing models.
+     - moderate
+     - Each port's register is fixed at its pin for global placement, the output queue and decout
+       at the east end, and the chain registers at their west inputs.
+     - port-register check (15 um)
+   * - HR-3
+     - The standalone functional SDC of SS, timed on the block alone, left east_scan up to 4.9 ps
+       short, because a budget from the clk pin gets no common-path credit.
+     - serious
+     - Each lock-up latch is clocked through an SLVT buffer.
+     - standalone SDC check (func and shift at SS, TT and FF)
+   * - HR-4
+     - ctrl's lane-activity count stuck at 1 kept every lane clock gate open, which no port shows,
+       and the testbench passed.
+     - moderate
+     - The specification states when the lane gates must be closed, and a checker bound into the
+       RTL holds every lane's enable to that rule in every testbench run.
+     - lane-gate check and its mutant target (sign-off's mutants check cannot see the enable,
+       because its benches may not reach inside the design)
+   * - HR-5
+     - The abstract was never read back against the GDS.
+     - minor
+     - Every LEF pin and supply shape is compared with the GDS's shapes and labels.
+     - LEF read-back check and its mutant target

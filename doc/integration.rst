@@ -2,7 +2,7 @@
 mimodet integration notes
 =========================
 
-mimodet is one flat ASAP7 macro, 373.464 x 186.84 um, that detects 4x4 MIMO symbols at 1.35 GHz.
+mimodet is one flat ASAP7 macro, 371.52 x 185.76 um, that detects 4x4 MIMO symbols at 1.35 GHz.
 It holds 152,809 standard cells and eighteen fakeram_256x128 SRAMs, which stand in a band along
 its north edge. The modem places four copies in one row. Each copy takes its own channel, vector
 and decision streams on its south edge, and the copies pass a chain of slot, stall, chunk and scan
@@ -49,10 +49,12 @@ budgets count from the clk pin and include the registers' mean clock arrival of 
 is why each corner has its own file. The kit has a single set of RC rules, so the three SPEF files
 carry the same parasitics and differ only in the corner they are read with.
 
-The functional file of SS leaves the outputs east_scan[0] to east_scan[7] up to 4.9 ps short of
-their 260 ps budget, because the lock-up latches launch them on the falling edge and the file has
-no reference register whose common clock path could be credited (run record Hand-off views). A
-chip that times one copy with that file will see it. A neighbour takes west_scan only while
+The project times the final netlist and its SPEF with each of the six files in OpenSTA, one
+session a mode and corner (``make check-standalone-sdc``), and fails on any negative slack or
+unconstrained endpoint. The tightest figure is east_scan at SS in the functional file, because
+the lock-up latches launch it on the falling edge and a budget taken from the clk pin has no
+common clock path to credit. Release 1.0 missed there by 4.9 ps. Release 1.1 clocks each latch
+through an SLVT buffer and meets it (runs/release.rst). A neighbour takes west_scan only while
 scan_en is 1, which the shift mode times at 5.0 ns.
 
 =======  =========  ============  ============================================
@@ -82,25 +84,33 @@ The four copies stand in R0 with their outlines abutting, west to east:
 Copy    Origin x (um)     Chain
 ======  ================  ==========================
 0       0                 west ports from the chip
-1       373.464
-2       746.928
-3       1,120.392         east ports to the chip
+1       371.52
+2       743.04
+3       1,114.56          east ports to the chip
 ======  ================  ==========================
 
-The row is 1,493.856 x 186.84 um. Only R0 has been looked at. MY would put the chain inputs on the
+The row is 1,486.08 x 185.76 um. Only R0 has been looked at. MY would put the chain inputs on the
 east edge and reverse the south pin order, and has not been tried.
 
 Every east pin lies on the same M4 track as its west twin, and the pin shapes reach 0.084 um into
 the outline. At an abutment the east pin of one copy therefore touches the west pin of the next,
 and the two join in metal without a wire of the chip. The flat timing of two copies assumes this
-direct connection. The nearest supply straps on the two sides of a shared edge are both VSS, 0.664
-um apart.
+direct connection. The last M9 strap of a copy is VDD and the first of the next copy is VSS, 1.36
+um apart as every pair inside the block, so the strap pattern runs on unbroken along the row.
 
-The width is 6,916 sites and a whole number of the 36 nm pitch of M1 to M4 across the rows. It is
-not a whole number of the M5, M7 and M9 pitches (48, 64 and 80 nm), and each of them leaves 24 nm
-over. Copies 1 and 3 therefore sit 24 nm off the vertical track grid of copies 0 and 2 on those
-layers, and so do their south pins on M5. The chip must either give each copy its own M5 track
-grid near the south edge or reach the odd copies' pins off its tracks. Neither has been tried.
+The width is 43 steps of 8.64 um, the least common multiple of the site (54 nm) and of the
+pitches of every vertical layer (36 nm on M1 and M3, 48 nm on M5, 64 nm on M7, 80 nm on M9). Each
+copy's origin is therefore on the site grid and on every vertical track grid of its neighbours, so
+the chip can run one track grid on each layer and one M9 grid along the whole row. The project's
+row-grid check (``make check-row-grid``) holds the final DEF to this: the width against every
+pitch, each supply strap against the next copy's, every signal pin against its layer's tracks
+and each east pin against its west twin.
+
+The kit's DRC deck was run in KLayout on a strip 10 um either side of the shared edge of two
+abutted copies, and on the same strips of each copy alone (``make check-row-drc``). A marker that
+the pair has and neither copy has alone would come from the abutment. The release run's figures
+are in runs/release.rst. On release 1.0, whose width did not tile, the abutment added one M9
+spacing marker between the two copies' edge straps (runs/row_drc.rst).
 
 
 Pins
@@ -112,32 +122,33 @@ interface specification (Ports, Timing at the ports) gives their function and bu
 =======  =====  ====  ====================================  ======================================
 Edge     Layer  Pins  Position (um)                         Pitch (um)
 =======  =====  ====  ====================================  ======================================
-south    M5     327   y = 0, x from 1.980 to 371.484        0.912 or 0.960 west of clk, 1.440 or
-                                                            1.488 east of it
-west     M4     16    x = 0, y from 5.004 to 97.836         6.192, one step of 6.144
-east     M4     16    x = 373.464, the y of the west twin   as west
-supply   M9     187   straps over the full height           see Supply
-supply   M8     137   pieces in the pin channels            see Supply
+south    M5     327   y = 0, x from 1.980 to 369.516        0.912 or 0.960 west of clk, 1.440 or
+                                                            1.392 east of it
+west     M4     16    x = 0, y from 5.004 to 96.780         6.096 or 6.144
+east     M4     16    x = 371.52, the y of the west twin    as west
+supply   M9     172   straps over the full height           see Supply
+supply   M8     115   pieces in the pin channels            see Supply
 =======  =====  ====  ====================================  ======================================
 
 South edge
 ----------
 
 The south pins keep the order of the front-end buffer, which abuts that edge, with bits ascending
-west to east. clk lies exactly at the centre of the edge.
+west to east. The centre of the edge (185.760 um) falls 12 nm west of an M5 track, so clk takes
+that track and its 24 nm wide shape reaches back to the centre.
 
 =========  ================================================  ====================
 Index      Pins                                              x (um)
 =========  ================================================  ====================
-0-191      chan_tdata[0] to chan_tdata[191]                  1.980 to 180.204
-192-195    chan_tuser, chan_tlast, chan_tvalid, chan_tready  181.116 to 183.948
-196-197    test_mode, scan_en                                184.860, 185.820
-198        clk                                               186.732
-199        rst_n                                             188.172
-200-295    vec_tdata[0] to vec_tdata[95]                     189.612 to 326.748
-296-298    vec_tlast, vec_tvalid, vec_tready                 328.188 to 331.068
-299-322    dec_tdata[0] to dec_tdata[23]                     332.508 to 365.676
-323-326    dec_tuser, dec_tlast, dec_tvalid, dec_tready      367.116 to 371.484
+0-191      chan_tdata[0] to chan_tdata[191]                  1.980 to 179.244
+192-195    chan_tuser, chan_tlast, chan_tvalid, chan_tready  180.204 to 182.988
+196-197    test_mode, scan_en                                183.900, 184.812
+198        clk                                               185.772
+199        rst_n                                             187.212
+200-295    vec_tdata[0] to vec_tdata[95]                     188.652 to 325.020
+296-298    vec_tlast, vec_tvalid, vec_tready                 326.460 to 329.340
+299-322    dec_tdata[0] to dec_tdata[23]                     330.780 to 363.756
+323-326    dec_tuser, dec_tlast, dec_tvalid, dec_tready      365.196 to 369.516
 =========  ================================================  ====================
 
 West and east edges
@@ -150,14 +161,14 @@ on the east edge.
 =====  ========  =======  =====  ========  =======
 Index  Pin       y (um)   Index  Pin       y (um)
 =====  ========  =======  =====  ========  =======
-0      scan[0]   5.004    8      scan[4]   54.492
-1      chunk[0]  11.196   9      chunk[4]  60.684
-2      scan[1]   17.388   10     scan[5]   66.876
-3      chunk[1]  23.580   11     chunk[5]  73.068
-4      scan[2]   29.772   12     scan[6]   79.260
-5      chunk[2]  35.964   13     slot      85.452
-6      scan[3]   42.156   14     scan[7]   91.644
-7      chunk[3]  48.348   15     stall     97.836
+0      scan[0]   5.004    8      scan[4]   53.916
+1      chunk[0]  11.100   9      chunk[4]  60.060
+2      scan[1]   17.244   10     scan[5]   66.156
+3      chunk[1]  23.340   11     chunk[5]  72.300
+4      scan[2]   29.484   12     scan[6]   78.396
+5      chunk[2]  35.580   13     slot      84.540
+6      scan[3]   41.724   14     scan[7]   90.636
+7      chunk[3]  47.820   15     stall     96.780
 =====  ========  =======  =====  ========  =======
 
 
@@ -175,7 +186,7 @@ block's GDS merged, or add gate and diffusion areas to the pins before its route
 Clock
 =====
 
-clk enters on M5 at x = 186.732 um of the south edge. The port budgets count from the mean clock
+clk enters on M5 at x = 185.772 um of the south edge. The port budgets count from the mean clock
 arrival at the block's registers, so the chip balances its registers on a copy's ports against
 that arrival, not against the clk pin. The longest insertion is at an SRAM clock pin, because the
 SRAMs are clocked last on the tree.
@@ -212,8 +223,11 @@ stall k cycles late and a chunk index k higher. The chain registers take no rese
 reset keeps forwarding the chain for its neighbours. The interface specification (Chain) gives
 the effect of a stall on the streams.
 
-The slot, stall and chunk registers sit 101 to 145 um from the west edge, so both the west inputs
-and the east outputs cross part of the block. The lock-up latches sit at the east edge.
+The slot, stall and chunk registers sit within 2.3 um of their west pins, so a west input reaches
+its register at once and the east output crosses the whole width from it. The path from one copy's
+chain register to the next copy's is one width long wherever the register sits, and it now lies
+in the sending copy, inside its 260 ps output budget. The lock-up latches sit at their east_scan
+pins.
 
 Scan chain i of the row runs from west_scan[i] of copy 0 through the chains of all four copies to
 east_scan[i] of copy 3. The last stage of each copy's chain is the lock-up latch u_ctrl/u_lockup_i,
@@ -233,17 +247,21 @@ drives all four.
 
 The project's flat timing of two abutted copies (``make check-flat-two-copy``) drives both clk
 pins from one ideal clock, in OpenSTA on sign-off's extraction with the port nets of both copies
-joined. On the release layout it gave these margins across the abutment in the functional mode
-(runs/release.rst):
+joined. On the release 1.1 layout it gave these margins across the abutment in the functional
+mode (runs/release.rst):
 
-==============  ========  =============  ================
-Paths           Check     Corner         Slack (ps)
-==============  ========  =============  ================
-chain           setup     SS             110.6
-chain           hold      FF             140.5
-scan            setup     SS             56.8
-scan            hold      FF             419.2
-==============  ========  =============  ================
+==============  ========  =============  ================  ================
+Paths           Check     Corner         Slack (ps)        Release 1.0 (ps)
+==============  ========  =============  ================  ================
+chain           setup     SS             25.7              110.6
+chain           hold      FF             160.3             140.5
+scan            setup     SS             99.0              56.8
+scan            hold      FF             404.2             419.2
+==============  ========  =============  ================  ================
+
+The chain's setup margin fell because the whole crossing now sits in one copy, whose repair works
+to the 260 ps output budget and stops once that is met (72.5 ps of slack in the standalone SDC at
+SS), where release 1.0 shared the crossing between two copies' budgets.
 
 Any skew between the clk pins of neighbours adds to or takes from these figures. A receiving copy
 clocked early loses setup, so the scan setup margin bounds how early the clock of the east
@@ -256,10 +274,13 @@ Supply
 VDD and VSS are the only supplies. Rails run on M1 and M2 along the rows, and the supply pins are
 straps on M9 and M8:
 
-- M9 carries 0.8 um straps over the full height, 2 um apart and alternating, so each net repeats
-  every 4 um. VSS lies at x = 0.6 + 4k um (94 straps) and VDD at x = 2.6 + 4k um (93 straps).
-- M8 holds only pieces 2.0 to 2.7 um long in the pin channels of the macro band, 1.6 um tall and
-  repeating every 8 um of each net, from y = 104.04 to 185.64 um.
+- M9 carries 0.8 um straps over the full height, 1.36 um apart and alternating, so each net
+  repeats every 4.32 um, half the outline's 8.64 um step. VSS lies at x = 0.6 + 4.32k um and VDD at
+  x = 2.76 + 4.32k um, 86 straps each. The width is 86 pitches, so copy k + 1 continues copy k's
+  pattern, and a chip grid of the same pattern runs straight through the row.
+- M8 holds only pieces 1.84 to 2.56 um long in the pin channels of the macro band, 1.6 um tall
+  and repeating every 8 um of each net, from y = 102.94 to 184.54 um. No piece reaches a side edge,
+  because the end macros stand flush with both.
 - Via stacks of two cut columns join each M9 strap to the rails of its net that it crosses, and
   the SRAMs' M4 supply stripes to the M9 straps above them. Every cut layer of a stack keeps a
   114 nm pitch.
@@ -310,14 +331,14 @@ Keep-outs and layers
 
 Inside the outline the block keeps:
 
-- a 2 um placement halo along the south side of the macro band (y = 100.84 to 102.84 um),
-- a placement blockage over each of the nine pin channels between facing SRAMs, 8.056 um wide,
+- a 2 um placement halo along the south side of the macro band (y = 99.736 to 101.736 um),
+- a placement blockage over each of the nine pin channels between facing SRAMs, 7.84 um wide,
   from the halo to the north edge,
-- rows of standard cells up to the west, east and south edges. The outline is 692 rows of
+- rows of standard cells up to the west, east and south edges. The outline is 688 rows of
   0.27 um, so a row grid that matches the block's at its origin continues past it.
 
 Signals use M2 to M7 (M1 carries only the cells' pins and rails), M8 holds the grid's pieces and
-stack landings, and M9 the straps at a 2 um pitch. The chip should route nothing over the block
+stack landings, and M9 the straps at 2.16 um from one net to the other. The chip should route nothing over the block
 below the Pad layer. Its wires reach the south pins on M5 from the south, and the side pins need
 no wire in an abutted row.
 
@@ -338,15 +359,14 @@ setup and hold) and are estimates:
 What is not signed off
 ======================
 
-- The row. Flat timing covers two abutted copies, not four. No DRC or LVS has run on copies abutted at their shared edges. The
-  block's DRC ran on 145 of the die's 722 windows, and 116,659 markers in the 16 rules that
-  stock blocks break too were not judged.
+- The row. Flat timing covers two abutted copies, not four. DRC of the row ran on a 20 um strip
+  across one shared edge only, and no LVS has run on abutted copies. The block's DRC samples
+  windows of the die (runs/release.rst), and the markers in the 16 rules that stock blocks break
+  too were not judged.
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
-  The standalone functional SDC of SS leaves east_scan up to 4.9 ps short (Views).
+  The project's checks hold them to the layout (Views).
 - The SRAMs entered DRC and LVS as their LEF pins only. The kit has no LVS deck, so LVS traced the
   metal to the cells' pins and extracted no device, and it has no antenna rules.
 - The clock tree and grid of the chip, and the drop from its supply to the M9 straps.
-- M5 access to the south pins of the odd copies, which sit off the even copies' track grid.
-- Flat timing of two copies now runs in OpenSTA on sign-off's extraction, and reads the worst
-  path inside a copy as sign-off reads the block (9.2 against 9.3 ps of setup at SS, 9.1 ps of
-  hold at FF, runs/release.rst).
+- Flat timing of two copies runs in OpenSTA on sign-off's extraction, and reads the worst path
+  inside a copy as sign-off reads the block (runs/release.rst).

@@ -529,8 +529,11 @@ has no enable). The mean arrival then stays with the port registers.
 
 The lock-up latches open on the falling edge, so east_scan leaves half a period after the
 registers and needs its clock somewhat early to meet its 260 ps output budget. Each latch is
-clocked from the net one level up the tree, behind a BUFx2 of its own, which puts it about 13 ps
-before the mean at SS, inside the 30 ps that port registers may lie from it.
+clocked from the net one level up the tree, behind an SLVT BUFx2 of its own, which puts it about
+28 ps before the mean at SS, inside the 30 ps that port registers may lie from it. The standalone
+SDC of the hand-off views gives that output no common-path credit, so the earlier launch is
+needed there (3.1 ps of slack at SS on the release 1.1 layout, against a 4.9 ps miss with the LVT
+buffer of release 1.0).
 
 
 Test

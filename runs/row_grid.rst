@@ -86,15 +86,35 @@ Each rule was thus seen to fail once. At the same commit the reader's errors wer
 DEF, a missing LEF, a DEF cut short inside SPECIALNETS, a DEF without TRACKS, a pin with an unknown
 orientation and a point with an extra value, and each stopped the check with exit code 2.
 
+The 1.1 layout
+--------------
+
+The floorplan now sizes the width in 8.64 um steps, the M9 straps repeat every 4.32 um, and clk
+takes the M5 track nearest the centre (commit ``f2f803a``). On the final DEF of the flow of commit
+``7f99e47``, which the release 1.1 run rebuilds, the check passed every rule:
+
+.. code-block:: text
+
+   outline 371.520 x 185.760 um, 361 pins, 1027 supply wires on M1 M2 M8 M9
+   width  PASS  0 of 11 pitches do not divide the width
+   straps PASS  0 of 933 straps and strap rows not continued by the neighbour copy
+            VDD M9 0.800 um: 86 upright straps, pitch 4.320 um, width leaves 0.000 um, 0 not continued
+            VSS M9 0.800 um: 86 upright straps, pitch 4.320 um, width leaves 0.000 um, 0 not continued
+   tracks PASS  0 of 359 signal pin shapes off their layer's tracks
+   twins  PASS  0 of 16 east pins off their west twin's track
+   clock  PASS  clk at x 185.772 um, 0.012 um from the south centre
+   ROW GRID CHECK PASSED
+
+The M1 and M2 rails (185 of each net on each layer) reach both side edges. The M8 pieces (10 of
+VDD, 11 of VSS) lie in the pin channels and reach neither edge. The check also runs in CI's layout
+gate and in ``make signoff``.
+
 What was not checked
 --------------------
-
-- No layout at the new outline has been checked, only the excerpt.
 - The width rule takes the x tracks of every layer, including M6, M8 and Pad, whose preferred
   direction is horizontal. On this kit that gives the same 8.64 um as the upright layers alone.
 - The check reads the block's DEF alone. It does not check the chip's access to the south pins, DRC
   or LVS across a shared edge, or the strap lengths past the north and south edges.
 - An uneven strap pattern (straps in pairs, for example) would be reported as broken, because its
   pitch is taken as the smallest step.
-- Only the new targets were run. ``make checks-routed`` as a whole was not run, and on the 1.0
-  layout it now fails at check-row-grid.
+- On the 1.0 layout ``make checks-routed`` now fails at check-row-grid, as it should.
