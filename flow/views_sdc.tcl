@@ -51,8 +51,18 @@ set header [format "# mimodet, %s mode, standalone. Port budgets count from the 
     [file rootname [file tail $::env(MODE_SDC)]] $corner $early $late]
 puts $standalone $header
 puts $unclocked "$header\n# The clock port has no driving cell, for the timing model."
+# The shift mode holds every scan flop's SE pin at 1 rather than scan_en: OpenSTA passes no rising
+# edge through a clock gate whose SE is held at 1, so the file as written left the gated flops,
+# over half the registers, unclocked for a chip's timer.
+set scan_enable_held {set_case_analysis 1 [get_ports {scan_en}]}
+set scan_flops_held {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]}
+set scan_lines 0
 set moved 0
 foreach line $lines {
+    if {$line eq $scan_enable_held} {
+        set line $scan_flops_held
+        incr scan_lines
+    }
     if {[regexp {^# (generated-by|libraries):} $line]} continue
     if {[regexp {get_ports \{([^\}]+)\}\]$} $line -> port] && $port in $supplies} continue
     if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{[^\}]+\}\] (.*)$} $line -> command - value middle rest]} {
@@ -68,4 +78,7 @@ foreach line $lines {
 close $standalone
 close $unclocked
 file delete $written
+if {[file rootname [file tail $::env(MODE_SDC)]] eq "shift" && $scan_lines != 1} {
+    error "the shift constraints hold scan_en in $scan_lines lines, not one"
+}
 puts "$moved port budgets moved onto the clock port"
