@@ -9,6 +9,7 @@ CHECKS       := $(MIMODET_ROOT)/checks
 CHECK_THREADS  := 4
 CHECK_TIMEOUT  ?= 3600
 CHECK_OPENROAD  = timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(CHECK_THREADS)
+CHECK_STA       = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 export CHECK_TIMEOUT
 
 include $(MIMODET_ROOT)/tools/equivalence.mk
@@ -29,11 +30,12 @@ CLOCK_TREE_BUILT ?= 1
 UTILISATION_LIMIT ?= 0.75
 
 .PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-vt-share check-utilisation \
-        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant
+        check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match check-liberty-match-mutant \
+        check-standalone-sdc
 
 checks: check-reset-x check-utilisation
 checks-routed: check-dont-use check-scan-shift check-vt-share check-insertion-delay check-port-skew check-flat-two-copy \
-               check-liberty-match
+               check-liberty-match check-standalone-sdc
 
 # NETLISTS FROM THE LAYOUTS
 define write_netlist
@@ -137,3 +139,15 @@ check-liberty-match-mutant:
 	    echo "check-liberty-match-mutant: FAIL: figures of other pins moved"; exit 1; \
 	fi
 	echo "check-liberty-match-mutant: PASS, the check failed on the moved arc alone"
+
+# THE DELIVERED CONSTRAINTS
+# The final netlist and its SPEF are timed with each standalone SDC of the views, one session a mode
+# and corner with that corner's libraries alone, as a chip would time one copy. Any negative setup
+# or hold slack fails, and so does any problem that check_setup finds in the constraints.
+STANDALONE_SDC_DIR     ?= $(CHECK_DIR)/standalone_sdc
+STANDALONE_SDC_MODES   ?= func shift
+STANDALONE_SDC_CORNERS ?= SS TT FF
+
+check-standalone-sdc:
+	TIMER="$(CHECK_STA)" MODES="$(STANDALONE_SDC_MODES)" CORNERS="$(STANDALONE_SDC_CORNERS)" \
+	    $(CHECKS)/standalone_sdc $(VIEWS_DIR) $(STANDALONE_SDC_DIR)
