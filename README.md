@@ -43,6 +43,7 @@ at the same commit, and the views and their check at commit 43d5f0f.
 | Equivalence, final netlist to RTL | proved | the ECO'd final netlist proved equal by the equivalence checker, in CI and in make signoff | tools/equivalence.sh |
 | Flat timing of two abutted copies | slack >= 0 across the abutment; inside a copy as sign-off reads the block | across the abutment: chain setup 110.6 ps and scan setup 56.8 ps at SS, chain hold 140.5 ps and scan hold 419.2 ps at FF; inside a copy 9.2 ps setup at SS and 9.1 ps hold at FF, where sign-off reads 9.3 and 9.1 ps | checks/flat_two_copy |
 | Timing models against the flat pair | within 10 ps at SS, TT and FF | worst +6.71 ps at SS, +5.32 ps at TT, +3.61 ps at FF, 1,389 figures each (views of commit 43d5f0f) | checks/liberty_match |
+| Standalone SDC of the views | slack >= 0 and no unconstrained endpoint in each mode and corner | fails: func SS -4.88 ps at east_scan[7], func TT and FF pass, 24,999 unconstrained endpoints in each shift file (views of release 1.0) | checks/standalone_sdc |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release: 29 pass, 5 not applicable | runs/release.rst |
 | CI time | about 30 minutes | 22.3 minutes (commit 2151ed9, beside a sign-off run) | runs/ci_time.rst |
 
@@ -108,8 +109,13 @@ check on the routed layout are left to make signoff (runs/ci_time.rst).
   block's constraints, corrected from flat timing of the port nets (runs/liberty_match.rst). A top
   that drives those pins through another cell must time them again. The chain inputs keep the arcs
   as written, and copy 0's west inputs read up to 6.7 ps optimistic when the top drives them.
-- The standalone functional SDC at SS leaves east_scan up to 4.9 ps short, because its budgets
-  count from the clock port (runs/views.rst).
+- The views' standalone SDC fails the project's check (run record Timing with the delivered
+  constraints). At func SS east_scan[0] to east_scan[7] miss by 1.9 to 4.9 ps, because a budget
+  counted from the clock port gets no common-path credit. The latches already stand at their pins
+  and have the fastest cells, so the margin needs a budget moved from west_scan to east_scan or a
+  functional setup exception on east_scan. Every shift file holds scan_en at 1, which stops the
+  clock at the clock gates in OpenSTA and leaves 24,999 of 43,817 endpoints unconstrained.
+  Until both are resolved, make checks-routed and therefore make signoff fail at this check.
 - The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst).
 - The setup margin is 9.3 ps at SS in sign-off's timing, spread evenly over six units
   (runs/margin.rst).
