@@ -150,9 +150,13 @@ shift  SS      +2,129.04, with 24,999 unconstrained          +25.48
 =====  ======  ============================================  ===========
 
 Against the release layout, east_scan[5] gained 6.0 ps of clock and 3.7 ps in the latch, but lost
-7.1 ps in its output buffer, which the flow's repair had sized down to a BUFx2 (27.6 ps against the
+7.1 ps in its output buffer. Placement leaves an SLVT BUFx2 at every east_scan pin, and the repair
+after the tree upsizes it only as far as the flow's own timing asks. On the release layout it made
+seven of the eight BUFx6f (the routed repair the eighth), and on the rebuilt layout, whose latches
+were clocked earlier, six BUFx3 and two left as BUFx2, bit 5 among them (27.6 ps against the
 BUFx6f's 20.5 ps). The flow's timing counts east_scan from a reference register and credits the
-common clock path, so it reads these outputs as met and is free to trade their margin for area.
+common clock path, so it reads these outputs as met and gives an earlier clock back as smaller
+buffers.
 The port-skew check on the rebuilt layout read u_ctrl.u_lockup_4 21.0 ps before the mean at SS
 (16.0 ps on the release layout) and passed at SS and FF. The change was not kept, because it meets
 the budget by at most 1 ps and takes 5 ps of the skew window.
@@ -168,8 +172,8 @@ A margin therefore needs one of these, which are decisions for the interface:
   in the shift mode, where it meets by 2,124 ps. A ``set_false_path -setup`` to east_scan in the
   functional constraints would keep the hold check.
 
-If the budget stays, the flow must time east_scan as the standalone file does, or keep the latch and
-its output buffer from being sized down, before a faster clock buffer is of any use.
+If the budget stays, the flow must time east_scan as the standalone file does, or size the
+output buffers up itself and keep them, before a faster clock buffer is of any use.
 
 Shift mode
 ----------
