@@ -52,9 +52,9 @@ The lock-up latch paths at SS
 -----------------------------
 
 Each east_scan[i] leaves through the lock-up latch u_ctrl.u_lockup_i, which opens on the falling
-edge, and the output buffer beside the pin. The standalone output budget at SS is 260 ps less the
-registers' early mean arrival (222.60 ps), so the port must be reached by 681.30 ps, which is 310.95
-ps after the falling edge. The worst path:
+edge, and the output buffer beside the pin. The standalone output delay at SS is the 260 ps budget
+less the registers' early mean arrival (222.60 ps), so with the 22 ps of setup uncertainty the port
+must be reached by 681.30 ps, 310.95 ps after the falling edge. The worst path:
 
 .. code-block:: text
 
@@ -121,7 +121,7 @@ output buffer BUFx4f SLVT                       -5.81        -15.19
 output buffer BUFx3 SLVT                        -5.07        -15.19
 output buffer BUFx8 SLVT                        -9.35        -15.19
 output buffer BUFx2 SLVT                        -8.41        -15.19
-clock buffer BUFx2 SLVT and latch DLLx2 SLVT    -1.30        -19.43
+clock buffer BUFx2 SLVT, latch DLLx2 SLVT       -1.30        -19.43
 ==============================================  ===========  ============  =====================
 
 The latch and the output buffer are already the fastest sizes, and the port must keep its buffer.
@@ -153,13 +153,12 @@ Against the release layout, east_scan[5] gained 6.0 ps of clock and 3.7 ps in th
 7.1 ps in its output buffer. Placement leaves an SLVT BUFx2 at every east_scan pin, and the repair
 after the tree upsizes it only as far as the flow's own timing asks. On the release layout it made
 seven of the eight BUFx6f (the routed repair the eighth), and on the rebuilt layout, whose latches
-were clocked earlier, six BUFx3 and two left as BUFx2, bit 5 among them (27.6 ps against the
-BUFx6f's 20.5 ps). The flow's timing counts east_scan from a reference register and credits the
-common clock path, so it reads these outputs as met and gives an earlier clock back as smaller
-buffers.
-The port-skew check on the rebuilt layout read u_ctrl.u_lockup_4 21.0 ps before the mean at SS
-(16.0 ps on the release layout) and passed at SS and FF. The change was not kept, because it meets
-the budget by at most 1 ps and takes 5 ps of the skew window.
+were clocked earlier, it made six of them BUFx3 and left two as BUFx2, bit 5 among them (27.6 ps
+against the BUFx6f's 20.5 ps). The flow's timing counts east_scan from a reference register and
+credits the common clock path, so it reads these outputs as met and gives an earlier clock back as
+smaller buffers. The port-skew check on the rebuilt layout read u_ctrl.u_lockup_4 21.0 ps before
+the mean at SS (16.0 ps on the release layout) and passed at SS and FF. The change was not kept,
+because it meets the budget by at most 1 ps and takes 5 ps of the skew window.
 
 A margin therefore needs one of these, which are decisions for the interface:
 
