@@ -72,21 +72,27 @@ if {$partial} { lappend failures "$partial drivers with partial parasitics" }
 if {[llength $loaded]} { lappend failures "[llength $loaded] loaded nets without parasitics ([lrange $loaded 0 4])" }
 
 # UNCONSTRAINED ENDPOINTS AND OTHER SETUP PROBLEMS
-# Lines are indented so that the log's own warnings stay apart from the constraints' problems.
+# Each problem of check_setup is a line of its own, followed by indented names. The lines go to
+# the log indented, apart from the session's own warnings.
 sta::redirect_string_begin
 check_setup -verbose
 set problems [string trim [sta::redirect_string_end]]
 set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $problems -> unconstrained
-puts "standalone_sdc $tag: $unconstrained unconstrained endpoints"
-if {$problems ne ""} {
-    foreach line [split $problems \n] { puts "    $line" }
-    lappend failures "check_setup reports [llength [split $problems \n]] lines"
+foreach line [split $problems \n] {
+    if {$line eq ""} continue
+    puts "    $line"
+    if {[string is space [string index $line 0]]} continue
+    if {[regexp {There are (\d+) unconstrained endpoints} $line -> unconstrained]} {
+        lappend failures "$unconstrained unconstrained endpoints"
+    } else {
+        lappend failures "check_setup: $line"
+    }
 }
+puts "standalone_sdc $tag: $unconstrained unconstrained endpoints"
 
 # SLACK
-# Each search's path ends are released before the next search, and the reports come after both.
-# Kept across searches, they made OpenSTA 3.1.0 abort in two sessions of four.
+# Each search's path ends are released before the next search, and the reports wait for both.
+# Sessions that kept them across searches aborted in OpenSTA 3.1.0.
 set failed_checks {}
 foreach check {max min} {
     set name [dict get {max setup min hold} $check]

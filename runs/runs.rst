@@ -56,6 +56,8 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
 - `Liberty match`_ (liberty_match.rst), the timing models against the flat pair
 - `Row grid`_ (row_grid.rst), whether the final layout tiles in the abutted row
+- `Delivered constraints`_ (standalone_sdc.rst), the views' standalone SDC timed as a chip times
+  one copy, and the lock-up latch paths to east_scan
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -77,3 +79,4 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Flat timing: flat_timing.rst
 .. _Liberty match: liberty_match.rst
 .. _Row grid: row_grid.rst
+.. _Delivered constraints: standalone_sdc.rst
