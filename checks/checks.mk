@@ -239,6 +239,9 @@ check-lef-gds-mutant:
 ROW_DRC_GDS     ?= $(BUILD_DIR)/final.gds
 ROW_DRC_DIR     ?= $(CHECK_DIR)/row_drc
 ROW_DRC_STRIP   ?= 10
+
+# The pair's strip took 39 minutes on 2 threads beside a layout run, and the release runs it beside
+# the whole sign-off run, so each run of the deck is allowed two hours.
 ROW_DRC_TIMEOUT ?= 7200
 ROW_DRC_RUN      = FLOW_HOME=$(FLOW_HOME) python3 $(CHECKS)/row_drc.py $(ROW_DRC_GDS) --strip $(ROW_DRC_STRIP) \
                    --threads $(CHECK_THREADS) --timeout $(ROW_DRC_TIMEOUT)
