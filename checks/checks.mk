@@ -147,7 +147,7 @@ ROW_DRC_GDS     ?= $(BUILD_DIR)/final.gds
 ROW_DRC_DIR     ?= $(CHECK_DIR)/row_drc
 ROW_DRC_STRIP   ?= 10
 
-# The pair's strip took 39 minutes on 2 threads beside a layout run, so each run of the deck is
+# The pair's strip took 39 minutes on 2 threads on a loaded machine, so each run of the deck is
 # allowed 90.
 ROW_DRC_TIMEOUT ?= 5400
 ROW_DRC_RUN      = FLOW_HOME=$(FLOW_HOME) python3 $(CHECKS)/row_drc.py $(ROW_DRC_GDS) --strip $(ROW_DRC_STRIP) \
