@@ -55,6 +55,7 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
 - `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
 - `Liberty match`_ (liberty_match.rst), the timing models against the flat pair
+- `DRC across the abutment`_, the kit's deck on a strip across the shared edge of two copies
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -75,3 +76,4 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Hand-off views: views.rst
 .. _Flat timing: flat_timing.rst
 .. _Liberty match: liberty_match.rst
+.. _DRC across the abutment: row_drc.rst
