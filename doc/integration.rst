@@ -87,7 +87,9 @@ Every east pin lies on the same M4 track as its west twin, and the pin shapes re
 the outline. At an abutment the east pin of one copy therefore touches the west pin of the next,
 and the two join in metal without a wire of the chip. The flat timing of two copies assumes this
 direct connection. The nearest supply straps on the two sides of a shared edge are both VSS, 0.664
-um apart.
+um apart. That is less than the 1.0 um that the kit's deck asks between long M9 edges (M9.S.8), so
+the row fails the project's DRC of two abutted copies until the grid changes (run record DRC
+across the abutment of two copies, Cause).
 
 The width is 6,916 sites and a whole number of the 36 nm pitch of M1 to M4 across the rows. It is
 not a whole number of the M5, M7 and M9 pitches (48, 64 and 80 nm), and each of them leaves 24 nm
@@ -320,9 +322,10 @@ setup and hold) and are estimates:
 What is not signed off
 ======================
 
-- The row. Flat timing covers two abutted copies, not four. No DRC or LVS has run on copies abutted at their shared edges. The
-  block's DRC ran on 145 of the die's 722 windows, and 116,659 markers in the 16 rules that
-  stock blocks break too were not judged.
+- The row. Flat timing covers two abutted copies, not four. The kit's DRC deck ran on a strip
+  10 um either side of one shared edge, where the abutment adds one M9.S.8 marker (Placing the
+  row), and no LVS has run across the abutment. The block's DRC ran on 145 of the die's 722
+  windows, and 116,659 markers in the 16 rules that stock blocks break too were not judged.
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
   The standalone functional SDC of SS leaves east_scan up to 4.9 ps short (Views).
 - The SRAMs entered DRC and LVS as their LEF pins only. The kit has no LVS deck, so LVS traced the

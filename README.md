@@ -113,6 +113,10 @@ check on the routed layout are left to make signoff (runs/ci_time.rst).
 - The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst).
 - The setup margin is 9.3 ps at SS in sign-off's timing, spread evenly over six units
   (runs/margin.rst).
+- The M9 supply straps of two abutted copies stand 0.664 um apart across the shared edge, where the
+  kit's deck asks 1.0 um (M9.S.8). The row DRC check (`make check-row-drc`, part of checks-routed)
+  fails on this until the grid has one strap fewer or narrower straps (run record DRC across the
+  abutment of two copies).
 - The layout DRC deck samples windows of the die; about 347 of the 722 were run over five draws,
   all clean, and the rest were not checked.
 - The rtl check pairs the bits of nearest_points' order array by function only; two of them are
