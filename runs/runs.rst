@@ -58,6 +58,8 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Row grid`_ (row_grid.rst), whether the final layout tiles in the abutted row
 - `Delivered constraints`_ (standalone_sdc.rst), the views' standalone SDC timed as a chip times
   one copy, and the lock-up latch paths to east_scan
+- `DRC across the abutment`_ (row_drc.rst), the kit's deck on a strip across the shared edge of
+  two copies
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -80,3 +82,4 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Liberty match: liberty_match.rst
 .. _Row grid: row_grid.rst
 .. _Delivered constraints: standalone_sdc.rst
+.. _DRC across the abutment: row_drc.rst
