@@ -28,13 +28,20 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Release 1.0`_ tree        c98eacf    clock tree   127,614    -1.1        -0.004     +9.6      n/a    21,727
 `Release 1.0`_ routed      c98eacf    routed       127,614    +2.0        0.0        +4.5      0      22,039
 `Release 1.0`_ ECO         c98eacf    ECO          127,614    +5.7        0.0        +9.0      0      22,061
+`Release 1.1`_ placed      95a8501    placement    127,614    -209.4      -1,543.0   -1.4      n/a    20,462
+`Release 1.1`_ LVT latch   95a8501    clock tree   127,614    -18.0       -0.305     +2.8      n/a    21,688
+`Release 1.1`_ LVT latch   95a8501    routed       127,614    -6.8        -0.064     +0.2      0      21,995
+`Release 1.1`_ LVT latch   95a8501    ECO          127,614    +5.2        0.0        +7.2      0      n/a
+`Release 1.1`_ tree        7f99e47    clock tree   127,614    -12.3       -0.174     +1.8      n/a    21,682
+`Release 1.1`_ routed      7f99e47    routed       127,614    -6.2        -0.021     +2.6      0      21,990
+`Release 1.1`_ ECO         7f99e47    ECO          127,614    +4.6        0.0        +7.3      0      22,042
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
 layout constraints, which leave scan_en free so that shift paths are timed too. Cells are those of
 the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
 extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
-first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1.0), which detailed routing cleared with no
+first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1.0, 64 in release 1.1), which detailed routing cleared with no
 violation. The closure rows with a price are runs of the same commit with the router's repair
 price set as in tools/repair_settings.tcl, which the release adopted. Records:
 
@@ -51,6 +58,11 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Setup margin`_ (margin.rst), the worst paths of the release layout by unit
 - `CI time`_ (ci_time.rst), each job of CI before and after
 - `Release 1.0`_ (release.rst), the release run from a clean checkout
+- `Release 1.1`_ (release.rst), the tiling outline, the port registers at their pins and the release
+  run from a clean checkout; the placed row serves both 1.1 flows, which differ only in the clock
+  buffer of the lock-up latches (LVT, then SLVT)
+- `Port registers`_ (port_registers.rst), the registers placed at their pins and what that did to
+  port timing
 - `Stage rebuilds by content`_, which stages make reruns after a change
 - `Hand-off views`_ (views.rst), the block's views for a top, written from the released layout
 - `Flat timing`_ (flat_timing.rst), the two-copy run brought to agree with sign-off
@@ -76,6 +88,8 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Setup margin: margin.rst
 .. _CI time: ci_time.rst
 .. _Release 1.0: release.rst
+.. _Release 1.1: release.rst
+.. _Port registers: port_registers.rst
 .. _Stage rebuilds by content: stage_rebuilds.rst
 .. _Hand-off views: views.rst
 .. _Flat timing: flat_timing.rst
