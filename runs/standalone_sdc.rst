@@ -30,8 +30,8 @@ zero, and when it fails, the worst path in full and the 20 worst endpoints.
 Release 1.0
 -----------
 
-The check was run on the views of release 1.0 (``/var/cache/mimodet-build/rel10/views``, the layout
-of commit ``c98eacf`` with the view scripts of commit ``43d5f0f``) with the scripts of commit
+The check was run on the views of release 1.0 (the layout of commit ``c98eacf`` with the view
+scripts of commit ``43d5f0f``) with the scripts of commit
 ``39a123d``. Each session took 2 to 3 minutes and 2.2 GB.
 
 =====  ======  ==================================  ============  ========================  =======
@@ -214,3 +214,28 @@ Not checked
   on 4 threads, and no rebuild of the release placement without the change was made to separate
   the two. Only the port-skew check and this check were run on it.
 - Pulse width, slew, capacitance and fanout limits are not part of the check.
+
+Release 1.1
+-----------
+
+Two changes make the delivered files meet on their own block.
+
+- The lock-up latches are clocked through an SLVT BUFx2 instead of an LVT one (commit
+  ``7f99e47``). On the first layout of release 1.1, whose latches had the LVT buffer, east_scan
+  missed by 2.07 ps at func SS. A what-if in OpenSTA on that layout's views gave +3.29 ps with the
+  SLVT BUFx2, +2.3 ps with the SLVT BUFx3 and -11.4 ps with an RVT BUFx2, and a larger latch or port
+  buffer gave nothing. The SLVT BUFx2 was taken because the latches also stand closest to the
+  30 ps limit of the port-register skew.
+- The standalone shift files hold every scan flop's SE pin at 1 instead of scan_en
+  (``flow/views_sdc.tcl``, commit ``323f8cf``), as the two-copy check does. With scan_en held at 1
+  OpenSTA stops the clock at every clock gate, which left 24,999 endpoints without a clock. The
+  change leaves scan_en free, so its paths are timed too.
+
+On the release 1.1 layout, the release run gave:
+
+@SSDC_TABLE@
+
+The latch clock now arrives 28.0 ps before the registers' mean at SS (port-register skew check,
+limit 30 ps), against 16.0 ps at release 1.0, so the two figures trade against each other: east_scan
+meets by a few picoseconds and the skew keeps 2 ps. A wider margin needs a budget moved from
+west_scan to east_scan, as above, which the interface specification would have to carry.
