@@ -81,9 +81,14 @@ set band_drop [expr {($die_height - $pin_from_top - $m4_origin) % $m4_pitch}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
     $cell_area $macro_area [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
 
+# SOUTH STRIP
+# The rows start one row above the south edge. On the edge itself the lowest VSS rail ran among the
+# M5 pins, and the grid keeps its via stacks some 0.44 um clear of a pin, so that rail kept a stack
+# at only 6 of its 86 VSS straps and dropped 58% at the east end.
+set south_strip $row_height
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]] \
-    -core_area [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
+    -core_area [list 0 [expr {double($south_strip) / $dbu}] [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
 source $::env(MAKE_TRACKS)
 
 # MACRO BAND
