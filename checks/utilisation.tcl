@@ -7,7 +7,8 @@ proc box_area {box} {
 }
 
 # AREAS
-# The outline (die) is the core here, and the rows leave out the SRAM band, so areas count over the die.
+# Areas count over the outline (die): the rows leave out the SRAM band and a strip one row high
+# along the south edge.
 set core [box_area [$block getDieArea]]
 set cells 0.0
 set macros 0.0

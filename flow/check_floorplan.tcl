@@ -21,9 +21,10 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
-# The core is the die: macros sit flush with its edges.
+# Utilisation counts over the die: macros sit flush with its edges, and the rows leave out only
+# the band, its halo and one row's strip along the south edge.
 set utilisation [expr {$used / ([$die dx] * double([$die dy]))}]
-puts [format "utilisation %.1f%% of a %s x %s um core" [expr {100 * $utilisation}] [um [$die dx]] [um [$die dy]]]
+puts [format "utilisation %.1f%% of a %s x %s um outline" [expr {100 * $utilisation}] [um [$die dx]] [um [$die dy]]]
 if {$utilisation < 0.62 || $utilisation > 0.78} { fail [format "utilisation %.1f%% is outside 62%% to 78%%" [expr {100 * $utilisation}]] }
 
 # MACROS
