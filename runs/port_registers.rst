@@ -43,47 +43,58 @@ first run 346 ports fixed 440 registers.
 Distances
 ---------
 
-Distances in um, on the final DEF of release 1.0 and on the layout of commit ``7f99e47``, which the
-release 1.1 flow rebuilds.
+Distances in um, on the final DEF of release 1.0 and on the layout of commit ``3bb7ba8`` (the head,
+whose rows start one row above the south edge). The layout of commit ``7f99e47`` read 1.1 um or
+less for every stream port and 9.3 um for west_scan.
 
 =================================  ===============  ===============  ==============
-Ports                              1.0 median, max  1.1 median, max  1.0 over 15 um
+Ports                              1.0 median, max  head median,     1.0 over 15 um
+                                                    max
 =================================  ===============  ===============  ==============
-chan_tdata (192)                   43.0, 207.8      0.4, 1.1         159
-chan_tuser, tlast, tvalid, tready  134.7, 148.6     0.6, 1.0         4
-vec_tdata (96)                     148.5, 223.8     0.3, 1.1         96
-vec_tlast, tvalid, tready          206.2, 241.5     0.7, 0.8         3
-dec_tdata, tuser, tlast, tvalid    207.1, 222.8     0.4, 1.7         27
-dec_tready                         219.5            2.4              1
+chan_tdata (192)                   43.0, 207.8      0.7, 1.3         159
+chan_tuser, tlast, tvalid, tready  134.7, 148.6     0.9, 1.3         4
+vec_tdata (96)                     148.5, 223.8     0.5, 0.9         96
+vec_tlast, tvalid, tready          206.2, 241.5     1.0, 1.6         3
+dec_tdata, tuser, tlast, tvalid    207.1, 222.8     0.8, 1.6         27
+dec_tready                         219.5            2.1              1
 rst_n                              13.7             0.5              0
-west_slot, stall, chunk            135.6, 171.1     0.9, 1.5         8
-east_slot, stall, chunk            140.8, 171.4     1.2, 2.3         8
-west_scan                          11.9, 22.1       6.4, 9.3         2
-east_scan                          0.9, 4.4         0.9, 1.7         0
+west_slot, stall, chunk            135.6, 171.1     1.0, 2.3         8
+east_slot, stall, chunk            140.8, 171.4     1.6, 2.3         8
+west_scan                          11.9, 22.1       4.6, 8.7         2
+east_scan                          0.9, 4.4         1.2, 1.9         0
 =================================  ===============  ===============  ==============
 
 Port timing
 -----------
 
-Worst setup slack at SS in the functional mode, from the standalone hand-off SDC of each release
-timed in OpenSTA with its netlist and SPEF (views of 1.0 and views built by ``make views`` on the
-layout of commit ``7f99e47``). Inputs count from the pin to their first register, outputs from
-their last register to the pin.
+Worst setup slack at SS in the functional mode, from the standalone hand-off SDC of each layout
+timed in OpenSTA with its netlist and SPEF (views of release 1.0, and views built by ``make
+views`` on the layouts of commits ``7f99e47`` and ``3bb7ba8``). Inputs count from the pin to their
+first register, outputs from their last register to the pin.
 
-=============================================  =============  =============
-Ports                                          1.0 (ps)       1.1 (ps)
-=============================================  =============  =============
-chan_* inputs                                  42.9           12.3
-vec_tdata, vec_tlast, vec_tvalid               44.8           24.3
-dec_tready                                     50.6           36.8
-west_slot, west_stall, west_chunk              134.8          44.8
-chan_tready, vec_tready                        95.0           142.2
-dec_tdata, dec_tuser, dec_tlast, dec_tvalid    66.8           116.6
-east_slot, east_stall, east_chunk              93.4           72.5
-east_scan                                      -4.9           3.1
-=============================================  =============  =============
+=============================================  ==========  ==========  ==========
+Ports                                          1.0 (ps)    7f99e47     3bb7ba8
+                                                           (ps)        (ps)
+=============================================  ==========  ==========  ==========
+chan_* inputs                                  42.9        12.3        10.8
+vec_tdata, vec_tlast, vec_tvalid               44.8        24.3        16.7
+dec_tready                                     50.6        36.8        46.8
+west_slot, west_stall, west_chunk              134.8       44.8        53.9
+chan_tready, vec_tready                        95.0        142.2       154.9
+dec_tdata, dec_tuser, dec_tlast, dec_tvalid    66.8        116.6       120.3
+east_slot, east_stall, east_chunk              93.4        72.5        84.7
+east_scan                                      -4.9        3.1         -9.9
+=============================================  ==========  ==========  ==========
 
-Outputs gained 47 to 50 ps, because the wire now lies before the register. Inputs lost 14 to 90
-ps, because the enables and the chunk increment that follow an input register now spread from the
-pin to their logic within the same cycle. Every port keeps at least 12 ps at SS in the standalone
-file, and east_scan's gain comes from the SLVT clock buffer of its latch (standalone_sdc.rst).
+Stream outputs gained 47 to 60 ps, because the wire now lies before the register. Inputs lost 4 to 81 ps,
+because the enables and the chunk increment that follow an input register now spread from the pin
+to their logic within the same cycle. Every stream port keeps at least 10 ps at SS in the
+standalone file. east_scan depends on where the tree puts its latches' clock, not on placement
+(standalone_sdc.rst).
+
+Internal paths
+--------------
+
+Sign-off's setup slack at SS in the functional mode was 9.3 ps at release 1.0, 9.8 ps on the
+layout of ``7f99e47`` and 7.8 ps on that of ``3bb7ba8`` (``--only slack`` runs), and hold at FF
+9.1, 6.8 and 6.7 ps. The worst paths of the 1.1 layouts were not read one by one.

@@ -1,5 +1,126 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is not made yet. Its changes are on the head: the outline that tiles the row
+(371.52 x 185.76 um, whole 8.64 um steps, M9 straps every 4.32 um a net), every port register at
+its pin, the lock-up latches clocked through SLVT buffers, the shift view holding the scan flops'
+SE pins, and the checks that the hand-off review asked for (design review, HR-1 to HR-5). The RTL
+is that of commit ``c170708``.
+
+Release run of commit fdd9fb1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``fdd9fb1`` with an empty build folder ran ``make release`` once. The flow wrote
+the same final DEF as the layout of commit ``7f99e47`` on which the new checks were first run.
+The sign-off run ended 128 minutes after the start of ``make release``. It
+ran under ``--release`` with ``-j 4`` beside the model tests, the equivalence proof, the views
+and the project's checks:
+
+.. code-block:: text
+
+   PASS  lock, design, structure, bench, placement, crossings, coverage, equiv, grid, lvs, macros,
+         electrical, parasitics, slack, corners, power, rtl, gatesim, exceptions, constrained,
+         clocks, sdc, routing, drc, mutants, goals, record
+   FAIL  ir           1 of 2 items passed, 3589 s
+   SIGNOFF FAIL mimodet (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna,
+         rebuilt, levels, faults
+
+==========================  ===============================================================
+Figure                      Release run of fdd9fb1
+==========================  ===============================================================
+setup, func                 +9.8 ps at SS, +51.1 ps at TT, +56.6 ps at FF
+setup, shift                +2,173.9 ps at SS
+hold                        +23.2 ps at SS, +13.3 ps at TT, +6.8 ps at FF, both modes
+goals                       latency 38 cycles (40), 60,000 lane cycles per 1000 vectors
+                            (60,600), die area 69,014 um2 (70,000)
+clock                       latency 259.7 ps, skew 35.2 ps, port skew 24.0 ps, slew 24.1 ps
+power                       117.0 mW at the workload, 44.1 mW of it in the SRAMs, 2.8 mW
+                            leakage
+static IR drop              VSS 57.8% (404 mV in the lowest row), fails
+cells                       127,596 synthesized, 153,836 placed, 21,945 um2
+wire                        1,074,360 um, 1,425,137 vias
+DRC                         0 violations on 145 windows, 108,687 markers in stock rules
+mutants                     86.7% of all, 95.0% of control; coverage 100% lines, 99.8%
+                            branches
+record                      21 figures within 2% of runs/signoff.csv (release 1.0's)
+==========================  ===============================================================
+
+The project's checks in the same run all passed: model tests, equivalence of the ECO'd final
+netlist, four-state reset, lane gates and their mutant, utilisation (66.1%), row-grid cases, don't-use
+cells, port registers (356 ports within 15 um), row grid, scan shift (8 chains, 5,226 cycles),
+SLVT share (27.8%), insertion delay (309.1 ps at SS), port-register skew (28.0 ps at SS, 15.6 ps at
+FF, at u_ctrl.u_lockup_4), the timing models against the flat pair (worst -2.52 ps at SS, +1.52 ps
+at TT, +1.55 ps at FF), the LEF against the GDS, the standalone SDC in all six files (func SS
++3.11 ps), the row's DRC (no marker added: 24,573 in the pair's strip, 25,313 in the copies'
+strips alone) and the two abutted copies (chain setup 25.7 ps and scan setup 99.0 ps at SS, chain hold 160.3 ps and scan hold 404.2 ps at FF across the abutment).
+
+The ir check failed on VSS:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 3589 s
+           fail drop/VSS: 57.761 % (at most 3), 404 mV at u_decout.u_queue.storage[9][21]$_DFFE_PP_ (367.767, 0)
+           note: static, with ideal supplies: VDD over its 86 pin shapes on M9; VSS over its 86 pin shapes on M9
+
+All 699 cells above 3% sat in the lowest row, between x = 54.8 and 371.5 um. That row's VSS rail
+lies on the south edge among the 327 M5 pins, and the grid drops a via stack wherever a pin lies
+within about 0.44 um of a strap's centre. Release 1.0 kept a stack at 23 of its 94 VSS straps on
+that rail. At 1.1 the VSS straps repeat every 4.32 um, three times the 1.44 um pin pitch east of
+clk, so every strap east of x = 187 um met a pin at the same distance (0.412 um or less), and the
+rail kept a stack at only 6 of its 86 straps. The cells of the lowest row, among them the port
+registers, drew their current along some 180 um of an 18 nm rail.
+
+Commit ``3bb7ba8`` starts the rows one row (0.27 um) above the south edge, so that the lowest
+VSS rail lies clear of the pins. Its floorplan alone gave that rail a stack at all 86 VSS straps,
+and the whole flow was run again from it.
+
+Layout of commit 3bb7ba8
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow of ``3bb7ba8`` (runs.rst, rows "strip") reached the ECO'd GDS with 0 router violations.
+On that build, sign-off ran with ``--only power,ir,slack,clocks,electrical`` and the project's
+checks ran one by one. The whole ``make release`` of it has not run, so it is not signed off.
+
+==========================  ===============================================================
+Check (head, 3bb7ba8)       Figure
+==========================  ===============================================================
+flow                        clock tree -5.3 ps, routed +0.4 ps, ECO +0.4 ps in the flow's
+                            timing (the ECO's round was undone for too little gain), hold
+                            +7.2 ps, 0 router violations
+sign-off slack              setup +7.8 ps at SS, +40.3 ps at TT, +48.2 ps at FF, shift
+                            +2,160.2 ps; hold +6.7 ps at FF, +15.5 ps at TT, +26.2 ps at SS
+sign-off ir                 VSS 0.42% (2.97 mV), VDD 0.38% (2.63 mV), pass
+sign-off power,             pass
+electrical
+sign-off clocks             latency 256.8 ps, skew 29.9 ps, port skew 12.6 ps, slew 27.6 ps,
+                            pass; power 116.7 mW at the workload
+port registers              all 356 ports within 8.7 um, stream ports within 2.1 um
+row grid                    pass, as on fdd9fb1
+don't-use cells             none
+standalone SDC              func SS -9.88 ps at east_scan[3] (8 endpoints), the other five
+                            files pass with no endpoint unclocked: fails
+LEF against GDS             646 pin shapes equal, pass
+timing models, 10 ps        worst -2.39 ps at SS, -2.55 ps at TT, -2.10 ps at FF, pass
+port-register skew          19.4 ps at SS (u_ctrl.u_lockup_5), 8.5 ps at FF, pass
+two abutted copies          chain setup 50.0 ps, scan setup 46.8 ps at SS; chain hold
+                            167.2 ps, scan hold 422.3 ps at FF, pass
+insertion delay (SS)        312.6 ps at u_chanbuf/u_ram_2 (limit 380), pass
+SLVT share                  28.0% (42,933 cells), pass
+scan shift                  8 chains on the final netlist, 5,226 cycles, pass
+row DRC                     no marker added (24,551 in the pair's strip, 25,289 in the
+                            copies' strips alone), pass
+==========================  ===============================================================
+
+Not run on this layout: sign-off's other checks (drc, routing, lvs, gatesim, equiv, rtl,
+mutants and the rest), the equivalence proof, and another draw of DRC windows. The layout differs
+from that of fdd9fb1 in its rows and therefore in its placement, tree and routing, so none of
+those results carries over by right.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``c98eacf``: the RTL of commit ``c170708`` built by the flow of commit
 ``dd827b5``, which holds one don't-use list in every stage (dont_use.rst). A clean clone of
@@ -9,7 +130,7 @@ the final netlist, the views and the project's own checks. The flow rebuilt the 
 commit ``dd827b5`` byte for byte, as CI of commit ``a293890`` had.
 
 Flow
-----
+~~~~
 
 =====================  ==========  ==========  ========  =======  ====================================
 Stage                  WNS (ps)    TNS (ps)    Hold      Cells    Note
@@ -28,7 +149,7 @@ routing ended with 41 tracks of overflow, which detailed routing cleared. No mas
 don't-use list is left in the final layout.
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off run under ``--release`` took 127 minutes (``-j 4``, while the project's checks ran
 beside it):
@@ -74,7 +195,7 @@ recorded from the second sign-off run; the file was then recorded again from the
 this layout (``a344dc3``), whose figures equal the release run's.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 The project's checks ran on the release layout at commit ``c98eacf`` beside the sign-off run
 (``make -k equivalence views checks checks-routed`` in the same clone, with their own output
@@ -107,7 +228,7 @@ timing models, 10 ps     worst +6.71 ps at SS, +5.32 ps at TT, +3.61 ps at FF, 1
 =======================  ============================================================  ======
 
 Views
------
+~~~~~
 
 ``make views`` built from the final ECO'd database into ``build/views``: ``mimodet.gds``,
 ``lef/mimodet.lef``, ``mimodet.v`` and ``mimodet_physical.v``, ``spef/mimodet_{SS,TT,FF}.spef``,
@@ -115,14 +236,14 @@ Views
 is committed. views.rst describes them, and doc/integration.rst tells a top how to use them.
 
 Pictures
---------
+~~~~~~~~
 
 runs/units.png (``make unit-picture``) shows the release layout's cells coloured by unit, and
 runs/layout.png (``make picture``) its routing on M5 and M7, both drawn from the build of the
 release run.
 
 Layout DRC
-----------
+~~~~~~~~~~
 
 The sign-off deck runs on 145 of the die's 722 windows, drawn by a seed. The drc check was run
 again with four other seeds (``signoff run signoff/mimodet.toml -j 3 --only drc --seed N``, each
@@ -143,7 +264,7 @@ window on a 38 x 19 grid by the centre of its gate and via shapes; that count ca
 where two windows' centres fall in one tile. The other windows were not checked.
 
 Open
-----
+~~~~
 
 - The models hold the stream inputs' arcs for the BUFx4 driver of the block's constraints
   (liberty_match.rst).

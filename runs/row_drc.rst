@@ -181,6 +181,33 @@ result                        FAIL                FAIL
 time of the check             39.8 minutes        42.4 minutes
 ============================  ==================  =====================================
 
+Release 1.1
+-----------
+
+With the width at 43 steps of 8.64 um and the M9 straps of each net every 4.32 um (release.rst),
+the check ran inside the release run of commit ``fdd9fb1`` on its final GDS, with the strip from
+x = 361.52 to 381.52 um:
+
+.. code-block:: text
+
+   row_drc: pair strip ran in 42.8 minutes
+   row_drc: west strip ran in 14.2 minutes
+   row_drc: east strip ran in 14.0 minutes
+   row_drc: 258 rules, 24573 markers in the pair's strip, 25313 in the copies' strips alone, 740 of these not in the pair
+   row_drc: PASS, the abutment adds no marker
+
+The last VDD strap of copy 0 and the first VSS strap of copy 1 now stand 1.36 um apart, as every
+pair inside the block, so M9.S.8 is gone. The 740 markers that the copies have alone and the pair
+has not are again the V1.M1.EN.1 markers at the strip's cut. On the head's layout (commit
+``3bb7ba8``, rows one row above the south edge) the check gave: the same, no marker added:
+
+.. code-block:: text
+
+   row_drc: pair strip ran in 48.4 minutes
+   row_drc: 258 rules, 24551 markers in the pair's strip, 25289 in the copies' strips alone, 738 of these not in the pair
+   row_drc: PASS, the abutment adds no marker
+
+
 What is not covered
 -------------------
 

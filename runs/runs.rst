@@ -35,13 +35,18 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Release 1.1`_ tree        7f99e47    clock tree   127,614    -12.3       -0.174     +1.8      n/a    21,682
 `Release 1.1`_ routed      7f99e47    routed       127,614    -6.2        -0.021     +2.6      0      21,990
 `Release 1.1`_ ECO         7f99e47    ECO          127,614    +4.6        0.0        +7.3      0      22,042
+`Release 1.1`_ strip       3bb7ba8    placement    127,614    -218.1      -1,567.6   -1.4      n/a    20,449
+`Release 1.1`_ strip       3bb7ba8    clock tree   127,614    -5.3        -0.022     +10.0     n/a    21,677
+`Release 1.1`_ strip       3bb7ba8    routed       127,614    +0.4        0.0        +7.2      0      22,006
+`Release 1.1`_ strip       3bb7ba8    ECO          127,614    +0.4        0.0        +7.2      0      22,006
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
 layout constraints, which leave scan_en free so that shift paths are timed too. Cells are those of
 the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
 extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
-first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1.0, 64 in release 1.1), which detailed routing cleared with no
+first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1.0, 64 and 73 in the
+release 1.1 runs), which detailed routing cleared with no
 violation. The closure rows with a price are runs of the same commit with the router's repair
 price set as in tools/repair_settings.tcl, which the release adopted. Records:
 
@@ -59,8 +64,9 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `CI time`_ (ci_time.rst), each job of CI before and after
 - `Release 1.0`_ (release.rst), the release run from a clean checkout
 - `Release 1.1`_ (release.rst), the tiling outline, the port registers at their pins and the release
-  run from a clean checkout; the placed row serves both 1.1 flows, which differ only in the clock
-  buffer of the lock-up latches (LVT, then SLVT)
+  run from a clean checkout. The first two 1.1 flows share their placement and differ in the clock
+  buffer of the lock-up latches (LVT, then SLVT). The release run of the second failed the IR check,
+  and the strip rows start the rows one row above the south edge, which mends it.
 - `Port registers`_ (port_registers.rst), the registers placed at their pins and what that did to
   port timing
 - `Stage rebuilds by content`_, which stages make reruns after a change

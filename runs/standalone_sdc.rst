@@ -222,20 +222,41 @@ Two changes make the delivered files meet on their own block.
 
 - The lock-up latches are clocked through an SLVT BUFx2 instead of an LVT one (commit
   ``7f99e47``). On the first layout of release 1.1, whose latches had the LVT buffer, east_scan
-  missed by 2.07 ps at func SS. A what-if in OpenSTA on that layout's views gave +3.29 ps with the
-  SLVT BUFx2, +2.3 ps with the SLVT BUFx3 and -11.4 ps with an RVT BUFx2, and a larger latch or port
-  buffer gave nothing. The SLVT BUFx2 was taken because the latches also stand closest to the
-  30 ps limit of the port-register skew.
+  missed by 2.07 ps at func SS. Cells swapped in OpenSTA on that layout's views gave +3.29 ps with
+  the SLVT BUFx2 and -11.44 ps with an RVT one. A larger latch lost time (DLLx2 -0.35 ps, DLLx3
+  -3.91 ps with the SLVT buffer), and a larger port buffer gained at most 1.7 ps (BUFx6f, -0.39 ps
+  with the LVT clock buffer). The latches also stand closest to the 30 ps limit of the
+  port-register skew, so no earlier clock was tried.
 - The standalone shift files hold every scan flop's SE pin at 1 instead of scan_en
   (``flow/views_sdc.tcl``, commit ``323f8cf``), as the two-copy check does. With scan_en held at 1
   OpenSTA stops the clock at every clock gate, which left 24,999 endpoints without a clock. The
   change leaves scan_en free, so its paths are timed too.
 
-On the release 1.1 layout, the release run gave:
+The check ran inside the release run of commit ``fdd9fb1`` on its layout (equal to that of
+``7f99e47``), and on the layout of ``3bb7ba8``, whose rows start one row above the south edge
+(release.rst), after ``make views`` on that build. Setup and hold in ps, no endpoint unclocked in
+any file:
 
-@SSDC_TABLE@
+=====  ======  ========================  ========  ========================  ========
+Mode   Corner  fdd9fb1 setup             hold      3bb7ba8 setup             hold
+=====  ======  ========================  ========  ========================  ========
+func   SS      +3.11 (east_scan[3])      +23.22    -9.88 (east_scan[3], 8)   +26.21
+func   TT      +22.76                    +13.27    +12.57                    +15.45
+func   FF      +34.16                    +6.81     +25.71                    +6.72
+shift  SS      +2,132.76                 +23.22    +2,119.77                 +26.21
+shift  TT      +2,152.41                 +13.27    +2,142.22                 +15.45
+shift  FF      +2,163.81                 +6.81     +2,155.36                 +6.72
+=====  ======  ========================  ========  ========================  ========
 
-The latch clock now arrives 28.0 ps before the registers' mean at SS (port-register skew check,
-limit 30 ps), against 16.0 ps at release 1.0, so the two figures trade against each other: east_scan
-meets by a few picoseconds and the skew keeps 2 ps. A wider margin needs a budget moved from
-west_scan to east_scan, as above, which the interface specification would have to carry.
+On the fdd9fb1 layout the latch clock arrived 28.0 ps before the registers' mean at SS (port-register
+skew check, limit 30 ps), and every file passed. The layout of 3bb7ba8 has another clock tree,
+on which the same net one level up, behind the same SLVT BUFx2, puts the latches only 19.4 ps
+ahead (u_ctrl.u_lockup_5, same check), and east_scan misses by 4.45 to 9.88 ps. Between the two
+trees the latch clock moved by 8.6 ps and the worst slack by 13.0 ps, so the window that meets both
+limits lies roughly between 25 and 30 ps before the mean. That is narrower than the spread between
+trees, so the tap has to be chosen by its
+arrival time after the tree is built: the candidate nets up the tree and the buffer between them
+and the latch, each timed before it is kept. That is not done yet, and the miss stands in
+signoff/pending. Moving budget from west_scan to east_scan, as above, is not open to the block: the
+specification gives both chain sides 260 ps, and sign-off's limits hold the output budget to at
+least that.
