@@ -2,13 +2,13 @@
 Design review
 =============
 
-The plan was reviewed twice, each time by reviewers who had only the requirements and the plan
-and worked concrete cases through it. The first review gave DR-1 to
-DR-13 and the second SR-1 to SR-3. The hand-off of release 1.0 was then read as the chip that
-places four copies in a row reads it, which gave HR-1 to HR-5, fixed in release 1.1. Each row keeps the failing case, its severity, the fix that the
-plan and the specification now carry, and what covers it. Runs are those of the top-level
-testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model tests are in
-``model/test_model.py``.
+The plan was reviewed twice, each time by reviewers who had only the requirements and the plan and
+worked concrete cases through it. The first review gave DR-1 to DR-13 and the second SR-1 to SR-3.
+The hand-off of release 1.0 was then read as the chip that places four copies in a row reads it,
+which gave HR-1 to HR-5, fixed for release 1.1. Each row keeps the failing case, its severity, the
+fix that the plan and the specification now carry, and what covers it. Runs are those of the
+top-level testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model tests are
+in ``model/test_model.py``.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +160,14 @@ testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model 
        at the east end, and the chain registers at their west inputs.
      - port-register check (15 um)
    * - HR-3
-     - The standalone functional SDC of SS, timed on the block alone, left east_scan up to 4.9 ps
-       short, because a budget from the clk pin gets no common-path credit.
+     - The hand-off SDC, timed on the block alone, left east_scan up to 4.9 ps short in the
+       functional file of SS, because a budget from the clk pin gets no common-path credit, and
+       every shift file left 24,999 endpoints unclocked, because scan_en held at 1 stops the clock
+       at each clock gate in OpenSTA.
      - serious
-     - Each lock-up latch is clocked through an SLVT buffer.
+     - Each lock-up latch is clocked through an SLVT buffer, and the shift files hold the scan
+       flops' SE pins instead of scan_en. The latch fix met on one tree and not on the head's, so
+       the latch tap is still open (signoff/pending).
      - standalone SDC check (func and shift at SS, TT and FF)
    * - HR-4
      - ctrl's lane-activity count stuck at 1 kept every lane clock gate open, which no port shows,

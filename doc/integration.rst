@@ -3,24 +3,23 @@ mimodet integration notes
 =========================
 
 mimodet is one flat ASAP7 macro, 371.52 x 185.76 um, that detects 4x4 MIMO symbols at 1.35 GHz.
-It holds 152,809 standard cells and eighteen fakeram_256x128 SRAMs, which stand in a band along
-its north edge. The modem places four copies in one row. Each copy takes its own channel, vector
-and decision streams on its south edge, and the copies pass a chain of slot, stall, chunk and scan
-signals from west to east through their side edges.
+It holds about 153,000 standard cells and eighteen fakeram_256x128 SRAMs, which stand in a band
+along its north edge. The modem places four copies in one row. Each copy takes its own channel,
+vector and decision streams on its south edge, and the copies pass a chain of slot, stall, chunk
+and scan signals from west to east through their side edges.
 
-The layout described here is the one to be released. The flow of commit ``dd827b5`` built it from
-the RTL of commit ``c170708`` with one don't-use list in every stage, and CI of commit ``a293890``
-wrote the same final DEF byte for byte. Pin positions, the grid and the cell placement are read
-from that DEF. The pins, the grid, the rows and the SRAM placement are the same as in the earlier
-release layout of commit ``c4883f1``. The views and their clock figures come from ``make views``
-at commit ``b221424`` on this layout (run record Hand-off views), and sign-off figures from
-sign-off's record run on this layout. Each table names its source, and a later layout must be
-measured again.
+These notes describe the layout of the head of the repository, built by the flow of commit
+``3bb7ba8`` from the RTL of commit ``c170708``. It is the candidate for release 1.1 and is not
+signed off: the signed-off release is still 1.0, whose outline (373.464 um wide) does not tile the
+row. Pin positions, the grid and the placement are read from the head's final DEF, the views and
+their figures come from ``make views`` on the same build, and sign-off figures from ``--only`` runs
+of it (runs/release.rst). The release run of commit ``fdd9fb1``, whose layout differs only in
+starting its rows on the south edge, gave the figures marked as its own. Each table names its
+source, and a later layout must be measured again.
 
-The rtl check of that record run could not pair two bits of u_expand.u_points.second_order between
-the RTL and the final netlist by name, and failed the six registers that they feed. Those bits are
-listed under retimed in the sign-off configuration, the equivalence proof of the whole final
-netlist against the RTL passes, and the release run's rtl check passed (runs/release.rst).
+The rtl check pairs two bits of u_expand.u_points.second_order between the RTL and the final
+netlist by function only. Those bits are listed under retimed in the sign-off configuration, and
+the equivalence proof of the whole final netlist against the RTL covers them.
 
 
 Views
@@ -35,9 +34,9 @@ layout        ``mimodet.gds``                           the final GDS with the k
 abstract      ``lef/mimodet.lef``                       outline, 359 signal pins, VDD and VSS on the M8
                                                         and M9 straps, M1 to M7 blocked
 netlist       ``mimodet.v``                             the routed netlist without filler and tap cells
-                                                        (152,827 instances, 18 of them SRAMs)
+                                                        (153,854 instances, 18 of them SRAMs)
 netlist       ``mimodet_physical.v``                    the same with filler and tap cells and supply
-                                                        pins (709,315 instances)
+                                                        pins (691,104 instances)
 timing        ``lib/mimodet_{SS,TT,FF}.lib``            functional mode, one file a corner
 parasitics    ``spef/mimodet_{SS,TT,FF}.spef``          one extraction under three names
 constraints   ``sdc/mimodet_{func,shift}_{SS,TT,FF}``   functional and scan-shift modes, one file a
@@ -53,8 +52,9 @@ The project times the final netlist and its SPEF with each of the six files in O
 session a mode and corner (``make check-standalone-sdc``), and fails on any negative slack or
 unconstrained endpoint. The tightest figure is east_scan at SS in the functional file, because
 the lock-up latches launch it on the falling edge and a budget taken from the clk pin has no
-common clock path to credit. Release 1.0 missed there by 4.9 ps. Release 1.1 clocks each latch
-through an SLVT buffer and meets it (runs/release.rst). A neighbour takes west_scan only while
+common clock path to credit. Release 1.0 missed there by 4.9 ps. The SLVT buffers that now clock
+the latches met it by 3.1 ps on the layout of the release run of ``fdd9fb1``, but on the head's
+clock tree east_scan misses by 9.9 ps (What is not signed off). A neighbour takes west_scan only while
 scan_en is 1, which the shift mode times at 5.0 ns.
 
 =======  =========  ============  ============================================
@@ -191,26 +191,26 @@ arrival at the block's registers, so the chip balances its registers on a copy's
 that arrival, not against the clk pin. The longest insertion is at an SRAM clock pin, because the
 SRAMs are clocked last on the tree.
 
-=======  =============================  ===============  ==================
-Corner   Mean register arrival          Sign-off's mean  Longest insertion
+=======  =============================  ==================
+Corner   Mean register arrival          Longest insertion
          (early, late)
-=======  =============================  ===============  ==================
-SS       242.4 ps (222.6, 262.3)        242.4 ps         304.5 ps
-TT       179.6 ps (165.4, 193.9)        179.6 ps         224.7 ps
-FF       144.7 ps (133.6, 155.8)        144.7 ps         180.5 ps
-=======  =============================  ===============  ==================
+=======  =============================  ==================
+SS       256.8 ps (236.8, 276.9)        312.6 ps
+TT       190.6 ps (176.2, 205.1)        230.5 ps
+FF       153.9 ps (142.6, 165.3)        184.8 ps
+=======  =============================  ==================
 
-The register arrivals are those of the views' constraint sessions, which wrote them into the
-standalone SDC of each corner. Sign-off's clocks check of the record run reads the same means. The
-longest insertion is at u_bank/u_ram_b4 at every corner, as ``make check-insertion-delay`` measures
-it (late, with the SDC's derate and the router's own extraction, limit 380 ps at SS). Its script
-was run at TT and FF as well. The timing models carry the insertion from an ideal clock edge without
-clk's driving cell (258.0 ps late at SS), on sign-off's extraction.
+The register arrivals are those of the views' constraint sessions on the head's layout, which wrote
+them into the standalone SDC of each corner. The longest insertion is at u_chanbuf/u_ram_2 at
+every corner, as ``make check-insertion-delay`` measures it (late, with the SDC's derate and the
+router's own extraction, limit 380 ps at SS). Its script was run at TT and FF as well. The timing
+models carry the insertion from an ideal clock edge without clk's driving cell (273.1 ps late at
+SS), on sign-off's extraction.
 
-At SS sign-off read 26.6 ps of clock skew and 12.3 ps of port skew, the spread of the port registers
-about the mean. All four copies have the same tree, so the chip must deliver clk to the four pins
-with the least skew it can. Skew between neighbours comes straight off the margins of the abutment
-(Chain).
+The port-register skew check reads the port registers within 19.4 ps of the mean at SS (the
+lock-up latches) and 8.5 ps at FF on the head's layout. All four copies have the same tree, so the
+chip must deliver clk to the four pins with the least skew it can. Skew between neighbours comes
+straight off the margins of the abutment (Chain).
 
 
 Chain
@@ -247,21 +247,21 @@ drives all four.
 
 The project's flat timing of two abutted copies (``make check-flat-two-copy``) drives both clk
 pins from one ideal clock, in OpenSTA on sign-off's extraction with the port nets of both copies
-joined. On the release 1.1 layout it gave these margins across the abutment in the functional
-mode (runs/release.rst):
+joined. On the head's layout it gave these margins across the abutment in the functional mode,
+with sign-off's extraction of its ``--only`` run:
 
-==============  ========  =============  ================  ================
-Paths           Check     Corner         Slack (ps)        Release 1.0 (ps)
-==============  ========  =============  ================  ================
-chain           setup     SS             25.7              110.6
-chain           hold      FF             160.3             140.5
-scan            setup     SS             99.0              56.8
-scan            hold      FF             404.2             419.2
-==============  ========  =============  ================  ================
+==============  ========  =============  ============  ===============  ================
+Paths           Check     Corner         Head (ps)     fdd9fb1 (ps)     Release 1.0 (ps)
+==============  ========  =============  ============  ===============  ================
+chain           setup     SS             50.0          25.7             110.6
+chain           hold      FF             167.2         160.3            140.5
+scan            setup     SS             46.8          99.0             56.8
+scan            hold      FF             422.3         404.2            419.2
+==============  ========  =============  ============  ===============  ================
 
 The chain's setup margin fell because the whole crossing now sits in one copy, whose repair works
-to the 260 ps output budget and stops once that is met (72.5 ps of slack in the standalone SDC at
-SS), where release 1.0 shared the crossing between two copies' budgets.
+to the 260 ps output budget and stops once that is met (84.7 ps of slack in the standalone SDC at
+SS on the head's layout), where release 1.0 shared the crossing between two copies' budgets.
 
 Any skew between the clk pins of neighbours adds to or takes from these figures. A receiving copy
 clocked early loses setup, so the scan setup margin bounds how early the clock of the east
@@ -295,23 +295,22 @@ Static IR drop
 --------------
 
 The limit is 3% static drop per rail, from the supply to a cell. It is shared between the levels,
-because the drops of chip and block add. Sign-off's record run measured the block alone at the
-116.9 mW of the workload (TT, 44.1 mW of it in the SRAMs), with every M9 pin shape held at an
-ideal supply:
+because the drops of chip and block add. Sign-off's ir check on the head's layout (``--only``
+run) measured the block alone at 116.7 mW of the workload (TT), with every M9 pin shape held at
+an ideal supply:
 
 ======  ===============  ======================  ===========================
 Rail    Block drop       Left for the chip       At 0.70 V
 ======  ===============  ======================  ===========================
-VSS     0.64% (4.5 mV)   2.36%                   16.5 mV
-VDD     0.48% (3.3 mV)   2.52%                   17.7 mV
+VSS     0.42% (3.0 mV)   2.58%                   18.0 mV
+VDD     0.38% (2.6 mV)   2.62%                   18.3 mV
 ======  ===============  ======================  ===========================
 
-The grid of the chip must therefore hold every M9 strap of every copy within 16.5 mV of its ground
-and 17.7 mV of its supply. A grid that keeps both rails within 2.36% meets both. A copy draws about
-167 mA at that power (116.9 mW at 0.70 V), and the row about 668 mA. The SRAM power in these
-figures is an estimate (Estimates), and so is the drop. The earlier release layout read 1.67% on
-VSS and 0.38% on VDD.
-
+The grid of the chip must therefore hold every M9 strap of every copy within 18.0 mV of its ground
+and 18.3 mV of its supply. A grid that keeps both rails within 2.58% meets both. The SRAM power in
+these figures is an estimate (Estimates), and so is the drop. Release 1.0 read 0.64% on VSS and
+0.48% on VDD. The release run of ``fdd9fb1``, whose lowest row lay on the south edge among the
+pins, read 57.8% on VSS in that row (runs/release.rst).
 
 Reset
 =====
@@ -334,8 +333,9 @@ Inside the outline the block keeps:
 - a 2 um placement halo along the south side of the macro band (y = 99.736 to 101.736 um),
 - a placement blockage over each of the nine pin channels between facing SRAMs, 7.84 um wide,
   from the halo to the north edge,
-- rows of standard cells up to the west, east and south edges. The outline is 688 rows of
-  0.27 um, so a row grid that matches the block's at its origin continues past it.
+- rows of standard cells up to the west and east edges, and up to one row (0.27 um) short of the
+  south edge. The outline is 688 rows of 0.27 um high, so a row grid that matches the block's at
+  its origin continues past it.
 
 Signals use M2 to M7 (M1 carries only the cells' pins and rails), M8 holds the grid's pieces and
 stack landings, and M9 the straps at 2.16 um from one net to the other. The chip should route nothing over the block
@@ -363,6 +363,8 @@ What is not signed off
   across one shared edge only, and no LVS has run on abutted copies. The block's DRC samples
   windows of the die (runs/release.rst), and the markers in the 16 rules that stock blocks break
   too were not judged.
+- The head's layout as a whole. Only sign-off's power, ir, slack, clocks and electrical checks ran
+  on it, and east_scan misses the standalone functional SDC at SS by 9.9 ps (signoff/pending).
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
   The project's checks hold them to the layout (Views).
 - The SRAMs entered DRC and LVS as their LEF pins only. The kit has no LVS deck, so LVS traced the

@@ -424,7 +424,7 @@ pin channel (W - 300.96) / 9            4.78 um                         7.84 um
 south band below the band and halo      86 um                           99.7 um
 ======================================  ==============================  ===============
 
-The figures from synthesis are those of release 1.1, whose netlist equals that of release 1.0
+The figures from synthesis are those of the head, whose netlist equals that of release 1.0
 (371.52 um is the step nearest the 371.4 um that the area asks for).
 
 Macro band
@@ -471,6 +471,10 @@ Keep-outs and rows
 - Each pin channel is a placement blockage from the north edge down through the band's halo,
   because its rows would be shorter than the 14 um that taps need. Its wires use M5 to M7.
 - A 2 um halo under the band keeps rows off the macros' south edges.
+- The rows start one row (0.27 um) above the south edge. The grid keeps its via stacks about
+  0.44 um clear of a pin, so on the edge itself the lowest VSS rail, among the 327 M5 pins, kept a
+  stack at 6 of its 86 VSS straps and dropped 58% at the east end. One row up, every strap has its
+  stack.
 - Every macro is flush with the core edge or at least 14 um plus its halo from it. With the band
   at the north edge and spanning the width, no short rows remain beside a macro.
 
@@ -532,8 +536,9 @@ registers and needs its clock somewhat early to meet its 260 ps output budget. E
 clocked from the net one level up the tree, behind an SLVT BUFx2 of its own, which puts it about
 28 ps before the mean at SS, inside the 30 ps that port registers may lie from it. The standalone
 SDC of the hand-off views gives that output no common-path credit, so the earlier launch is
-needed there (3.1 ps of slack at SS on the release 1.1 layout, against a 4.9 ps miss with the LVT
-buffer of release 1.0).
+needed there. It met by 3.1 ps at SS on the layout of commit 7f99e47, where release 1.0 with an LVT
+buffer missed by 4.9 ps, but the head's tree puts the latches only 19.4 ps ahead and misses by 9.9
+ps. The tap is still chosen by its level in the tree, not by its arrival.
 
 
 Test
