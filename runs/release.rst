@@ -110,12 +110,13 @@ two abutted copies          chain setup 50.0 ps, scan setup 46.8 ps at SS; chain
 insertion delay (SS)        312.6 ps at u_chanbuf/u_ram_2 (limit 380), pass
 SLVT share                  28.0% (42,933 cells), pass
 scan shift                  8 chains on the final netlist, 5,226 cycles, pass
+equivalence                 the ECO'd final netlist proved equal to the RTL, pass
 row DRC                     no marker added (24,551 in the pair's strip, 25,289 in the
                             copies' strips alone), pass
 ==========================  ===============================================================
 
 Not run on this layout: sign-off's other checks (drc, routing, lvs, gatesim, equiv, rtl,
-mutants and the rest), the equivalence proof, and another draw of DRC windows. The layout differs
+mutants and the rest) and another draw of DRC windows. The layout differs
 from that of fdd9fb1 in its rows and therefore in its placement, tree and routing, so none of
 those results carries over by right.
 
@@ -208,7 +209,7 @@ models were then run again on the same layout with the view scripts of commit ``
 =======================  ============================================================  ======
 Check                    Figure                                                        Result
 =======================  ============================================================  ======
-equivalence              the ECO'd final netlist proved equal to the RTL (eqcheck)     pass
+equivalence              the ECO'd final netlist proved equal to the RTL               pass
 four-state reset         126 control registers (58 gated) known after both resets      pass
 utilisation              65.3% of the outline by cells and SRAMs                       pass
 don't-use cells          none in 709,315 instances (39,670 fillers and 20,684 scan     pass

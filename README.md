@@ -51,7 +51,7 @@ c98eacf (runs/release.rst).
 | Row grid | width a whole number of the site and every vertical pitch, straps continued, pins on track | 371.52 um = 43 x 8.64 um, 86 M9 straps a net at 4.32 um, 359 pins on their tracks | fails: 24 nm over on M5 to M9, M9 pattern broken | checks/row_grid.py |
 | DRC across the abutment | no marker added | no marker added (24,551 in the pair's strip, 25,289 in the copies' strips alone); the same on fdd9fb1's layout | 1 marker added (M9.S.8) | checks/row_drc.py |
 | Port registers | within about 15 um of their pins | all 356 ports within 8.7 um, stream ports within 2.1 um | 308 of 356 ports beyond 15 um, up to 272 um | checks/port_registers.tcl |
-| Standard cells | about 82,000 | 127,596 synthesized, 153,836 placed (release run of fdd9fb1) placed | 127,596 synthesized, 152,809 placed | sign-off size, runs/lane_count.rst |
+| Standard cells | about 82,000 | 127,596 synthesized; 153,836 placed in the release run of fdd9fb1 | 127,596 synthesized, 152,809 placed | sign-off size, runs/lane_count.rst |
 | Don't-use cells | none in the final layout | none | none | checks/dont_use.py |
 | Clock insertion delay at SS | at most 380 ps | 312.6 ps (u_chanbuf/u_ram_2) | 304.5 ps | checks/insertion_delay.tcl |
 | Port-register skew | within 30 ps of the mean | 19.4 ps at SS (lock-up latch 5), 8.5 ps at FF; sign-off clocks 12.6 ps | 16.0 ps at SS, 8.3 ps at FF | checks/port_skew.tcl, sign-off clocks |
@@ -59,7 +59,7 @@ c98eacf (runs/release.rst).
 | Static IR drop per rail | at most 3% | VSS 0.42% (3.0 mV), VDD 0.38% (2.6 mV) at 116.7 mW, 44.1 mW of it in the SRAMs; 57.8% on VSS in the release run of fdd9fb1 | VSS 0.64%, VDD 0.48% at 116.9 mW | sign-off ir and power |
 | Signal layers, router DRC | M1 to M7, none | 0 router violations; sign-off routing passed on fdd9fb1's layout | M2 to M7, 0 violations | flow log, sign-off routing |
 | Layout DRC | none beyond a stock block's | 0 violations on 145 windows, 108,687 markers in the stock rules (release run of fdd9fb1); not run on the head | 0 on 145 windows and four more draws | sign-off drc |
-| Equivalence, final netlist to RTL | proved | proved on fdd9fb1's layout; not run on 3bb7ba8's | proved | make equivalence |
+| Equivalence, final netlist to RTL | proved | proved on the head's layout and on fdd9fb1's | proved | make equivalence |
 | Standalone hand-off SDC on the block | slack >= 0 in func and shift at SS, TT and FF | fails: east_scan -9.9 ps at func SS; the other five files pass, shift with no unclocked endpoint | east_scan -4.9 ps at func SS, 24,999 endpoints unclocked in shift | checks/standalone_sdc |
 | Abstract against GDS | every pin, supply and label equal | equal, 646 pin shapes | equal (checked afterwards) | checks/lef_gds.py |
 | Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 50.0 ps, scan setup 46.8 ps at SS; chain hold 167.2 ps, scan hold 422.3 ps at FF | chain setup 110.6 ps, scan setup 56.8 ps at SS; chain hold 140.5 ps, scan hold 419.2 ps at FF | checks/flat_two_copy |
