@@ -14,10 +14,9 @@ Release run of commit fdd9fb1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A clean clone of ``fdd9fb1`` with an empty build folder ran ``make release`` once. The flow wrote
-the same final DEF as the layout of commit ``7f99e47`` on which the new checks were first run.
-The sign-off run ended 128 minutes after the start of ``make release``. It
-ran under ``--release`` with ``-j 4`` beside the model tests, the equivalence proof, the views
-and the project's checks:
+the same final DEF as the layout of commit ``7f99e47`` on which the new checks were first run. The
+sign-off run ended 128 minutes after the start of ``make release``. It ran under ``--release`` with
+``-j 4`` beside the model tests, the equivalence proof, the views and the project's checks:
 
 .. code-block:: text
 
@@ -49,13 +48,14 @@ record                      21 figures within 2% of runs/signoff.csv (release 1.
 ==========================  ===============================================================
 
 The project's checks in the same run all passed: model tests, equivalence of the ECO'd final
-netlist, four-state reset, lane gates and their mutant, utilisation (66.1%), row-grid cases, don't-use
-cells, port registers (356 ports within 15 um), row grid, scan shift (8 chains, 5,226 cycles),
-SLVT share (27.8%), insertion delay (309.1 ps at SS), port-register skew (28.0 ps at SS, 15.6 ps at
-FF, at u_ctrl.u_lockup_4), the timing models against the flat pair (worst -2.52 ps at SS, +1.52 ps
-at TT, +1.55 ps at FF), the LEF against the GDS, the standalone SDC in all six files (func SS
-+3.11 ps), the row's DRC (no marker added: 24,573 in the pair's strip, 25,313 in the copies'
-strips alone) and the two abutted copies (chain setup 25.7 ps and scan setup 99.0 ps at SS, chain hold 160.3 ps and scan hold 404.2 ps at FF across the abutment).
+netlist, four-state reset, lane gates and their mutant, utilisation (66.1%), row-grid cases,
+don't-use cells, port registers (356 ports within 15 um), row grid, scan shift (8 chains, 5,226
+cycles), SLVT share (27.8%), insertion delay (309.1 ps at SS), port-register skew (28.0 ps at SS,
+15.6 ps at FF, at u_ctrl.u_lockup_4), the timing models against the flat pair (worst -2.52 ps at SS,
++1.52 ps at TT, +1.55 ps at FF), the LEF against the GDS, the standalone SDC in all six files (func
+SS +3.11 ps), the row's DRC (no marker added: 24,573 in the pair's strip, 25,313 in the copies'
+strips alone) and the two abutted copies (chain setup 25.7 ps and scan setup 99.0 ps at SS, chain
+hold 160.3 ps and scan hold 404.2 ps at FF across the abutment).
 
 The ir check failed on VSS:
 
