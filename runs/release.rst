@@ -81,8 +81,8 @@ Layout of commit 3bb7ba8
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow of ``3bb7ba8`` (runs.rst, rows "strip") reached the ECO'd GDS with 0 router violations.
-On that build, sign-off ran with ``--only power,ir,slack,clocks,electrical`` and the project's
-checks ran one by one. The whole ``make release`` of it has not run, so it is not signed off.
+On that build, sign-off ran with ``--only power,ir,slack,clocks,electrical``, with ``--only
+lock,placement,grid`` and ``--early`` on the placed DEF, and the project's checks ran one by one. The whole ``make release`` of it has not run, so it is not signed off.
 
 ==========================  ===============================================================
 Check (head, 3bb7ba8)       Figure
@@ -95,6 +95,8 @@ sign-off slack              setup +7.8 ps at SS, +40.3 ps at TT, +48.2 ps at FF,
 sign-off ir                 VSS 0.42% (2.97 mV), VDD 0.38% (2.63 mV), pass
 sign-off power,             pass
 electrical
+sign-off placement, grid    pass (CI's layout gate), and the early run on the placed DEF
+                            passed placement, exceptions, constrained and sdc
 sign-off clocks             latency 256.8 ps, skew 29.9 ps, port skew 12.6 ps, slew 27.6 ps,
                             pass; power 116.7 mW at the workload
 port registers              all 356 ports within 8.7 um, stream ports within 2.1 um
