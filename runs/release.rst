@@ -80,9 +80,10 @@ and the whole flow was run again from it.
 Layout of commit 3bb7ba8
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow of ``3bb7ba8`` (runs.rst, rows "strip") reached the ECO'd GDS with 0 router violations.
-On that build, sign-off ran with ``--only power,ir,slack,clocks,electrical``, with ``--only
-lock,placement,grid`` and ``--early`` on the placed DEF, and the project's checks ran one by one. The whole ``make release`` of it has not run, so it is not signed off.
+The flow of ``3bb7ba8`` (runs.rst, rows "strip") reached the ECO'd GDS with 0 router violations. On
+that build, sign-off ran with ``--only power,ir,slack,clocks,electrical``, with ``--only
+lock,placement,grid`` and ``--early`` on the placed DEF, and the project's checks ran one by one.
+The whole ``make release`` of it has not run, so it is not signed off.
 
 ==========================  ===============================================================
 Check (head, 3bb7ba8)       Figure
