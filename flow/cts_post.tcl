@@ -60,37 +60,33 @@ foreach entry $::sram_clocks {
     puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
-# LOCK-UP LATCHES
-# Each lock-up latch opens on the falling edge and drives east_scan[i] against a 260 ps budget
-# from the registers' mean arrival, which the half period leaves short by some 10 ps. Its clock
-# pin moves from its leaf net to the net that feeds that leaf, one level up the tree, behind a
-# BUFx2 of its own. Straight on that net the latches came 36 to 38 ps before the mean at SS,
-# beyond the 30 ps that port registers may lie from it. The buffer is SLVT: in LVT the outputs
-# missed the standalone budget, which has no common clock path to credit, by 2.1 ps at SS.
-foreach inst [$block getInsts] {
-    if {![regexp {^u_ctrl[./]u_lockup_[0-9]+$} [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    set leaf_buffer NULL
-    foreach iterm [[$clock_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-    }
-    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
-    set parent [[$leaf_buffer findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $parent
-    set name [string map {. _ / _} [$inst getName]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/CLK] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-    puts "cts: [$inst getName] on [$parent getName] behind ${name}_clock_buffer"
-}
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# LOCK-UP LATCHES
+# Each latch, into an SLVT BUFx6f at its east_scan pin, takes its clock from a tap up its branch
+# behind one or two buffers, chosen by its arrival at the slow corner: 22 ps ahead of the
+# registers' mean in this stage's estimate, which routing moved to 26 to 28 ps, inside the 30 ps
+# that a port register may lie from it (flow/lockup_clock.tcl). On the layout of commit 3bb7ba8 a
+# fixed tap one level up put the latches 13 to 18 ps ahead, and east_scan missed the standalone
+# budget, which has no common clock path to credit, by up to 9.9 ps at SS.
+source [file join [file dirname [info script]] lockup_clock.tcl]
+set sinks [::clock_arrival::sinks clk]
+if {![dict exists $sinks slow]} { utl::error FLW 947 "cts: no clock arrivals at the slow corner" }
+set mean [::clock_arrival::mean [dict get $sinks slow]]
+set taps {}
+foreach latch [lockup_clock::latches] {
+    lockup_clock::fast_output $latch
+    dict set taps $latch [lockup_clock::ancestors [[$latch findITerm CLK] getNet] 3]
+    if {![llength [dict get $taps $latch]]} { utl::error FLW 948 "cts: [$latch getName] has no tap above its leaf" }
+}
+lockup_clock::choose $taps $mean -22.0 26.0
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

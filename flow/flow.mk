@@ -108,7 +108,7 @@ check-floorplan:
 
 # CLOCK TREE
 # The tree, the SRAM clocks and timing repair against the tree's own port budgets.
-cts_files       = $(call flow_files,dont_use.cells cts_pre.tcl cts_post.tcl write_def.tcl report_stage.tcl) $(LAYOUT_SDC)
+cts_files       = $(call flow_files,dont_use.cells cts_pre.tcl cts_post.tcl lockup_clock.tcl write_def.tcl report_stage.tcl) $(LAYOUT_SDC)
 cts_variables   = $(LAYOUT_VARIABLES)
 cts_flow_stages = cts
 
