@@ -101,8 +101,10 @@ signoff-side:
 	$(MAKE) -k checks $(CHECKS_ROUTED_LAYOUT) || status=1; \
 	exit $$status
 
+# RELEASE_FLAGS=--record writes the release run's figures to runs/signoff.csv.
+RELEASE_FLAGS ?=
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
 
 clean:
 	rm -rf build/mimodet build/signoff build/checks
