@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 4
 CONFIG := signoff/mimodet.toml
 
 .PHONY: all ci ci-function ci-layout model-test model-test-quick cases bench early layout-gate route-gate picture unit-picture signoff \
-        signoff-run signoff-side release views clean
+        signoff-run signoff-side release record views clean
 
 all: final
 
@@ -101,10 +101,14 @@ signoff-side:
 	$(MAKE) -k checks $(CHECKS_ROUTED_LAYOUT) || status=1; \
 	exit $$status
 
-# RELEASE_FLAGS=--record writes the release run's figures to runs/signoff.csv.
-RELEASE_FLAGS ?=
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# The figures table runs/signoff.csv, which CI and the release run compare with, is written by a
+# whole sign-off run of its own on the finished layout (make eco first); commit it before the
+# release run.
+record:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/record
 
 clean:
 	rm -rf build/mimodet build/signoff build/checks
