@@ -165,9 +165,11 @@ in ``model/test_model.py``.
        every shift file left 24,999 endpoints unclocked, because scan_en held at 1 stops the clock
        at each clock gate in OpenSTA.
      - serious
-     - Each lock-up latch is clocked through an SLVT buffer, and the shift files hold the scan
-       flops' SE pins instead of scan_en. The latch fix met on one tree and not on the head's, so
-       the latch tap is still open (signoff/pending).
+     - Each lock-up latch, an SLVT DLLx1 into an SLVT BUFx6f, takes its clock from a tap and a
+       chain of one or two BUFx2 chosen after the tree by its arrival, and the shift files hold the
+       scan flops' SE pins instead of scan_en. A fixed tap met on one tree and not on another; the
+       chosen tap meets on the release layout, by 0.39 ps at east_scan[0] (a narrow window,
+       listed as open in the README).
      - standalone SDC check (func and shift at SS, TT and FF)
    * - HR-4
      - ctrl's lane-activity count stuck at 1 kept every lane clock gate open, which no port shows,

@@ -532,13 +532,16 @@ to 56 ps at SS, so every leaf branch passes one gate stage (an always-enabled ga
 has no enable). The mean arrival then stays with the port registers.
 
 The lock-up latches open on the falling edge, so east_scan leaves half a period after the
-registers and needs its clock somewhat early to meet its 260 ps output budget. Each latch is
-clocked from the net one level up the tree, behind an SLVT BUFx2 of its own, which puts it about
-28 ps before the mean at SS, inside the 30 ps that port registers may lie from it. The standalone
-SDC of the hand-off views gives that output no common-path credit, so the earlier launch is
-needed there. It met by 3.1 ps at SS on the layout of commit 7f99e47, where release 1.0 with an LVT
-buffer missed by 4.9 ps, but the head's tree puts the latches only 19.4 ps ahead and misses by 9.9
-ps. The tap is still chosen by its level in the tree, not by its arrival.
+registers and needs its clock somewhat early to meet its 260 ps output budget. The standalone SDC
+of the hand-off views gives that output no common-path credit, so the earlier launch is needed
+there, and the port-register skew limit bounds it at 30 ps. Each latch is an SLVT DLLx1 into an
+SLVT BUFx6f at its pin. After the tree, its clock pin moves to one of the three nets above its leaf
+behind one or two BUFx2 of its own, chosen by the latch's arrival at SS: the option nearest 22 ps
+ahead of the registers' mean in the tree's estimate. On the release layout routing put the latches
+22.6 to 27.6 ps ahead, and east_scan meets the standalone file by 0.39 ps or more. The window is
+some 8 ps wide, and routing can move a latch several ps against the tree's estimate, so a new tree
+can miss it; the standalone SDC check in ``make signoff`` catches that (Timing with the delivered
+constraints, ``runs/standalone_sdc.rst``).
 
 
 Test

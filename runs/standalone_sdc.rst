@@ -253,10 +253,60 @@ skew check, limit 30 ps), and every file passed. The layout of 3bb7ba8 has anoth
 on which the same net one level up, behind the same SLVT BUFx2, puts the latches only 19.4 ps
 ahead (u_ctrl.u_lockup_5, same check), and east_scan misses by 4.45 to 9.88 ps. Between the two
 trees the latch clock moved by 8.6 ps and the worst slack by 13.0 ps, so the window that meets both
-limits lies roughly between 25 and 30 ps before the mean. That is narrower than the spread between
-trees, so the tap has to be chosen by its
-arrival time after the tree is built: the candidate nets up the tree and the buffer between them
-and the latch, each timed before it is kept. That is not done yet, and the miss stands in
-signoff/pending. Moving budget from west_scan to east_scan, as above, is not open to the block: the
+limits lies roughly between 25 and 30 ps before the mean (22 to 30 ps by the table below). That
+is narrower than the spread between trees, so the tap has to be chosen by its arrival time after
+the tree is built. Moving budget from west_scan to east_scan is not open to the block: the
 specification gives both chain sides 260 ps, and sign-off's limits hold the output budget to at
 least that.
+
+Latch clocks chosen by arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``f1c3bf8`` chooses each latch's clock after the tree (``flow/lockup_clock.tcl``, called from
+``flow/cts_post.tcl``). The latch becomes an SLVT DLLx1 and its port buffer an SLVT BUFx6f. The
+candidate taps are the three nets above the latch's leaf, and the candidate chains between tap and
+latch are one or two BUFx2 in SLVT, LVT or RVT (seven chains). Every tap and chain is tried on all
+eight latches at once, with placement parasitics, and each latch keeps the option whose rising
+clock arrival at the slow corner lies nearest 22 ps ahead of the registers' mean. The latch and its
+port buffer are then held from resizing, because the flow's timing repair credits the common clock
+path and would size them down.
+
+Two variants were tried on the way and not kept:
+
+- Without the port buffer, an SLVT DLLx2 driving the pin straight, east_scan met the standalone
+  file by 9.6 to 18.1 ps at SS, but sign-off's electrical check failed its port_buffers item on the
+  eight east_scan ports (a port must meet logic through a buffer). The buffer stays.
+- A longer chain whose Vt is set again on the routed layout: after the tree each latch took the
+  tap and chain length (up to three BUFx2) whose span from all-SLVT to all-RVT held the target, and
+  the ECO then set each buffer's Vt by the latch's extracted arrival. The ECO brought every latch
+  from 29.1 to 31.0 ps ahead to 25.0 to 26.2 ps ahead of the mean, but east_scan then missed the
+  standalone file by up to 0.63 ps at SS (east_scan[5]): through three buffers led by an RVT one the
+  falling edge, which launches east_scan, arrives 4.6 ps later against the rising edge than through
+  one or two, and only the rising edge counts in the skew. Before that, the same ECO step on top of
+  a 23 ps target for the tree had stopped on u_ctrl.u_lockup_7, which the tree had hung two levels
+  up behind two RVT buffers and which routing put 35.0 ps ahead, beyond what any Vt could take back.
+  Neither variant was committed.
+
+On the routed layout of ``f1c3bf8`` (the flow's extraction at the slow corner; the standalone
+slack from ``make check-standalone-sdc`` on its views, func SS):
+
+=======  ==================  ===================  ==================  ===============
+Latch    Tap                 Chain (BUFx2)        From the mean (ps)  east_scan slack
+                                                  tree / routed       (ps)
+=======  ==================  ===================  ==================  ===============
+0        clknet_4_13_0_clk   SLVT, SLVT           -21.3 / -22.6       +0.39
+1        clknet_4_13_0_clk   SLVT, SLVT           -21.4 / -22.6       +0.54
+2        clknet_4_13_0_clk   RVT                  -22.6 / -24.7       +3.46
+3        clknet_4_13_0_clk   RVT                  -22.9 / -27.6       +6.49
+4        clknet_4_14_0_clk   SLVT, SLVT           -22.8 / -26.6       +6.89
+5        clknet_4_14_0_clk   SLVT, SLVT           -23.0 / -26.5       +6.79
+6        clknet_4_14_0_clk   SLVT, SLVT           -23.0 / -26.6       +6.96
+7        clknet_4_14_0_clk   SLVT, LVT            -21.1 / -24.6       +3.86
+=======  ==================  ===================  ==================  ===============
+
+Every latch met the standalone file, and the port-register skew check read the widest at 27.6 ps
+(u_ctrl.u_lockup_3, limit 30). The window is narrow: on these chains the standalone slack is about
+the latch's lead on the mean less 22 ps, so the latches must land between some 22 and 30 ps ahead,
+while routing moved them 1.2 to 4.7 ps earlier than the tree's estimate here and 11.2 ps on the
+trial above. The worst margin, 0.39 ps at east_scan[0], is listed as a weakness: another placement
+or tree can miss again, and the check in ``make signoff`` is what catches it.
