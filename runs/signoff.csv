@@ -17,4 +17,4 @@ mimodet,power_mw,117.044
 mimodet,setup_slack_ns,0.012358
 mimodet,synth_cells,127596
 mimodet,timed_endpoints,87248
-mimodet,wire_length_um,1.06264e+06
+mimodet,wire_length_um,1.07293e+06
