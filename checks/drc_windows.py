@@ -7,7 +7,7 @@ import klayout.db as db
 # Each window's clip keeps its gate and via shapes inside it, while rails and straps run across the
 # die: the window is the grid tile under the centre of the first of those layers that it holds.
 COLUMNS, ROWS = 38, 19
-WIDTH, HEIGHT = 373.464, 186.84
+WIDTH, HEIGHT = 371.52, 185.76  # the release 1.1 outline (release 1.0: 373.464 x 186.84)
 LAYERS = [(7, 0), (18, 0), (21, 0), (25, 0), (35, 0), (45, 0)]
 union = set()
 for folder in sys.argv[1:]:

@@ -8,14 +8,13 @@ along its north edge. The modem places four copies in one row. Each copy takes i
 vector and decision streams on its south edge, and the copies pass a chain of slot, stall, chunk
 and scan signals from west to east through their side edges.
 
-These notes describe the layout of the head of the repository, built by the flow of commit
-``3bb7ba8`` from the RTL of commit ``c170708``. It is the candidate for release 1.1 and is not
-signed off: the signed-off release is still 1.0, whose outline (373.464 um wide) does not tile the
-row. Pin positions, the grid and the placement are read from the head's final DEF, the views and
-their figures come from ``make views`` on the same build, and sign-off figures from ``--only`` runs
-of it (runs/release.rst). The release run of commit ``fdd9fb1``, whose layout differs only in
-starting its rows on the south edge, gave the figures marked as its own. Each table names its
-source, and a later layout must be measured again.
+These notes describe release 1.1, commit ``ba29f09``: the RTL of commit ``c170708`` built by the
+flow of commit ``f1c3bf8``. Its release run (``make release`` from a clean checkout) ended SIGNOFF
+PASS under the release bars, with every project check passing in the same run. Pin positions, the
+grid and the placement are read from that run's final DEF, the views and their figures come from
+``make views`` in the same run, and sign-off figures from its sign-off run (runs/release.rst).
+Release 1.0, whose outline (373.464 um wide) does not tile the row, is superseded. Each table names
+its source, and a later layout must be measured again.
 
 The rtl check pairs two bits of u_expand.u_points.second_order between the RTL and the final
 netlist by function only. Those bits are listed under retimed in the sign-off configuration, and
@@ -52,10 +51,12 @@ The project times the final netlist and its SPEF with each of the six files in O
 session a mode and corner (``make check-standalone-sdc``), and fails on any negative slack or
 unconstrained endpoint. The tightest figure is east_scan at SS in the functional file, because
 the lock-up latches launch it on the falling edge and a budget taken from the clk pin has no
-common clock path to credit. Release 1.0 missed there by 4.9 ps. The SLVT buffers that now clock
-the latches met it by 3.1 ps on the layout of the release run of ``fdd9fb1``, but on the head's
-clock tree east_scan misses by 9.9 ps (What is not signed off). A neighbour takes west_scan only while
-scan_en is 1, which the shift mode times at 5.0 ns.
+common clock path to credit. Release 1.0 missed there by 4.9 ps. At 1.1 each latch takes its clock
+from a tap chosen by its arrival after the tree, some 22 ps ahead of the registers' mean, and
+east_scan meets the functional file at SS by 0.39 ps (east_scan[0]); TT and FF keep 20.57 and
+31.87 ps. The margin at SS is narrow: routing can move a latch by several ps against the tree's
+estimate, so a later layout can miss it (runs/standalone_sdc.rst, and the README's open items).
+A neighbour takes west_scan only while scan_en is 1, which the shift mode times at 5.0 ns.
 
 =======  =========  ============  ============================================
 Corner   Supply     Temperature   Use
@@ -195,20 +196,22 @@ SRAMs are clocked last on the tree.
 Corner   Mean register arrival          Longest insertion
          (early, late)
 =======  =============================  ==================
-SS       256.8 ps (236.8, 276.9)        312.6 ps
-TT       190.6 ps (176.2, 205.1)        230.5 ps
-FF       153.9 ps (142.6, 165.3)        184.8 ps
+SS       257.5 ps (237.4, 277.5)        312.1 ps
+TT       190.8 ps (176.4, 205.2)        230.0 ps
+FF       153.9 ps (142.6, 165.2)        184.2 ps
 =======  =============================  ==================
 
-The register arrivals are those of the views' constraint sessions on the head's layout, which wrote
+The register arrivals are those of the views' constraint sessions in the release run, which wrote
 them into the standalone SDC of each corner. The longest insertion is at u_chanbuf/u_ram_2 at
 every corner, as ``make check-insertion-delay`` measures it (late, with the SDC's derate and the
-router's own extraction, limit 380 ps at SS). Its script was run at TT and FF as well. The timing
-models carry the insertion from an ideal clock edge without clk's driving cell (273.1 ps late at
-SS), on sign-off's extraction.
+router's own extraction, limit 380 ps at SS), in the release run at SS and on the same layout at TT
+and FF. The timing models carry the insertion from an ideal clock edge without clk's driving cell
+(274.7 ps late at SS for the sharpest edge), on sign-off's extraction.
 
-The port-register skew check reads the port registers within 19.4 ps of the mean at SS (the
-lock-up latches) and 8.5 ps at FF on the head's layout. All four copies have the same tree, so the
+The port-register skew check reads the port registers within 27.6 ps of the mean at SS and 15.3 ps
+at FF in the release run, the widest being the lock-up latch u_ctrl.u_lockup_3, which is clocked
+early on purpose; sign-off's clocks check, which measures from the mean of all registers, reads
+19.8 ps. All four copies have the same tree, so the
 chip must deliver clk to the four pins with the least skew it can. Skew between neighbours comes
 straight off the margins of the abutment (Chain).
 
@@ -247,21 +250,22 @@ drives all four.
 
 The project's flat timing of two abutted copies (``make check-flat-two-copy``) drives both clk
 pins from one ideal clock, in OpenSTA on sign-off's extraction with the port nets of both copies
-joined. On the head's layout it gave these margins across the abutment in the functional mode,
-with sign-off's extraction of its ``--only`` run:
+joined. In the release run of 1.1 it gave these margins across the abutment in the functional
+mode, on that run's sign-off extraction:
 
 ==============  ========  =============  ============  ===============  ================
-Paths           Check     Corner         Head (ps)     fdd9fb1 (ps)     Release 1.0 (ps)
+Paths           Check     Corner         1.1 (ps)      fdd9fb1 (ps)     Release 1.0 (ps)
 ==============  ========  =============  ============  ===============  ================
-chain           setup     SS             50.0          25.7             110.6
-chain           hold      FF             167.2         160.3            140.5
-scan            setup     SS             46.8          99.0             56.8
-scan            hold      FF             422.3         404.2            419.2
+chain           setup     SS             45.8          25.7             110.6
+chain           hold      FF             169.9         160.3            140.5
+scan            setup     SS             83.5          99.0             56.8
+scan            hold      FF             412.8         404.2            419.2
 ==============  ========  =============  ============  ===============  ================
 
 The chain's setup margin fell because the whole crossing now sits in one copy, whose repair works
-to the 260 ps output budget and stops once that is met (84.7 ps of slack in the standalone SDC at
-SS on the head's layout), where release 1.0 shared the crossing between two copies' budgets.
+to the 260 ps output budget and stops once that is met (41.7 ps of slack in the standalone SDC at
+SS at 1.1), where release 1.0 shared the crossing between two copies' budgets. Inside each copy
+the pair read setup 12.36 ps at SS and hold 9.37 ps at FF, as sign-off reads the block.
 
 Any skew between the clk pins of neighbours adds to or takes from these figures. A receiving copy
 clocked early loses setup, so the scan setup margin bounds how early the clock of the east
@@ -295,19 +299,18 @@ Static IR drop
 --------------
 
 The limit is 3% static drop per rail, from the supply to a cell. It is shared between the levels,
-because the drops of chip and block add. Sign-off's ir check on the head's layout (``--only``
-run) measured the block alone at 116.7 mW of the workload (TT), with every M9 pin shape held at
-an ideal supply:
+because the drops of chip and block add. Sign-off's ir check in the release run of 1.1 measured
+the block alone at 117.0 mW of the workload (TT), with every M9 pin shape held at an ideal supply:
 
 ======  ===============  ======================  ===========================
 Rail    Block drop       Left for the chip       At 0.70 V
 ======  ===============  ======================  ===========================
-VSS     0.42% (3.0 mV)   2.58%                   18.0 mV
-VDD     0.38% (2.6 mV)   2.62%                   18.3 mV
+VSS     0.41% (2.9 mV)   2.59%                   18.1 mV
+VDD     0.40% (2.8 mV)   2.60%                   18.2 mV
 ======  ===============  ======================  ===========================
 
-The grid of the chip must therefore hold every M9 strap of every copy within 18.0 mV of its ground
-and 18.3 mV of its supply. A grid that keeps both rails within 2.58% meets both. The SRAM power in
+The grid of the chip must therefore hold every M9 strap of every copy within 18.1 mV of its ground
+and 18.2 mV of its supply. A grid that keeps both rails within 2.59% meets both. The SRAM power in
 these figures is an estimate (Estimates), and so is the drop. Release 1.0 read 0.64% on VSS and
 0.48% on VDD. The release run of ``fdd9fb1``, whose lowest row lay on the south edge among the
 pins, read 57.8% on VSS in that row (runs/release.rst).
@@ -361,10 +364,8 @@ What is not signed off
 
 - The row. Flat timing covers two abutted copies, not four. DRC of the row ran on a 20 um strip
   across one shared edge only, and no LVS has run on abutted copies. The block's DRC samples
-  windows of the die (runs/release.rst), and the markers in the 16 rules that stock blocks break
-  too were not judged.
-- The head's layout as a whole. Only sign-off's power, ir, slack, clocks and electrical checks ran
-  on it, and east_scan misses the standalone functional SDC at SS by 9.9 ps (signoff/pending).
+  windows of the die (352 of 722 in five draws on the 1.1 layout, runs/release.rst), and the
+  markers in the 13 to 15 rules that stock blocks break too were not judged.
 - The views. The sign-off run judges the layout, not the views that ``make views`` writes from it.
   The project's checks hold them to the layout (Views).
 - The SRAMs entered DRC and LVS as their LEF pins only. The kit has no LVS deck, so LVS traced the
@@ -372,3 +373,5 @@ What is not signed off
 - The clock tree and grid of the chip, and the drop from its supply to the M9 straps.
 - Flat timing of two copies runs in OpenSTA on sign-off's extraction, and reads the worst path
   inside a copy as sign-off reads the block (runs/release.rst).
+- The narrow margin of east_scan in the standalone functional SDC at SS (0.39 ps, Views
+  above) passes, but is listed here as a weakness of the release.

@@ -45,7 +45,8 @@ Distances
 
 Distances in um, on the final DEF of release 1.0 and on the layout of commit ``3bb7ba8`` (the head,
 whose rows start one row above the south edge). The layout of commit ``7f99e47`` read 1.1 um or
-less for every stream port and 9.3 um for west_scan.
+less for every stream port and 9.3 um for west_scan. The release 1.1 run (commit ``ba29f09``) read 3.8 um or less for
+every stream port (vec_tready the farthest) and 8.7 um for west_scan[1].
 
 =================================  ===============  ===============  ==============
 Ports                              1.0 median, max  head median,     1.0 over 15 um
@@ -68,29 +69,33 @@ Port timing
 -----------
 
 Worst setup slack at SS in the functional mode, from the standalone hand-off SDC of each layout
-timed in OpenSTA with its netlist and SPEF (views of release 1.0, and views built by ``make
-views`` on the layouts of commits ``7f99e47`` and ``3bb7ba8``). Inputs count from the pin to their
-first register, outputs from their last register to the pin.
+timed in OpenSTA with its netlist and SPEF (views of release 1.0, views built by ``make views``
+on the layouts of commits ``7f99e47`` and ``3bb7ba8``, and the views of the release 1.1 run of
+commit ``ba29f09``, whose placement is that of ``3bb7ba8`` with the lock-up latches clocked by
+arrival). Inputs count from the pin to their first register, outputs from their last register to
+the pin.
 
-=============================================  ==========  ==========  ==========
-Ports                                          1.0 (ps)    7f99e47     3bb7ba8
-                                                           (ps)        (ps)
-=============================================  ==========  ==========  ==========
-chan_* inputs                                  42.9        12.3        10.8
-vec_tdata, vec_tlast, vec_tvalid               44.8        24.3        16.7
-dec_tready                                     50.6        36.8        46.8
-west_slot, west_stall, west_chunk              134.8       44.8        53.9
-chan_tready, vec_tready                        95.0        142.2       154.9
-dec_tdata, dec_tuser, dec_tlast, dec_tvalid    66.8        116.6       120.3
-east_slot, east_stall, east_chunk              93.4        72.5        84.7
-east_scan                                      -4.9        3.1         -9.9
-=============================================  ==========  ==========  ==========
+=============================================  ==========  ==========  ==========  ==========
+Ports                                          1.0 (ps)    7f99e47     3bb7ba8     1.1
+                                                           (ps)        (ps)        (ps)
+=============================================  ==========  ==========  ==========  ==========
+chan_* inputs                                  42.9        12.3        10.8        11.7
+vec_tdata, vec_tlast, vec_tvalid               44.8        24.3        16.7        31.3
+dec_tready                                     50.6        36.8        46.8        40.9
+west_slot, west_stall, west_chunk              134.8       44.8        53.9        91.0
+chan_tready, vec_tready                        95.0        142.2       154.9       136.8
+dec_tdata, dec_tuser, dec_tlast, dec_tvalid    66.8        116.6       120.3       136.4
+east_slot, east_stall, east_chunk              93.4        72.5        84.7        41.7
+east_scan                                      -4.9        3.1         -9.9        0.4
+=============================================  ==========  ==========  ==========  ==========
 
 Stream outputs gained 47 to 60 ps, because the wire now lies before the register. Inputs lost 4 to 81 ps,
 because the enables and the chunk increment that follow an input register now spread from the pin
 to their logic within the same cycle. Every stream port keeps at least 10 ps at SS in the
 standalone file. east_scan depends on where the tree puts its latches' clock, not on placement
-(standalone_sdc.rst).
+(standalone_sdc.rst). On the release 1.1 layout, with the placement of ``3bb7ba8`` and
+another tree and repair, every group but east_scan keeps 11.7 ps or more. The east chain outputs
+came out 43 ps below the ``3bb7ba8`` layout's; that path was not read one by one.
 
 Internal paths
 --------------

@@ -4,14 +4,163 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is not made yet. Its changes are on the head: the outline that tiles the row
-(371.52 x 185.76 um, whole 8.64 um steps, M9 straps every 4.32 um a net), every port register at
-its pin, the lock-up latches clocked through SLVT buffers, the shift view holding the scan flops'
-SE pins, and the checks that the hand-off review asked for (design review, HR-1 to HR-5). The RTL
-is that of commit ``c170708``.
+Release 1.1 is commit ``ba29f09``: the RTL of commit ``c170708`` built by the flow of commit
+``f1c3bf8``, which chooses each lock-up latch's clock tap by its arrival after the tree. It brings
+the outline that tiles the row (371.52 x 185.76 um, whole 8.64 um steps, M9 straps every 4.32 um
+a net), every port register at its pin, the shift view holding the scan flops' SE pins, and the
+checks that the hand-off review asked for (design review, HR-1 to HR-5).
+
+Release run of commit ba29f09
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``ba29f09`` with an empty build folder ran ``make release`` once, from 15:10 to
+17:15 UTC on 2026-12-21 (7,479 s, exit 0). The flow reached the ECO'd GDS in 9 minutes and
+wrote the same final DEF, byte for byte, as the build of commit ``2a47337`` on which the figures
+table was recorded. The sign-off run then took 91 minutes under ``--release`` with ``-j 4``, beside
+the model tests, the equivalence proof, the views and the project's checks:
+
+.. code-block:: text
+
+   PASS  lock, size, bench, structure, coverage, crossings, grid, placement, lvs, macros, equiv,
+         rtl, electrical, parasitics, slack, corners, power, gatesim, ir, exceptions, constrained,
+         clocks, sdc, routing, drc, mutants, goals, record
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mimodet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ===============================================================
+Figure                      Release run of ba29f09
+==========================  ===============================================================
+setup, func                 +12.4 ps at SS, +125.0 ps at TT, +179.9 ps at FF
+east_scan output setup      +39.5 ps at SS (sign-off's budget, from the mean arrival)
+setup, shift                +2,270.8 ps at SS
+hold                        +25.6 ps at SS, +15.6 ps at TT, +9.4 ps at FF, both modes
+goals                       latency 38 cycles (40), 60,000 lane cycles per 1000 vectors
+                            (60,600), die area 69,014 um2 (70,000)
+clock                       latency 257.4 ps, skew 37.6 ps, port skew 19.8 ps, slew 27.4 ps
+power                       117.0 mW at the workload, 44.1 mW of it in the SRAMs, 2.8 mW
+                            leakage
+static IR drop              VSS 0.41% (2.87 mV), VDD 0.40% (2.80 mV)
+cells                       127,596 synthesized, 153,590 placed, 22,057 um2
+wire                        1,072,932 um, 1,434,919 vias, 0 opens or shorts
+DRC                         0 violations on 145 windows, 108,910 markers in 15 stock rules
+mutants                     86.7% of all, 95.0% of control; coverage 100% lines, 99.8%
+                            branches
+record                      21 figures within 2% of runs/signoff.csv of ba29f09
+==========================  ===============================================================
+
+The func TT and FF setup figures are the worst paths of those corners (chan_tvalid into
+u_ingest); east_scan at those corners kept 48.6 ps (TT). The record check compared with the table
+of ``ba29f09``: 18 figures from a record run on the build of ``2a47337`` (``--record --only`` with
+the checks that give them) and the wire length of release 1.0, which only the routing check
+gives. A ``--record --only routing`` run on the same build then wrote the 1.1 wire length,
+1,072,932 um, equal to the release run's; runs/signoff.csv holds it from the commit after the
+release.
+
+Flow
+~~~~
+
+=====================  ==========  ==========  ========  =======  ====================================
+Stage                  WNS (ps)    TNS (ps)    Hold      Cells    Note
+                                               (ps)
+=====================  ==========  ==========  ========  =======  ====================================
+synthesis                                                127,614  20,657 registers
+placement (ideal)      -218.1      -1,567,568  -1.4               no setup repair yet
+clock tree, repaired   +2.2        0           +9.6               latch taps chosen by arrival
+routed, extracted      +2.2        0           +7.9               0 router violations
+ECO, extracted         +5.8        0           +9.9      153,590  one round kept; 28.0% SLVT
+                                                                  (43,005 cells) after the Vt
+                                                                  recovery
+=====================  ==========  ==========  ========  =======  ====================================
+
+The flow's figures are in its own timer with the layout constraints (tools/README.rst). Global
+routing ended with 64 tracks of overflow, which detailed routing cleared.
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every project check in the same ``make release`` passed:
+
+=======================  ============================================================  ======
+Check                    Figure                                                        Result
+=======================  ============================================================  ======
+model tests              the full model tests                                          pass
+equivalence              the ECO'd final netlist proved equal to the RTL               pass
+four-state reset         126 control registers (58 gated) known after both resets      pass
+lane gates               all 11 testbench runs keep the gating rule                    pass
+utilisation              66.1% of the outline by cells and SRAMs                       pass
+row-grid cases           each bad case fails on its rules                              pass
+don't-use cells          none in 683,184 instances (40,130 fillers and 20,684 scan     pass
+                         flops and clock gates of the netlist aside)
+port registers           all 356 ports within 8.7 um (west_scan[1]), stream ports      pass
+                         within 3.8 um (vec_tready); limit 15 um
+row grid                 371.52 um: 0 of 11 pitches miss the width, 931 straps         pass
+                         continued, 359 pins and 16 twins on track, clk 0.012 um
+                         from the south centre
+scan shift               8 chains on the final netlist, 5,226 cycles                   pass
+SLVT share               28.0% (43,005 of 153,590 cells)                               pass
+insertion delay (SS)     312.1 ps at u_chanbuf.u_ram_2 (limit 380)                     pass
+port-register skew       27.6 ps at SS (u_ctrl.u_lockup_3), 15.3 ps at FF (limit 30)   pass
+timing models, 10 ps     worst -3.15 ps at SS, -3.46 ps at TT, -2.74 ps at FF, 1,389   pass
+                         figures a corner
+LEF against GDS          646 pin shapes equal, 363 labels, 0 antenna statements        pass
+standalone SDC           func: setup +0.39 ps at SS (east_scan[0]), +20.57 ps at TT,   pass
+                         +31.87 ps at FF; hold +25.62, +15.59, +9.37 ps; shift: setup
+                         +2,130.04 ps at SS; no endpoint unclocked in any file
+row DRC                  no marker added: 24,232 in the pair's strip, 24,970 in the    pass
+                         copies' strips alone
+two abutted copies       across the abutment at SS: chain setup 45.8 ps, scan setup    pass
+                         83.5 ps; at FF: chain hold 169.9 ps, scan hold 412.8 ps
+inside a copy            setup 12.36 ps at SS, hold 9.37 ps at FF, as sign-off reads   pass
+                         the block
+=======================  ============================================================  ======
+
+The two-copy check also timed the shift mode at SS and FF (chain setup 4,305.1 ps and scan setup
+2,213.2 ps at SS, scan hold 2,542.5 ps at FF). The lane gate mutant check is not part of ``make
+release``; ``make check-lane-gates-mutant`` ran in the same clone after it, and all 11 runs failed
+on the mutant through the gating rule. runs/units.png and runs/layout.png were drawn from the same
+build (``make unit-picture picture``).
+
+The standalone SDC holds east_scan[0] to 0.39 ps at SS, the narrowest margin of the release
+(standalone_sdc.rst, "Latch clocks chosen by arrival"): it passes, and it is listed as a weakness
+in the README.
+
+Layout DRC
+~~~~~~~~~~
+
+The drc check was run again with four other seeds (``signoff run signoff/mimodet.toml -j 3 --only
+drc --seed N``, each with its own ``--out``) on the build of ``2a47337``, whose final GDS differs
+from the release run's only in the date stamps of its library and cell headers (307 records; the
+final DEF is the same byte for byte).
+
+======  ========  =============  =============================  ===========
+Seed    Windows   Violations     Markers in the stock rules     Time (s)
+======  ========  =============  =============================  ===========
+run     145       0              108,910 (15 rules)             5,337
+1       145       0              110,369 (13 rules)             2,676
+2       145       0              111,059 (14 rules)             2,651
+3       145       0              108,206 (14 rules)             2,827
+4       145       0              110,419 (14 rules)             2,890
+======  ========  =============  =============================  ===========
+
+The five draws cover 352 distinct windows of the 722 (checks/drc_windows.py, on a 38 x 19 grid of
+the 1.1 outline; the count can be a few low where two windows' centres fall in one tile). The
+other windows were not checked.
+
+Open
+~~~~
+
+- east_scan meets the standalone functional SDC at SS by 0.39 ps. A new tree or routing can move
+  a latch by several ps against the tree's estimate, so the next layout can miss (the check in
+  ``make signoff`` catches it).
+- About half of the die's DRC windows were run (352 of 722).
+- The models hold the stream inputs' arcs for the BUFx4 driver of the block's constraints
+  (liberty_match.rst).
+
+Earlier 1.1 runs
+~~~~~~~~~~~~~~~~
 
 Release run of commit fdd9fb1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+.............................
 
 A clean clone of ``fdd9fb1`` with an empty build folder ran ``make release`` once. The flow wrote
 the same final DEF as the layout of commit ``7f99e47`` on which the new checks were first run. The
@@ -78,12 +227,13 @@ VSS rail lies clear of the pins. Its floorplan alone gave that rail a stack at a
 and the whole flow was run again from it.
 
 Layout of commit 3bb7ba8
-~~~~~~~~~~~~~~~~~~~~~~~~
+........................
 
 The flow of ``3bb7ba8`` (runs.rst, rows "strip") reached the ECO'd GDS with 0 router violations. On
 that build, sign-off ran with ``--only power,ir,slack,clocks,electrical``, with ``--only
 lock,placement,grid`` and ``--early`` on the placed DEF, and the project's checks ran one by one.
-The whole ``make release`` of it has not run, so it is not signed off.
+The whole ``make release`` of it did not run; its clock tree left east_scan short, which
+commit ``f1c3bf8`` mends.
 
 ==========================  ===============================================================
 Check (head, 3bb7ba8)       Figure

@@ -207,6 +207,14 @@ has not are again the V1.M1.EN.1 markers at the strip's cut. On the head's layou
    row_drc: 258 rules, 24551 markers in the pair's strip, 25289 in the copies' strips alone, 738 of these not in the pair
    row_drc: PASS, the abutment adds no marker
 
+In the release run of 1.1 (commit ``ba29f09``, the layout of ``f1c3bf8``) it gave the same, no
+marker added:
+
+.. code-block:: text
+
+   row_drc: 258 rules, 24232 markers in the pair's strip, 24970 in the copies' strips alone, 738 of these not in the pair
+   row_drc: PASS, the abutment adds no marker
+
 
 What is not covered
 -------------------

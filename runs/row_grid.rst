@@ -92,7 +92,8 @@ The 1.1 layout
 The floorplan now sizes the width in 8.64 um steps, the M9 straps repeat every 4.32 um, and clk
 takes the M5 track nearest the centre (commit ``f2f803a``). On the final DEF of the flow of commit
 ``7f99e47``, which the release run of ``fdd9fb1`` rebuilt, the check passed every rule, and it
-passed again inside that run and on the head's layout (commit ``3bb7ba8``):
+passed again inside that run, on the layout of commit ``3bb7ba8``, and in the release run of 1.1
+(commit ``ba29f09``, 931 straps and strap rows continued, the other lines the same):
 
 .. code-block:: text
 

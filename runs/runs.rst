@@ -39,6 +39,10 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Release 1.1`_ strip       3bb7ba8    clock tree   127,614    -5.3        -0.022     +10.0     n/a    21,677
 `Release 1.1`_ strip       3bb7ba8    routed       127,614    +0.4        0.0        +7.2      0      22,006
 `Release 1.1`_ strip       3bb7ba8    ECO          127,614    +0.4        0.0        +7.2      0      22,006
+`Release 1.1`_ latch tap   f1c3bf8    placement    127,614    -218.1      -1,567.6   -1.4      n/a    20,449
+`Release 1.1`_ latch tap   f1c3bf8    clock tree   127,614    +2.2        0.0        +9.6      n/a    21,814
+`Release 1.1`_ latch tap   f1c3bf8    routed       127,614    +2.2        0.0        +7.9      0      22,135
+`Release 1.1`_ latch tap   f1c3bf8    ECO          127,614    +5.8        0.0        +9.9      0      22,154
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
@@ -46,8 +50,9 @@ layout constraints, which leave scan_en free so that shift paths are timed too. 
 the synthesized netlist. Placed rows have ideal clocks and no setup repair yet; later rows are on
 extracted wires after the flow's repair. Global routing ended with 69 tracks of overflow in the
 first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1.0, 64 and 73 in the
-release 1.1 runs), which detailed routing cleared with no
-violation. The closure rows with a price are runs of the same commit with the router's repair
+first release 1.1 runs, 64 with the latch taps), which detailed routing cleared with no violation.
+The latch tap rows share the strip rows' placement and choose each lock-up latch's clock tap by its
+arrival after the tree (standalone_sdc.rst); the release run of 1.1 rebuilt that final DEF. The closure rows with a price are runs of the same commit with the router's repair
 price set as in tools/repair_settings.tcl, which the release adopted. Records:
 
 - `First synthesis`_ (trial_synthesis.rst)
@@ -66,7 +71,9 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 - `Release 1.1`_ (release.rst), the tiling outline, the port registers at their pins and the release
   run from a clean checkout. The first two 1.1 flows share their placement and differ in the clock
   buffer of the lock-up latches (LVT, then SLVT). The release run of the second failed the IR check,
-  and the strip rows start the rows one row above the south edge, which mends it.
+  and the strip rows start the rows one row above the south edge, which mends it. The latch tap
+  rows choose each latch's clock by arrival; the release run of ``ba29f09`` rebuilt that layout and
+  ended SIGNOFF PASS.
 - `Port registers`_ (port_registers.rst), the registers placed at their pins and what that did to
   port timing
 - `Stage rebuilds by content`_, which stages make reruns after a change

@@ -310,3 +310,18 @@ the latch's lead on the mean less 22 ps, so the latches must land between some 2
 while routing moved them 1.2 to 4.7 ps earlier than the tree's estimate here and 11.2 ps on the
 trial above. The worst margin, 0.39 ps at east_scan[0], is listed as a weakness: another placement
 or tree can miss again, and the check in ``make signoff`` is what catches it.
+
+The release run of 1.1 (commit ``ba29f09``, ``make release`` from a clean checkout) rebuilt the
+final DEF of ``f1c3bf8`` byte for byte and ran the check on its own views. Setup and hold in ps,
+no endpoint unclocked in any file, every file passing:
+
+=====  ======  ========================  ========
+Mode   Corner  ba29f09 setup             hold
+=====  ======  ========================  ========
+func   SS      +0.39 (east_scan[0])      +25.62
+func   TT      +20.57 (east_scan[0])     +15.59
+func   FF      +31.87 (east_scan[0])     +9.37
+shift  SS      +2,130.04                 +25.62
+shift  TT      +2,150.22                 +15.59
+shift  FF      +2,161.52                 +9.37
+=====  ======  ========================  ========

@@ -255,7 +255,8 @@ Not checked
 
 - The functional standalone file at SS leaves east_scan[0] to east_scan[7] up to 4.9 ps short, as
   above. A top that times the block with it will see these outputs fail. Neither the budget
-  nor the file has been changed.
+  nor the file has been changed. (Release 1.0. In the release run of 1.1 every standalone file
+  passes, east_scan by 0.39 ps at SS: standalone_sdc.rst.)
 - The comparison with flat timing of two copies is not part of this run. The two-copy figures
   are those of the release layout.
 - The LEF has no antenna data, because the kit has none (mimodet integration notes, Antenna).
