@@ -14,8 +14,9 @@ the release bars (**SIGNOFF PASS**, 29 checks pass; frozen, antenna, rebuilt, le
 applicable), and in the same run the model tests, the equivalence proof of the final netlist, the
 views and every project check, among them the row grid, the row's DRC, the port registers, the
 standalone SDC in all six files, the LEF read-back and the 10 ps match of the timing models at SS,
-TT and FF (runs/release.rst). The commits after ba29f09 change only the records and the figures
-table, not the design or the flow.
+TT and FF (runs/release.rst). The commits after ba29f09 change only the records, the figures
+table and the window count of checks/drc_windows.py, which the release run does not use; the
+design, the flow and every check that the release ran are those of ba29f09.
 
 Release 1.1 makes the outline tile the row of four copies (371.52 um wide, a whole number of the
 site and of every vertical routing pitch, with the M9 straps repeating every 4.32 um), puts every
