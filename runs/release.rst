@@ -236,7 +236,7 @@ The whole ``make release`` of it did not run; its clock tree left east_scan shor
 commit ``f1c3bf8`` mends.
 
 ==========================  ===============================================================
-Check (head, 3bb7ba8)       Figure
+Check (3bb7ba8)             Figure
 ==========================  ===============================================================
 flow                        clock tree -5.3 ps, routed +0.4 ps, ECO +0.4 ps in the flow's
                             timing (the ECO's round was undone for too little gain), hold
