@@ -66,3 +66,13 @@ The function checks (12.7 minutes, 757 s of it mutants) and the layout job (abou
 now run side by side, so the layout job sets the time. Its longest step under load was the clock
 tree with its repair (8.5 minutes, against 4 on a quiet machine). The machine's load was not
 controlled in the second rehearsal, and a quiet run was not made.
+
+Release 1.1
+-----------
+
+``.ci/run`` on a clean clone of commit ``8fa9a3a`` (the records of release 1.1, with the design,
+flow and checks of ``ba29f09``), with an empty HOME, took 820 s (13.7 minutes), exit 0, on the
+machine that ran the release, while nothing else ran. Every step passed, among them the mutants
+(595 s), the lane gates and their mutant, the layout gate with the port registers and the row grid,
+and the equivalence proof of the final netlist. This machine runs the flow in about 9 minutes, so
+the figure is not comparable with the 22.3 minutes above.

@@ -61,7 +61,7 @@ The release 1.1 column is the release run of ba29f09, the release 1.0 column tha
 | Timing models against the flat pair | within 10 ps at SS, TT and FF | worst -3.15 ps at SS, -3.46 ps at TT, -2.74 ps at FF, 1,389 figures each | +6.71, +5.32, +3.61 ps (views of 43d5f0f) | checks/liberty_match |
 | Lane clock gates | closed as the specification says | all 11 testbench runs follow the gating rule; the stuck-open mutant fails all 11 (CI) | not checked | checks/lane_gates |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 29 pass | SIGNOFF PASS under --release, 29 pass | runs/release.rst |
-| CI time | about 30 minutes | not measured at 1.1; 1.1 adds about 1 minute of checks | 22.3 minutes | runs/ci_time.rst |
+| CI time | about 30 minutes | 13.7 minutes (`.ci/run` on a clean clone of 8fa9a3a, empty HOME, a faster machine) | 22.3 minutes | runs/ci_time.rst |
 
 ## Layout
 
@@ -94,7 +94,7 @@ The project needs the machine's `signoff` command (the sign-off), the tools name
 tools/README.rst, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, KLayout,
 Verilator, OpenSTA (`sta`) and Python 3 with NumPy and PyYAML.
 
-    make ci              # the test command (about 25 minutes): model tests, function checks, flow to the ECO'd GDS, early sign-off, layout gate, equivalence
+    make ci              # the test command (14 to 25 minutes): model tests, function checks, flow to the ECO'd GDS, early sign-off, layout gate, equivalence
     make signoff         # everything from a clean build to the ECO'd GDS, the whole sign-off run, equivalence, the views, the project checks
     make release         # make signoff with the sign-off run under the release bars (nothing may be open)
     make record          # a whole sign-off run that writes the figures table runs/signoff.csv, which the release run compares with (after make eco)
@@ -149,7 +149,6 @@ constraints and the routing check on the routed layout are left to make signoff
 - The rtl check pairs the bits of nearest_points' order array by function only; two of them are
   listed under retimed in the sign-off configuration, with the equivalence proof of the whole final
   netlist behind them (runs/release.rst).
-- CI's time was not measured at 1.1.
 
 RTL freeze: the RTL is frozen at commit c170708. A later RTL change needs a report, a review finding
 or a failing test that asks for it.
