@@ -66,3 +66,51 @@ No layout change was made for margin. A higher repair margin after routing would
 cells (28.0% of the 32% allowed) or area, and a shallower insertion would cut the derate's share,
 but both change the released layout and were not tried in this run. The RTL is frozen; a deeper
 pipeline in the lanes and qr would be the lasting fix and needs a report that asks for it.
+
+Release 1.1
+-----------
+
+The same scripts ran on the final DEF of the release run of commit ``ba29f09`` with that run's
+sign-off SPEF at SS and the project's functional constraints (``constraints/func.sdc``). Sign-off
+reads the worst setup path at 12.4 ps (u_rotate), the flow's own timer 5.8 ps after the ECO.
+Delays in ps, as above:
+
+====  =====  ===========  ============  =====  =====  =====  ======  =======
+Rank  Slack  From         To            Depth  Cells  Wires  Launch  Capture
+====  =====  ===========  ============  =====  =====  =====  ======  =======
+1     11.5   chan_tvalid  ingest        11     296.7  52.1   0.0     238.8
+2     11.6   chan_tvalid  ingest        11     296.7  52.0   0.0     238.8
+3     11.7   chan_tvalid  ingest        11     296.1  52.3   0.0     238.8
+4     12.0   chan_tvalid  ingest        11     296.0  52.2   0.0     238.8
+5     12.3   chan_tvalid  ingest        11     295.8  52.1   0.0     238.7
+6     12.4   rotate       rotate        26     616.4  4.6    270.4   235.3
+7     12.5   rotate       rotate        26     615.6  4.8    270.4   235.3
+8     13.1   rotate       rotate        24     587.9  4.3    270.4   233.1
+9     13.1   rotate       rotate        26     615.5  4.6    270.4   235.4
+10    13.2   lanes        lanes         21     595.4  2.7    282.8   238.9
+11    13.8   lanes        lanes         24     593.7  2.6    282.8   239.3
+12    13.8   lanes        minsearch     32     564.5  13.3   277.4   235.7
+13    13.9   lanes        lanes         21     581.4  2.6    279.9   239.4
+14    14.0   qr           qr            23     590.1  3.9    275.5   233.6
+15    14.3   lanes        lanes         18     598.4  3.0    284.1   242.2
+16    14.4   lanes        lanes         20     617.9  2.4    272.0   233.5
+17    14.5   rotate       rotate        22     603.7  6.7    270.0   233.3
+18    14.6   lanes        lanes         21     581.7  1.8    279.5   239.3
+19    15.0   qr           qr            21     604.3  6.8    278.9   236.2
+20    15.1   lanes        lanes         24     607.9  2.7    282.8   238.9
+====  =====  ===========  ============  =====  =====  =====  ======  =======
+
+Endpoints under 20 ps of slack: 145 (lanes 67, qr 33, rotate 30, expand 6, ingest 5, minsearch 3,
+backsub 1), against 243 at release 1.0. Under 30 ps: 855, of which lanes 305, qr 262, rotate 146
+and expand 78, against 960.
+
+What the port registers changed: the five worst paths are now chan_tvalid into the enables of
+ingest's beat registers (u_ingest.beat_data[187] to [191]), which stand at their chan_tdata pins
+along the south edge, so the valid's fan-out crosses some 52 ps of wire inside the cycle where at
+1.0 the registers sat together (port_registers.rst). In the project's constraints these paths
+read 11.5 ps; sign-off, which times the input from its own driver model, reads them above the
+12.4 ps of its worst path. The internal paths keep the character of 1.0: 18 to 32 cells deep,
+560 to 620 ps in cells and under 14 ps in wires. Launch now arrives 270 to 284 ps late against 255
+to 266 ps at 1.0, because the 1.1 tree is deeper (mean arrival 257.5 ps at SS), and the derate's
+share grew with it. The paths were read from this table and the one path report that the script
+prints; no path was traced further.
