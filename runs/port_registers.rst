@@ -102,4 +102,7 @@ Internal paths
 
 Sign-off's setup slack at SS in the functional mode was 9.3 ps at release 1.0, 9.8 ps on the
 layout of ``7f99e47`` and 7.8 ps on that of ``3bb7ba8`` (``--only slack`` runs), and hold at FF
-9.1, 6.8 and 6.7 ps. The worst paths of the 1.1 layouts were not read one by one.
+9.1, 6.8 and 6.7 ps. The release run of 1.1 (``ba29f09``) read setup +12.4 ps at SS and hold +9.4
+ps at FF. Its worst paths were read in margin.rst (Release 1.1): in the project's constraints the
+five worst are chan_tvalid into the enables of ingest's beat registers at their pins (11.5 ps, 52 ps
+of it in wire), then rotate, lanes and qr as at 1.0.

@@ -141,8 +141,10 @@ constraints and the routing check on the routed layout are left to make signoff
   block's constraints, corrected from flat timing of the port nets (runs/liberty_match.rst). A top
   that drives those pins through another cell must time them again.
 - The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst).
-- The setup margin is 12.4 ps at SS at 1.1. runs/margin.rst analysed the paths of release 1.0
-  (9.3 ps, spread evenly over six units); those of 1.1 were not read one by one.
+- The setup margin is 12.4 ps at SS at 1.1 (9.3 ps at 1.0). In the project's constraints the five
+  worst paths are chan_tvalid into the enables of ingest's beat registers, which now stand at their
+  pins (11.5 ps), then rotate, lanes and qr, 18 to 32 cells deep; 145 endpoints lie under 20 ps
+  (runs/margin.rst). A deeper pipeline would need an RTL change, and the RTL is frozen.
 - The layout DRC deck samples 145 of the die's 722 windows in a run; five draws on the 1.1 layout
   covered 352 of them. The row's DRC covers a 20 um strip across one shared edge, and no LVS has run
   across an abutment.
