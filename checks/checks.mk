@@ -29,7 +29,7 @@ CLOCK_TREE_BUILT ?= 1
 # Highest share of the outline taken by cells and SRAMs; the floorplan starts at 63%.
 UTILISATION_LIMIT ?= 0.75
 
-.PHONY: checks checks-routed check-dont-use check-scan-shift check-reset-x check-lane-gates check-lane-gates-mutant \
+.PHONY: area-account checks checks-routed check-dont-use check-scan-shift check-reset-x check-lane-gates check-lane-gates-mutant \
         check-vt-share check-utilisation check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match \
         check-liberty-match-mutant check-port-registers check-lef-gds check-lef-gds-mutant check-row-grid \
         check-row-grid-cases check-row-drc check-row-drc-shifted check-standalone-sdc
@@ -86,6 +86,15 @@ check-vt-share:
 
 check-utilisation:
 	DEF=$(CHECK_LAYOUT) UTILISATION_LIMIT=$(UTILISATION_LIMIT) $(CHECK_OPENROAD) $(CHECKS)/utilisation.tcl
+
+# AREA ACCOUNT
+# Cells of the synthesized and the final netlist by unit and kind, and what the layout added by cause
+# (runs/area_recovery.rst).
+area-account: $(BUILD_DIR)/synth.v
+	mkdir -p $(CHECK_DIR)
+	python3 $(CHECKS)/area_account.py $(BUILD_DIR)/synth.v > $(CHECK_DIR)/area_synth.txt
+	python3 $(CHECKS)/area_account.py --layout $(LAYOUT_RESULTS)/../eco/6_final.v > $(CHECK_DIR)/area_final.txt
+	cat $(CHECK_DIR)/area_synth.txt $(CHECK_DIR)/area_final.txt
 
 # PORT REGISTERS
 # Each port's first or last register lies within PORT_REACH_UM of its pin.
