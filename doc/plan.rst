@@ -551,7 +551,10 @@ Full scan in 8 chains. Chain i runs from west_scan[i] to east_scan[i] through th
 u_ctrl/u_lockup_i (open while clk is low), which keeps the hold margin between abutted copies.
 Flops are swapped to scan flops after the floorplan and stitched by location after the first
 global placement. Each chain covers one band of rows in the order of the scan pins on the west
-edge. The synchroniser flops stay out of the chains. In test_mode the synchroniser is bypassed.
+edge, and sweeps it west to east and back in strips about 3 um high. Inside each 10 um window of a
+strip the chain takes the flops clock gate by clock gate, because a link between flops behind
+different gates joins two branches of the tree and needs hold buffers at FF. The synchroniser
+flops stay out of the chains. In test_mode the synchroniser is bypassed.
 
 =====  ==========
 Chain  Flops

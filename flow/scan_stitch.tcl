@@ -3,6 +3,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set sweep_height [expr {round(3.0 * $dbu)}]
+set window_width [expr {round(10.0 * $dbu)}]
 
 proc inst_centre {inst} {
     set box [$inst getBBox]
@@ -33,12 +34,61 @@ proc reconnect {iterm net} {
     $iterm connect $net
 }
 
+# The gate (or the clock port) that drives a flop's clock pin before the tree is built.
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return [$net getName]
+}
+
+# Neighbours on a chain behind different clock gates sit on different branches of the tree, and
+# at FF the later capture needed a hold buffer on almost every such link (4,470 buffers on 4,730
+# links of release 1.1, against 219 on 13,621 links inside one branch). So each window of a sweep
+# takes its flops gate by gate, beginning with the gate that the window before ended with and
+# ending with one that the next window has.
+proc group_by_domain {row width} {
+    if {![llength $row]} { return {} }
+    set start [lindex $row 0 1]
+    set windows [dict create]
+    foreach member $row {
+        dict lappend windows [expr {abs([lindex $member 1] - $start) / $width}] $member
+    }
+    set keys [lsort -integer [dict keys $windows]]
+    set order {}
+    set last ""
+    foreach key $keys {
+        set groups [dict create]
+        foreach member [dict get $windows $key] { dict lappend groups [lindex $member 3] $member }
+        set domains [dict keys $groups]
+        if {[dict exists $groups $last]} {
+            set domains [linsert [lsearch -all -inline -not -exact $domains $last] 0 $last]
+        }
+        set next [expr {$key + 1}]
+        if {[llength $domains] > 1 && [dict exists $windows $next]} {
+            set next_domains [lsort -unique [lmap member [dict get $windows $next] {lindex $member 3}]]
+            foreach domain [lrange $domains 1 end] {
+                if {[lsearch -exact $next_domains $domain] >= 0} {
+                    set domains [concat [lsearch -all -inline -not -exact $domains $domain] [list $domain]]
+                    break
+                }
+            }
+        }
+        foreach domain $domains { lappend order {*}[dict get $groups $domain] }
+        set last [lindex $domains end]
+    }
+    return $order
+}
+
 # FLOPS BY PLACE
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match "SDF*" [[$inst getMaster] getName]]} {
         lassign [inst_centre $inst] x y
-        lappend flops [list $inst $x $y]
+        set clock_driver [clock_domain $inst]
+        lappend flops [list $inst $x $y $clock_driver]
     }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -77,7 +127,7 @@ foreach entry $chains {
         }
         set row [lsort -integer -index 1 $row]
         if {$sweep % 2 == 1} { set row [lreverse $row] }
-        lappend order {*}$row
+        lappend order {*}[group_by_domain $row $window_width]
     }
 
     set scan_in [$block findBTerm "west_scan\[$chain\]"]
