@@ -78,7 +78,6 @@ module qr (
   logic       compare_now;
   logic [1:0] compare_layer;
   logic       horner_load;
-  logic       horner_step;
   logic       horner_round;
   logic       q_capture;
   logic       word_capture;
@@ -90,8 +89,6 @@ module qr (
     compare_layer = at(cycle, COMPARE_3) ? 2'd3 : at(cycle, COMPARE_2) ? 2'd2 : at(cycle, COMPARE_1) ? 2'd1 : 2'd0;
     horner_load = busy && (at(cycle, COMPARE_0 + 1) || at(cycle, COMPARE_1 + 1)
                            || at(cycle, COMPARE_2 + 1) || at(cycle, COMPARE_3 + 1));
-    horner_step = busy && (between(cycle, COMPARE_0 + 2, PIVOT_0) || between(cycle, COMPARE_1 + 2, PIVOT_1)
-                           || between(cycle, COMPARE_2 + 2, PIVOT_2) || between(cycle, COMPARE_3 + 2, PIVOT_3));
     horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
                             || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
     q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
@@ -379,11 +376,9 @@ module qr (
       .pivot          (pivot_slot),
       .pivot_force    (i >= 4 && int'(layer) == i - 4),
       .pivot_value    (sigma_scaled),
-      .horner_step    (horner_step),
       .horner_round   (horner_round),
       .horner_digit   (digit),
       .q_capture      (q_capture),
-      .issue_norm     (issue_norm),
       .issue_project  (issue_project),
       .issue_update   (issue_update),
       .issue_part     (issue_part),

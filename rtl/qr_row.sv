@@ -12,12 +12,10 @@ module qr_row #(
   input  logic [1:0]         pivot,
   input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
   input  logic signed [19:0] pivot_value,
-  input  logic               horner_step,
   input  logic               horner_round,
   input  logic [1:0]         horner_digit,
   input  logic               q_capture,
 
-  input  logic               issue_norm,
   input  logic               issue_project,
   input  logic               issue_update,
   input  logic               issue_part,     // 0 real, 1 imaginary
@@ -161,7 +159,7 @@ module qr_row #(
       pivot3_im <= 22'(pivot_im) + (22'(pivot_im) <<< 1);
       acc_re <= '0;
       acc_im <= '0;
-    end else if (horner_step) begin
+    end else begin
       acc_re <= acc_re_next;
       acc_im <= acc_im_next;
     end
@@ -173,7 +171,7 @@ module qr_row #(
       if (horner_load) begin
         pivot3_extra <= 22'(pivot_value) + (22'(pivot_value) <<< 1);
         acc_extra <= '0;
-      end else if (horner_step) begin
+      end else begin
         acc_extra <= acc_extra_next;
       end
       if (q_capture) begin
@@ -249,15 +247,14 @@ module qr_row #(
     end
   end
 
+  // The operands load in every cycle, since only a tagged result is read.
   always_ff @(posedge clk) begin
-    if ((issue_norm || issue_project || issue_update) && (EXTRA || !issue_extra)) begin
-      x1_q <= x1;
-      y1_q <= y1;
-      x2_q <= x2;
-      y2_q <= y2;
-      base_valid_q <= base_valid;
-      base_q <= base;
-    end
+    x1_q <= x1;
+    y1_q <= y1;
+    x2_q <= x2;
+    y2_q <= y2;
+    base_valid_q <= base_valid;
+    base_q <= base;
   end
 
   // PRODUCTS

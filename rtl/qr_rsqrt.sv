@@ -8,8 +8,6 @@ module qr_rsqrt (
   output logic [23:0] value
 );
 
-  localparam int ITERATIONS = 12;
-
   // STATE
   // The remainder is kept as (2^66 - v*v*n) / 16^i and the partial product as v*n / 4^i,
   // where 4^i is the weight of the next digit, so every register keeps its own LSB.
@@ -17,7 +15,6 @@ module qr_rsqrt (
   logic [55:0] partial;
   logic [42:0] norm;
   logic        clamp;
-  logic [3:0]  remaining;
 
   // CANDIDATE DIGITS
   // Only the sign and the low 54 bits of a trial are read: a trial that is kept is below 2^54.
@@ -67,21 +64,21 @@ module qr_rsqrt (
   end
 
   // ITERATION
+  // The recurrence runs on after the last digit. Its reader takes the value in the
+  // cycle after that digit and ignores every later one.
   always_ff @(posedge clk) begin
     if (load) begin
       remainder <= 58'd1 << 22;
       partial <= '0;
       norm <= load_norm;
       clamp <= load_clamp;
-      remaining <= 4'(ITERATIONS);
       value <= '0;
-    end else if (remaining != 4'd0) begin
+    end else begin
       remainder <= {remainder_after, 4'b0};
       partial <= {partial_after, 2'b0};
-      remaining <= remaining - 4'd1;
       value <= {value[21:0], choice};
-      digit <= choice;
     end
+    digit <= choice;
   end
 
 endmodule

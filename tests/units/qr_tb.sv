@@ -97,6 +97,29 @@ module qr_tb;
         compare(previous, "before the next start");
       end
 
+      // every 37th matrix is first cut off by a reset at a random cycle and then started again
+      if (matrices % 37 == 5) begin
+        in_start = 1'b1;
+        in_matrix = matrix;
+        in_sigma = sigma;
+        @(negedge clk);
+        in_start = 1'b0;
+        repeat ($urandom() % u_dut.LATENCY) begin
+          in_matrix = noise384();
+          in_sigma = 12'($urandom());
+          @(negedge clk);
+        end
+        rst = 1'b1;
+        @(negedge clk);
+        rst = 1'b0;
+        if (out_done) begin
+          errors++;
+          $display("matrix %0d: out_done right after a reset", matrices);
+        end
+        repeat ($urandom() % 3) @(negedge clk);
+        have_previous = 1'b0;
+      end
+
       in_start = 1'b1;
       in_matrix = matrix;
       in_sigma = sigma;
