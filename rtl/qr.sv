@@ -56,7 +56,7 @@ module qr (
 
   logic [11:0]        sigma;
   logic [23:0]        sigma_square;
-  logic signed [19:0] sigma_scaled;
+  logic signed [17:0] sigma_scaled;
 
   always_ff @(posedge clk) begin
     if (in_start) begin
@@ -65,7 +65,7 @@ module qr (
     sigma_square <= sigma * sigma;
   end
 
-  assign sigma_scaled = {4'b0, sigma, 4'b0};
+  assign sigma_scaled = {2'b0, sigma, 4'b0};
 
   function automatic logic at(input logic [6:0] now, input int first);
     return int'(now) == first;
@@ -211,20 +211,20 @@ module qr (
   assign issue_slot = issue_direct ? 2'(cycle - 7'd1) : position_slot[issue_position];
 
   // NORMS AND COMPARE
-  logic [42:0] norm [4];
+  logic [33:0] norm [4];                // below 2^34
   logic [3:0]  clamp;
   logic        beats [4][4];            // column i wins over column j
   logic [3:0]  winner;
   logic [3:0]  remaining_next;
   logic [1:0]  winner_slot;
-  logic [42:0] winner_norm;
+  logic [33:0] winner_norm;
   logic        winner_clamp;
   logic [1:0]  position_next [4];
   int          placed;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      clamp[j] = norm[j] <= 43'd262144;
+      clamp[j] = norm[j] <= 34'd262144;
     end
 
     // equal norms go to the lower original column
@@ -312,50 +312,25 @@ module qr (
     end
   end
 
-  // SATURATION
-  function automatic logic signed [19:0] sat20(input logic signed [30:0] value);
-    if (value > 31'sd524287) begin
-      return 20'sh7FFFF;
-    end else if (value < -31'sd524288) begin
-      return 20'sh80000;
-    end
-    return value[19:0];
-  endfunction
-
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -18'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
   // ROWS
-  logic [79:0]        load_re [ROWS];
-  logic [79:0]        load_im [ROWS];
-  logic signed [41:0] product [ROWS];
+  logic [71:0]        load_re [ROWS];
+  logic [71:0]        load_im [ROWS];
+  logic signed [34:0] product [ROWS];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        q_word [ROWS];   // the noise slots hold no part of Q1
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [30:0] proj_re [4];     // projection before saturation to 20 bits
-  logic signed [30:0] proj_im [4];
-  logic signed [19:0] issue_proj_re;
-  logic signed [19:0] issue_proj_im;
+  logic signed [17:0] proj_re [4];
+  logic signed [17:0] proj_im [4];
   logic               write_valid;
   logic               write_part;
   logic               write_extra;
   logic [1:0]         write_slot;
 
-  // The projection saturates where it is read, to keep the row sum off the clock's edge.
-  assign issue_proj_re = sat20(proj_re[issue_slot]);
-  assign issue_proj_im = sat20(proj_im[issue_slot]);
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        load_re[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+11]}}, in_matrix[24*(4*i+j) +: 12], 4'b0};
-        load_im[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+23]}}, in_matrix[24*(4*i+j)+12 +: 12], 4'b0};
+        load_re[i][18*j +: 18] = {{2{in_matrix[24*(4*i+j)+11]}}, in_matrix[24*(4*i+j) +: 12], 4'b0};
+        load_im[i][18*j +: 18] = {{2{in_matrix[24*(4*i+j)+23]}}, in_matrix[24*(4*i+j)+12 +: 12], 4'b0};
       end
     end
     for (int i = 4; i < ROWS; i++) begin
@@ -385,8 +360,8 @@ module qr (
       .issue_fresh    (issue_fresh),
       .issue_slot     (issue_slot),
       .issue_extra    (issue_extra),
-      .proj_re        (issue_proj_re),
-      .proj_im        (issue_proj_im),
+      .proj_re        (proj_re[issue_slot]),
+      .proj_im        (proj_im[issue_slot]),
       .write_valid    (write_valid),
       .write_part     (write_part),
       .write_slot     (write_slot),
@@ -441,27 +416,27 @@ module qr (
   assign write_slot = tag_slot[2];
 
   // ROW SUM
-  logic signed [44:0] row_sum;
+  logic signed [34:0] row_sum;
 
   always_comb begin
-    row_sum = tag_project[2] ? 45'sd8192 : tag_norm[2] ? 45'(sigma_square) <<< 8 : 45'sd0;
+    row_sum = tag_project[2] ? 35'sd8192 : tag_norm[2] ? 35'(sigma_square) <<< 8 : 35'sd0;
     for (int i = 0; i < ROWS; i++) begin
-      row_sum = row_sum + 45'(product[i]);
+      row_sum = row_sum + product[i];
     end
   end
 
   always_ff @(posedge clk) begin
     // slot 2 square from the last unit alone
     if (tag_norm[2] && tag_extra[2]) begin
-      norm[tag_slot[2]] <= norm[tag_slot[2]] + 43'(product[ROWS-1]);
+      norm[tag_slot[2]] <= norm[tag_slot[2]] + 34'(product[ROWS-1]);
     end else if (tag_norm[2]) begin
-      norm[tag_slot[2]] <= row_sum[42:0];
+      norm[tag_slot[2]] <= row_sum[33:0];
     end
     if (tag_project[2]) begin
       if (tag_part[2]) begin
-        proj_im[tag_slot[2]] <= row_sum[44:14];
+        proj_im[tag_slot[2]] <= row_sum[31:14];
       end else begin
-        proj_re[tag_slot[2]] <= row_sum[44:14];
+        proj_re[tag_slot[2]] <= row_sum[31:14];
       end
     end
   end
@@ -471,18 +446,18 @@ module qr (
   // entry[k][m] is found again from the pivot order once every pivot is known.
   logic [15:0]        stored_re [6];
   logic [15:0]        stored_im [6];
-  logic signed [19:0] stored_projection;
+  logic signed [17:0] stored_projection;
   logic [2:0]         store_index;
 
-  assign stored_projection = sat20(store_part ? proj_im[store_slot] : proj_re[store_slot]);
+  assign stored_projection = store_part ? proj_im[store_slot] : proj_re[store_slot];
   assign store_index = layer == 2'd0 ? 3'(store_position) : layer == 2'd1 ? 3'd3 + 3'(store_position) : 3'd5;
 
   always_ff @(posedge clk) begin
     if (store_valid) begin
       if (store_part) begin
-        stored_im[store_index] <= sat16(18'((21'(stored_projection) + 21'sd4) >>> 3));
+        stored_im[store_index] <= 16'((19'(stored_projection) + 19'sd4) >>> 3);
       end else begin
-        stored_re[store_index] <= sat16(18'((21'(stored_projection) + 21'sd4) >>> 3));
+        stored_re[store_index] <= 16'((19'(stored_projection) + 19'sd4) >>> 3);
       end
     end
   end

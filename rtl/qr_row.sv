@@ -5,13 +5,13 @@ module qr_row #(
   input  logic               clk,
 
   input  logic               load,
-  input  logic [79:0]        load_re,        // column j at [20j+19:20j]
-  input  logic [79:0]        load_im,
+  input  logic [71:0]        load_re,        // column j at [18j+17:18j]
+  input  logic [71:0]        load_im,
 
   input  logic               horner_load,
   input  logic [1:0]         pivot,
   input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
-  input  logic signed [19:0] pivot_value,
+  input  logic signed [17:0] pivot_value,
   input  logic               horner_round,
   input  logic [1:0]         horner_digit,
   input  logic               q_capture,
@@ -22,48 +22,33 @@ module qr_row #(
   input  logic               issue_fresh,    // q is taken from the last pivot step
   input  logic [1:0]         issue_slot,
   input  logic               issue_extra,    // act on the slot 2 entry
-  input  logic signed [19:0] proj_re,
-  input  logic signed [19:0] proj_im,
+  input  logic signed [17:0] proj_re,
+  input  logic signed [17:0] proj_im,
 
   input  logic               write_valid,
   input  logic               write_part,
   input  logic [1:0]         write_slot,
   input  logic               write_extra,
 
-  output logic signed [41:0] product,
+  output logic signed [34:0] product,
   output logic [31:0]        q_word          // {im, re}
 );
 
-  function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -17'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
-  function automatic logic signed [19:0] sat20(input logic signed [27:0] value);
-    if (value > 28'sd524287) begin
-      return 20'sh7FFFF;
-    end else if (value < -28'sd524288) begin
-      return 20'sh80000;
-    end
-    return value[19:0];
-  endfunction
-
   // COLUMNS
-  logic signed [19:0] column_re [4];
-  logic signed [19:0] column_im [4];
-  logic signed [19:0] written;
+  // An extended column's norm is at most 113,500 LSB, and a rounded projection lengthens
+  // it by a few LSB at most, so every working entry and projection lies within 18 bits
+  // and the 20-bit saturation of the reference never acts.
+  logic signed [17:0] column_re [4];
+  logic signed [17:0] column_im [4];
+  logic signed [17:0] written;
 
-  assign written = sat20(product[41:14]);
+  assign written = product[31:14];
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       if (load) begin
-        column_re[j] <= load_re[20*j +: 20];
-        column_im[j] <= load_im[20*j +: 20];
+        column_re[j] <= load_re[18*j +: 18];
+        column_im[j] <= load_im[18*j +: 18];
       end else if (write_valid && !write_extra && write_slot == 2'(j)) begin
         if (write_part) begin
           column_im[j] <= written;
@@ -77,8 +62,8 @@ module qr_row #(
   // SLOT 2 ENTRY
   // Only the last remaining column gets an entry in slot 2. The pivot entry there is
   // pivot_value, so its scaled value comes from a third, real accumulator.
-  logic signed [19:0] extra_re;
-  logic signed [19:0] extra_im;
+  logic signed [17:0] extra_re;
+  logic signed [17:0] extra_im;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -96,40 +81,41 @@ module qr_row #(
   // PIVOT ENTRY TIMES THE RECIPROCAL
   // The accumulators take one digit of the reciprocal per cycle, most significant first.
   // The round-half-up constant 2^18 enters as a carry of 1 at the third digit, since
-  // nine more shifts by two bits follow it. The product stays below 2^33 in magnitude
+  // nine more shifts by two bits follow it. The product stays within 2^33 in magnitude
   // because v*v*n <= 2^66 and every entry squared is at most n.
-  logic signed [19:0] pivot_re;
-  logic signed [19:0] pivot_im;
-  logic signed [21:0] pivot3_re;
-  logic signed [21:0] pivot3_im;
-  logic signed [35:0] acc_re;
-  logic signed [35:0] acc_im;
-  logic signed [35:0] acc_re_next;
-  logic signed [35:0] acc_im_next;
-  logic signed [21:0] term_re;
-  logic signed [21:0] term_im;
+  logic signed [17:0] pivot_re;
+  logic signed [17:0] pivot_im;
+  logic signed [19:0] pivot3_re;
+  logic signed [19:0] pivot3_im;
+  logic signed [34:0] acc_re;
+  logic signed [34:0] acc_im;
+  logic signed [34:0] acc_re_next;
+  logic signed [34:0] acc_im_next;
+  logic signed [19:0] term_re;
+  logic signed [19:0] term_im;
   logic signed [15:0] q_re;
   logic signed [15:0] q_im;
   logic signed [15:0] q_re_next;
   logic signed [15:0] q_im_next;
-  logic signed [21:0] pivot3_extra;
-  logic signed [35:0] acc_extra;
-  logic signed [35:0] acc_extra_next;
-  logic signed [21:0] term_extra;
+  logic signed [19:0] pivot3_extra;
+  logic signed [34:0] acc_extra;
+  logic signed [34:0] acc_extra_next;
+  logic signed [19:0] term_extra;
   logic signed [15:0] q_extra;
 
   assign pivot_re = pivot_force ? pivot_value : column_re[pivot];
-  assign pivot_im = pivot_force ? 20'sd0 : column_im[pivot];
+  assign pivot_im = pivot_force ? 18'sd0 : column_im[pivot];
 
+  // A q entry is at most 2^14 + 1/2 in magnitude, so the 16-bit saturation never acts.
   always_comb begin
     case (horner_digit)
       2'd1: begin
-        term_re = 22'(pivot_re);
-        term_im = 22'(pivot_im);
+        term_re = 20'(pivot_re);
+        term_im = 20'(pivot_im);
       end
       2'd2: begin
-        term_re = 22'(pivot_re) <<< 1;
-        term_im = 22'(pivot_im) <<< 1;
+        term_re = 20'(pivot_re) <<< 1;
+        term_im = 20'(pivot_im) <<< 1;
       end
       2'd3: begin
         term_re = pivot3_re;
@@ -140,23 +126,23 @@ module qr_row #(
         term_im = '0;
       end
     endcase
-    acc_re_next = (acc_re <<< 2) + 36'(term_re) + 36'(horner_round);
-    acc_im_next = (acc_im <<< 2) + 36'(term_im) + 36'(horner_round);
-    q_re_next = sat16(acc_re_next[35:19]);
-    q_im_next = sat16(acc_im_next[35:19]);
+    acc_re_next = (acc_re <<< 2) + 35'(term_re) + 35'(horner_round);
+    acc_im_next = (acc_im <<< 2) + 35'(term_im) + 35'(horner_round);
+    q_re_next = acc_re_next[34:19];
+    q_im_next = acc_im_next[34:19];
     case (horner_digit)
-      2'd1: term_extra = 22'(pivot_value);
-      2'd2: term_extra = 22'(pivot_value) <<< 1;
+      2'd1: term_extra = 20'(pivot_value);
+      2'd2: term_extra = 20'(pivot_value) <<< 1;
       2'd3: term_extra = pivot3_extra;
       default: term_extra = '0;
     endcase
-    acc_extra_next = (acc_extra <<< 2) + 36'(term_extra) + 36'(horner_round);
+    acc_extra_next = (acc_extra <<< 2) + 35'(term_extra) + 35'(horner_round);
   end
 
   always_ff @(posedge clk) begin
     if (horner_load) begin
-      pivot3_re <= 22'(pivot_re) + (22'(pivot_re) <<< 1);
-      pivot3_im <= 22'(pivot_im) + (22'(pivot_im) <<< 1);
+      pivot3_re <= 20'(pivot_re) + (20'(pivot_re) <<< 1);
+      pivot3_im <= 20'(pivot_im) + (20'(pivot_im) <<< 1);
       acc_re <= '0;
       acc_im <= '0;
     end else begin
@@ -169,13 +155,13 @@ module qr_row #(
     end
     if (EXTRA) begin
       if (horner_load) begin
-        pivot3_extra <= 22'(pivot_value) + (22'(pivot_value) <<< 1);
+        pivot3_extra <= 20'(pivot_value) + (20'(pivot_value) <<< 1);
         acc_extra <= '0;
       end else begin
         acc_extra <= acc_extra_next;
       end
       if (q_capture) begin
-        q_extra <= sat16(acc_extra_next[35:19]);
+        q_extra <= acc_extra_next[34:19];
       end
     end
   end
@@ -186,24 +172,24 @@ module qr_row #(
   logic               use_extra;
   logic signed [15:0] q_re_now;
   logic signed [15:0] q_im_now;
-  logic signed [19:0] selected_re;
-  logic signed [19:0] selected_im;
+  logic signed [17:0] selected_re;
+  logic signed [17:0] selected_im;
   logic signed [15:0] q_re_use;
   logic signed [15:0] q_im_use;
-  logic signed [19:0] x1;
-  logic signed [19:0] y1;
-  logic signed [19:0] x2;
-  logic signed [19:0] y2;
+  logic signed [17:0] x1;
+  logic signed [17:0] y1;
+  logic signed [17:0] x2;
+  logic signed [17:0] y2;
   logic               base_valid;
-  logic signed [19:0] base;
-  logic signed [16:0] q_re_negated;
-  logic signed [16:0] q_im_negated;
-  logic signed [19:0] x1_q;
-  logic signed [19:0] y1_q;
-  logic signed [19:0] x2_q;
-  logic signed [19:0] y2_q;
+  logic signed [17:0] base;
+  logic signed [15:0] q_re_negated;
+  logic signed [15:0] q_im_negated;
+  logic signed [17:0] x1_q;
+  logic signed [17:0] y1_q;
+  logic signed [17:0] x2_q;
+  logic signed [17:0] y2_q;
   logic               base_valid_q;
-  logic signed [19:0] base_q;
+  logic signed [17:0] base_q;
 
   assign use_extra = EXTRA && issue_extra;
   assign selected_re = use_extra ? extra_re : column_re[issue_slot];
@@ -212,8 +198,8 @@ module qr_row #(
   assign q_im_now = use_extra ? 16'sd0 : q_im;
   assign q_re_use = issue_fresh ? q_re_next : q_re_now;
   assign q_im_use = issue_fresh ? q_im_next : q_im_now;
-  assign q_re_negated = -17'(q_re_now);
-  assign q_im_negated = -17'(q_im_now);
+  assign q_re_negated = -q_re_now;
+  assign q_im_negated = -q_im_now;
 
   always_comb begin
     x1 = selected_re;
@@ -223,25 +209,25 @@ module qr_row #(
     base_valid = 1'b0;
     base = selected_re;
     if (issue_project && !issue_part) begin
-      y1 = 20'(q_re_use);
-      y2 = 20'(q_im_use);
+      y1 = 18'(q_re_use);
+      y2 = 18'(q_im_use);
     end else if (issue_project) begin
       x1 = selected_im;
-      y1 = 20'(q_re_now);
+      y1 = 18'(q_re_now);
       x2 = selected_re;
-      y2 = 20'(q_im_negated);
+      y2 = 18'(q_im_negated);
     end else if (issue_update && !issue_part) begin
       // a - rhu(p, 14) is formed as floor((a * 2^14 - p + 2^13 - 1) / 2^14)
       x1 = proj_re;
-      y1 = 20'(q_re_negated);
+      y1 = 18'(q_re_negated);
       x2 = proj_im;
-      y2 = 20'(q_im_now);
+      y2 = 18'(q_im_now);
       base_valid = 1'b1;
     end else if (issue_update) begin
       x1 = proj_im;
-      y1 = 20'(q_re_negated);
+      y1 = 18'(q_re_negated);
       x2 = proj_re;
-      y2 = 20'(q_im_negated);
+      y2 = 18'(q_im_negated);
       base_valid = 1'b1;
       base = selected_im;
     end

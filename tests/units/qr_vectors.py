@@ -111,6 +111,17 @@ def directed_cases():
         cases.append(([[(LOW if (i + j) % 2 else HIGH, LOW) for j in range(4)] for i in range(4)], noise_var))
         cases.append(([[(1, 0)] * 4 for _ in range(4)], noise_var))
         cases.append(([[(0, -1)] * 4 for _ in range(4)], noise_var))
+    # norms at the reciprocal's clamp (2^18), just above it, and at the largest extended norm
+    clamp_edge = [[(32, 0), (0, 0), (0, 0), (LOW, LOW)],
+                  [(0, 0), (32, 1), (0, 0), (LOW, LOW)],
+                  [(0, 0), (0, 0), (31, -8), (LOW, LOW)],
+                  [(0, 0), (0, 0), (0, 0), (LOW, LOW)]]
+    for noise_var in (0, 1, (1 << 24) - 1):
+        cases.append((clamp_edge, noise_var))
+        cases.append(([row[::-1] for row in clamp_edge], noise_var))
+    for signs in ([1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1]):
+        strongest = [[(LOW if s > 0 else HIGH, LOW if s > 0 else HIGH)] + [(LOW, HIGH)] * 3 for s in signs]
+        cases.append((strongest, (1 << 24) - 1))
     # two columns of equal norm, in both orders
     equal = [[(300, -200), (-200, 300), (5, 5), (0, 0)],
              [(100, 50), (50, 100), (5, -5), (0, 0)],
