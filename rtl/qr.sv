@@ -285,9 +285,11 @@ module qr (
   // DIAGONAL AND RECIPROCAL
   logic [1:0]  digit;
   logic [23:0] reciprocal;
-  logic [14:0] diagonal;
+  logic [13:0] diagonal;
+  // Registers with the suffix _n hold a complement, which spares the inverter behind
+  // the flop's only output where the value is read as it is.
   logic [23:0] inverse [4];
-  logic [14:0] diag [4];
+  logic [13:0] diag_n [4];
 
   qr_rsqrt u_rsqrt (
     .clk        (clk),
@@ -308,7 +310,7 @@ module qr (
   always_ff @(posedge clk) begin
     if (q_capture) begin
       inverse[layer] <= reciprocal;
-      diag[layer] <= diagonal;
+      diag_n[layer] <= ~diagonal;
     end
   end
 
@@ -463,11 +465,11 @@ module qr (
   end
 
   // OUTPUT WORDS
-  logic [127:0] q_words [3];
+  logic [127:0] q_words_n [3];
 
   always_ff @(posedge clk) begin
     if (word_capture) begin
-      q_words[word_layer] <= {q_word[3], q_word[2], q_word[1], q_word[0]};
+      q_words_n[word_layer] <= ~{q_word[3], q_word[2], q_word[1], q_word[0]};
     end
   end
 
@@ -495,12 +497,13 @@ module qr (
   assign entry13 = entry(3'd3, perm[3], perm[2], perm[3], stored_re, stored_im);
   assign entry23 = {stored_im[5], stored_re[5]};
 
-  assign out_words[127:0] = q_words[0];
-  assign out_words[255:128] = q_words[1];
-  assign out_words[383:256] = q_words[2];
+  assign out_words[127:0] = ~q_words_n[0];
+  assign out_words[255:128] = ~q_words_n[1];
+  assign out_words[383:256] = ~q_words_n[2];
   assign out_words[511:384] = {q_word[3], q_word[2], q_word[1], q_word[0]};
-  assign out_words[639:512] = {entry02, entry01, 1'b0, diag[3], 1'b0, diag[2], 1'b0, diag[1], 1'b0, diag[0]};
+  assign out_words[639:512] = {entry02, entry01, 2'b0, ~diag_n[3], 2'b0, ~diag_n[2], 2'b0, ~diag_n[1], 2'b0, ~diag_n[0]};
   assign out_words[767:640] = {entry23, entry13, entry12, entry03};
-  assign out_words[895:768] = {24'd0, perm[3], perm[2], perm[1], perm[0], inverse[3], inverse[2], inverse[1], inverse[0]};
+  assign out_words[895:768] = {24'd0, perm[3], perm[2], perm[1], perm[0],
+                               inverse[3], inverse[2], inverse[1], inverse[0]};
 
 endmodule

@@ -189,7 +189,7 @@ module qr_row #(
   logic signed [17:0] x2_q;
   logic signed [17:0] y2_q;
   logic               base_valid_q;
-  logic signed [17:0] base_q;
+  logic signed [17:0] base_n;
 
   assign use_extra = EXTRA && issue_extra;
   assign selected_re = use_extra ? extra_re : column_re[issue_slot];
@@ -240,7 +240,7 @@ module qr_row #(
     x2_q <= x2;
     y2_q <= y2;
     base_valid_q <= base_valid;
-    base_q <= base;
+    base_n <= ~base;
   end
 
   // PRODUCTS
@@ -251,7 +251,7 @@ module qr_row #(
     .in_x2         (x2_q),
     .in_y2         (y2_q),
     .in_base_valid (base_valid_q),
-    .in_base       (base_q),
+    .in_base       (~base_n),
     .out_sum       (product)
   );
 

@@ -5,7 +5,7 @@ module qr_sqrt (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [33:0] load_norm,      // the low six bits drop out of norm / 64
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [14:0] value
+  output logic [13:0] value
 );
 
   localparam int ITERATIONS = 7;
@@ -14,7 +14,6 @@ module qr_sqrt (
   // A norm below 2^34 gives a root below 2^14, so the clamp at 2^15 - 1 never acts.
   logic [27:0] radicand;            // norm / 64, consumed four bits at a time
   logic [15:0] remainder;
-  logic [13:0] root;
   logic [2:0]  remaining;
 
   // CANDIDATE DIGITS
@@ -30,9 +29,9 @@ module qr_sqrt (
 
   always_comb begin
     shifted = {remainder, radicand[27:24]};
-    trial1 = $signed({1'b0, shifted}) - $signed({4'b0, root, 3'b0}) - 21'sd1;
-    trial2 = $signed({1'b0, shifted}) - $signed({3'b0, root, 4'b0}) - 21'sd4;
-    trial3 = $signed({1'b0, shifted}) - $signed({3'b0, root, 4'b0}) - $signed({4'b0, root, 3'b0}) - 21'sd9;
+    trial1 = $signed({1'b0, shifted}) - $signed({4'b0, value, 3'b0}) - 21'sd1;
+    trial2 = $signed({1'b0, shifted}) - $signed({3'b0, value, 4'b0}) - 21'sd4;
+    trial3 = $signed({1'b0, shifted}) - $signed({3'b0, value, 4'b0}) - $signed({4'b0, value, 3'b0}) - 21'sd9;
 
     if (!trial3[20]) begin
       choice = 2'd3;
@@ -54,16 +53,14 @@ module qr_sqrt (
     if (load) begin
       radicand <= load_norm[33:6];
       remainder <= '0;
-      root <= '0;
+      value <= '0;
       remaining <= 3'(ITERATIONS);
     end else if (remaining != 3'd0) begin
       radicand <= {radicand[23:0], 4'b0};
       remainder <= remainder_after;
-      root <= {root[11:0], choice};
+      value <= {value[11:0], choice};
       remaining <= remaining - 3'd1;
     end
   end
-
-  assign value = {1'b0, root};
 
 endmodule
