@@ -79,75 +79,51 @@ module qr_row #(
   end
 
   // PIVOT ENTRY TIMES THE RECIPROCAL
-  // The accumulators take one digit of the reciprocal per cycle, most significant first.
-  // The round-half-up constant 2^18 enters as a carry of 1 at the third digit, since
-  // nine more shifts by two bits follow it. The product stays within 2^33 in magnitude
+  // The accumulators take one digit of the reciprocal per cycle, most significant first,
+  // as the sum of its two bits' multiples of the pivot entry. The round-half-up constant
+  // 2^18 enters as the low bit of the shifted accumulator at the third digit, since nine
+  // more shifts by two bits follow it. The product stays within 2^33 in magnitude
   // because v*v*n <= 2^66 and every entry squared is at most n.
+  // No column is written from the compare to the last digit, so the pivot entry is taken
+  // in every cycle and holds its value for the digits.
   logic signed [17:0] pivot_re;
   logic signed [17:0] pivot_im;
-  logic signed [19:0] pivot3_re;
-  logic signed [19:0] pivot3_im;
-  logic signed [34:0] acc_re;
-  logic signed [34:0] acc_im;
+  logic signed [32:0] acc_re;           // the top two bits of a sum are read only as q
+  logic signed [32:0] acc_im;
   logic signed [34:0] acc_re_next;
   logic signed [34:0] acc_im_next;
-  logic signed [19:0] term_re;
-  logic signed [19:0] term_im;
   logic signed [15:0] q_re;
   logic signed [15:0] q_im;
   logic signed [15:0] q_re_next;
   logic signed [15:0] q_im_next;
-  logic signed [19:0] pivot3_extra;
-  logic signed [34:0] acc_extra;
+  logic signed [32:0] acc_extra;
   logic signed [34:0] acc_extra_next;
-  logic signed [19:0] term_extra;
   logic signed [15:0] q_extra;
 
-  assign pivot_re = pivot_force ? pivot_value : column_re[pivot];
-  assign pivot_im = pivot_force ? 18'sd0 : column_im[pivot];
+  always_ff @(posedge clk) begin
+    pivot_re <= pivot_force ? pivot_value : column_re[pivot];
+    pivot_im <= pivot_force ? 18'sd0 : column_im[pivot];
+  end
 
   // A q entry is at most 2^14 + 1/2 in magnitude, so the 16-bit saturation never acts.
   always_comb begin
-    case (horner_digit)
-      2'd1: begin
-        term_re = 20'(pivot_re);
-        term_im = 20'(pivot_im);
-      end
-      2'd2: begin
-        term_re = 20'(pivot_re) <<< 1;
-        term_im = 20'(pivot_im) <<< 1;
-      end
-      2'd3: begin
-        term_re = pivot3_re;
-        term_im = pivot3_im;
-      end
-      default: begin
-        term_re = '0;
-        term_im = '0;
-      end
-    endcase
-    acc_re_next = (acc_re <<< 2) + 35'(term_re) + 35'(horner_round);
-    acc_im_next = (acc_im <<< 2) + 35'(term_im) + 35'(horner_round);
+    acc_re_next = {acc_re, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_re) <<< 1 : 35'sd0)
+                + (horner_digit[0] ? 35'(pivot_re) : 35'sd0);
+    acc_im_next = {acc_im, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_im) <<< 1 : 35'sd0)
+                + (horner_digit[0] ? 35'(pivot_im) : 35'sd0);
     q_re_next = acc_re_next[34:19];
     q_im_next = acc_im_next[34:19];
-    case (horner_digit)
-      2'd1: term_extra = 20'(pivot_value);
-      2'd2: term_extra = 20'(pivot_value) <<< 1;
-      2'd3: term_extra = pivot3_extra;
-      default: term_extra = '0;
-    endcase
-    acc_extra_next = (acc_extra <<< 2) + 35'(term_extra) + 35'(horner_round);
+    acc_extra_next = {acc_extra, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_value) <<< 1 : 35'sd0)
+                   + (horner_digit[0] ? 35'(pivot_value) : 35'sd0);
   end
 
   always_ff @(posedge clk) begin
     if (horner_load) begin
-      pivot3_re <= 20'(pivot_re) + (20'(pivot_re) <<< 1);
-      pivot3_im <= 20'(pivot_im) + (20'(pivot_im) <<< 1);
       acc_re <= '0;
       acc_im <= '0;
     end else begin
-      acc_re <= acc_re_next;
-      acc_im <= acc_im_next;
+      acc_re <= acc_re_next[32:0];
+      acc_im <= acc_im_next[32:0];
     end
     if (q_capture) begin
       q_re <= q_re_next;
@@ -155,10 +131,9 @@ module qr_row #(
     end
     if (EXTRA) begin
       if (horner_load) begin
-        pivot3_extra <= 20'(pivot_value) + (20'(pivot_value) <<< 1);
         acc_extra <= '0;
       end else begin
-        acc_extra <= acc_extra_next;
+        acc_extra <= acc_extra_next[32:0];
       end
       if (q_capture) begin
         q_extra <= acc_extra_next[34:19];
