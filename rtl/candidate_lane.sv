@@ -63,7 +63,8 @@ module candidate_lane
   // ENTRY CHOICE
   // The choice of each bundle entry is registered a cycle ahead, from the
   // step that comes next. After the last step or while idle it holds the
-  // entries of step 0, so in_start does not steer the choice.
+  // entries of step 0, so in_start does not steer the choice. An entry that
+  // every step of the lane takes needs no choice at all.
   function automatic logic [P-1:0] next_steps(logic [P-1:0] steps);
     return {steps[0], steps[P-1:1]};
   endfunction
@@ -77,7 +78,9 @@ module candidate_lane
 
   for (genvar n = 0; n < 5; n++) begin : g_pick4
     localparam logic [P-1:0] STEPS = next_steps(steps_with(12, 5, n));
-    if (STEPS != '0) begin : g_used
+    if (STEPS == '1) begin : g_every
+      assign pick4[n] = 1'b1;
+    end else if (STEPS != '0) begin : g_used
       always_ff @(posedge clk) begin
         pick4[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
       end
@@ -88,7 +91,9 @@ module candidate_lane
 
   for (genvar n = 0; n < 4; n++) begin : g_pick3
     localparam logic [P-1:0] STEPS = next_steps(steps_with(3, 4, n));
-    if (STEPS != '0) begin : g_used
+    if (STEPS == '1) begin : g_every
+      assign pick3[n] = 1'b1;
+    end else if (STEPS != '0) begin : g_used
       always_ff @(posedge clk) begin
         pick3[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
       end
@@ -99,7 +104,9 @@ module candidate_lane
 
   for (genvar n = 0; n < 3; n++) begin : g_pick2
     localparam logic [P-1:0] STEPS = next_steps(steps_with(1, 3, n));
-    if (STEPS != '0) begin : g_used
+    if (STEPS == '1) begin : g_every
+      assign pick2[n] = 1'b1;
+    end else if (STEPS != '0) begin : g_used
       always_ff @(posedge clk) begin
         pick2[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
       end
