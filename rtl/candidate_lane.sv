@@ -172,15 +172,18 @@ module candidate_lane
   // distance by itself, so only 11 bits go on to the squares. The range test
   // of the layer-2 and layer-3 residuals waits for stage 2, which keeps it off
   // the end of the carry chain.
-  function automatic logic signed [17:0] rounded(logic signed [22:0] biased);
-    return 18'(biased >>> 5);
+  // Every residual is summed in 22 bits. Only e1 and e2 can pass 2^21 - 1, by
+  // at most 15 with the rounding constant, and they then wrap to near -2^21,
+  // which saturates the distance as the true value would.
+  function automatic logic signed [16:0] rounded(logic signed [21:0] biased);
+    return 17'(biased >>> 5);
   endfunction
 
-  function automatic logic outside(logic signed [17:0] value);
-    return value > 18'sd1023 || value < -18'sd1023;
+  function automatic logic outside(logic signed [16:0] value);
+    return value > 17'sd1023 || value < -17'sd1023;
   endfunction
 
-  function automatic logic [11:0] scaled(logic signed [22:0] biased);
+  function automatic logic [11:0] scaled(logic signed [21:0] biased);
     return {outside(rounded(biased)), rounded(biased)[10:0]};
   endfunction
 
@@ -194,28 +197,30 @@ module candidate_lane
   endfunction
 
   // STAGE 1: RESIDUALS FROM THE BUNDLE
-  // The rounding constant of the layer-2 and layer-3 residuals goes into their sums.
-  logic signed [22:0] z_re;
-  logic signed [22:0] z_im;
-  logic signed [22:0] e2_re;
-  logic signed [22:0] e2_im;
-  logic signed [22:0] e3_re;
-  logic signed [22:0] e3_im;
+  // The rounding constant of the layer-2 and layer-3 residuals goes into their
+  // sums. z fits 22 bits, because its terms are below 2^20, 2^19 and 2^19 and
+  // the slicer steps only move it toward zero.
+  logic signed [21:0] z_re;
+  logic signed [21:0] z_im;
+  logic signed [21:0] e2_re;
+  logic signed [21:0] e2_im;
+  logic signed [21:0] e3_re;
+  logic signed [21:0] e3_im;
 
-  assign z_re = 23'(signed'(b14[20:0])) - 23'(signed'(a13[19:0])) - 23'(signed'(p12[19:0]));
-  assign z_im = 23'(signed'(b14[41:21])) - 23'(signed'(a13[39:20])) - 23'(signed'(p12[39:20]));
-  assign e2_re = 23'(signed'(b24[20:0])) - 23'(signed'(a23[19:0])) - 23'(signed'(p22[19:0])) + 23'sd16;
-  assign e2_im = 23'(signed'(b24[41:21])) - 23'(signed'(a23[39:20])) - 23'(signed'(p22[39:20])) + 23'sd16;
-  assign e3_re = 23'(signed'(b34[20:0])) - 23'(signed'(a33[19:0])) + 23'sd16;
-  assign e3_im = 23'(signed'(b34[41:21])) - 23'(signed'(a33[39:20])) + 23'sd16;
+  assign z_re = 22'(signed'(b14[20:0])) - 22'(signed'(a13[19:0])) - 22'(signed'(p12[19:0]));
+  assign z_im = 22'(signed'(b14[41:21])) - 22'(signed'(a13[39:20])) - 22'(signed'(p12[39:20]));
+  assign e2_re = 22'(signed'(b24[20:0])) - 22'(signed'(a23[19:0])) - 22'(signed'(p22[19:0])) + 22'sd16;
+  assign e2_im = 22'(signed'(b24[41:21])) - 22'(signed'(a23[39:20])) - 22'(signed'(p22[39:20])) + 22'sd16;
+  assign e3_re = 22'(signed'(b34[20:0])) - 22'(signed'(a33[19:0])) + 22'sd16;
+  assign e3_im = 22'(signed'(b34[41:21])) - 22'(signed'(a33[39:20])) + 22'sd16;
 
   logic               valid1;
-  logic signed [22:0] z_re1;
-  logic signed [22:0] z_im1;
-  logic signed [17:0] e2_re1;
-  logic signed [17:0] e2_im1;
-  logic signed [17:0] e3_re1;
-  logic signed [17:0] e3_im1;
+  logic signed [21:0] z_re1;
+  logic signed [21:0] z_im1;
+  logic signed [16:0] e2_re1;
+  logic signed [16:0] e2_im1;
+  logic signed [16:0] e3_re1;
+  logic signed [16:0] e3_im1;
   logic [19:0]        e4sq1;
   logic [17:0]        upper1;      // layers 2 to 4
   logic [15:0]        r11_1;
@@ -247,28 +252,28 @@ module candidate_lane
   // zero by 4, 2 and then 1 times r11 and keeps the sign as one bit of the level
   // index. 16-QAM skips the first step. Both outcomes of the second step are
   // formed beside the first, which then picks one.
-  logic signed [22:0] r11_times4;
-  logic signed [22:0] r11_times2;
-  logic signed [22:0] first_re;    // z + the first step
-  logic signed [22:0] first_im;
+  logic signed [21:0] r11_times4;
+  logic signed [21:0] r11_times2;
+  logic signed [21:0] first_re;    // z + the first step
+  logic signed [21:0] first_im;
   logic               above_re;    // sign of the first step
   logic               above_im;
 
   // The first step is added as a conditional complement and a carry, so that
   // no separate negation goes ahead of the sum.
-  assign r11_times4 = mod1 ? 23'(signed'({1'b0, r11_1, 2'b00})) : '0;
-  assign r11_times2 = 23'(signed'({1'b0, r11_1, 1'b0}));
-  assign first_re = z_re1 + (z_re1[22] ? r11_times4 : ~r11_times4) + 23'(!z_re1[22]);
-  assign first_im = z_im1 + (z_im1[22] ? r11_times4 : ~r11_times4) + 23'(!z_im1[22]);
-  assign above_re = !first_re[22];
-  assign above_im = !first_im[22];
+  assign r11_times4 = mod1 ? 22'(signed'({1'b0, r11_1, 2'b00})) : '0;
+  assign r11_times2 = 22'(signed'({1'b0, r11_1, 1'b0}));
+  assign first_re = z_re1 + (z_re1[21] ? r11_times4 : ~r11_times4) + 22'(!z_re1[21]);
+  assign first_im = z_im1 + (z_im1[21] ? r11_times4 : ~r11_times4) + 22'(!z_im1[21]);
+  assign above_re = !first_re[21];
+  assign above_im = !first_im[21];
 
   // Registers with the suffix _n hold a complement. The kit's flops have only an
   // inverted output and synthesis keeps the stored polarity, so a plain copy
   // from one register to the next would cost an inverter per bit.
   logic               valid2;
-  logic signed [22:0] rest_re2;
-  logic signed [22:0] rest_im2;
+  logic signed [21:0] rest_re2;
+  logic signed [21:0] rest_im2;
   logic [1:0]         signs_re2;   // first and second step
   logic [1:0]         signs_im2;
   logic               outside2;    // a layer-2 or layer-3 residual saturates
@@ -289,8 +294,8 @@ module candidate_lane
   always_ff @(posedge clk) begin
     rest_re2 <= above_re ? first_re - r11_times2 : first_re + r11_times2;
     rest_im2 <= above_im ? first_im - r11_times2 : first_im + r11_times2;
-    signs_re2 <= {!z_re1[22], above_re};
-    signs_im2 <= {!z_im1[22], above_im};
+    signs_re2 <= {!z_re1[21], above_re};
+    signs_im2 <= {!z_im1[21], above_im};
     outside2 <= outside(e2_re1) || outside(e2_im1) || outside(e3_re1) || outside(e3_im1);
     partial2 <= 22'(squares(e3_re1[10:0], e3_im1[10:0], 22'(e4sq1)));
     e2_2 <= {e2_im1[10:0], e2_re1[10:0]};
@@ -303,13 +308,17 @@ module candidate_lane
   // The layer-1 residual carries the rounding constant of rhu(., 5). The
   // layer-2 squares are added here rather than in stage 2, because four
   // squares and the carry network did not fit in one cycle.
-  logic signed [22:0] r11_wide;
+  logic signed [21:0] r11_wide;
+  logic signed [21:0] e1_re;
+  logic signed [21:0] e1_im;
   logic [2:0]         index_re;
   logic [2:0]         index_im;
 
-  assign r11_wide = 23'(signed'({1'b0, ~r11_2_n}));
-  assign index_re = mod2 ? {signs_re2, !rest_re2[22]} : {signs_re2[0], !signs_re2[0], !rest_re2[22]};
-  assign index_im = mod2 ? {signs_im2, !rest_im2[22]} : {signs_im2[0], !signs_im2[0], !rest_im2[22]};
+  assign r11_wide = 22'(signed'({1'b0, ~r11_2_n}));
+  assign e1_re = rest_re2 + (rest_re2[21] ? r11_wide : -r11_wide) + 22'sd16;
+  assign e1_im = rest_im2 + (rest_im2[21] ? r11_wide : -r11_wide) + 22'sd16;
+  assign index_re = mod2 ? {signs_re2, !rest_re2[21]} : {signs_re2[0], !signs_re2[0], !rest_re2[21]};
+  assign index_im = mod2 ? {signs_im2, !rest_im2[21]} : {signs_im2[0], !signs_im2[0], !rest_im2[21]};
 
   logic        valid3;
   logic [11:0] e1_re3;
@@ -329,8 +338,8 @@ module candidate_lane
   end
 
   always_ff @(posedge clk) begin
-    e1_re3 <= scaled(rest_re2 + (rest_re2[22] ? r11_wide : -r11_wide) + 23'sd16);
-    e1_im3 <= scaled(rest_im2 + (rest_im2[22] ? r11_wide : -r11_wide) + 23'sd16);
+    e1_re3 <= scaled(e1_re);
+    e1_im3 <= scaled(e1_im);
     partial3 <= {outside2 || partial > 23'(DISTANCE_MAX), partial[19:0]};
     levels3 <= {~upper2_n, index_im, index_re};
   end

@@ -182,6 +182,32 @@ def slicer_cases(rng, modulation):
     return cases
 
 
+def width_cases(rng, modulation):
+    """z and e2 at the ends of their 22-bit range, r11 small enough for e1 to pass 2^21.
+
+    p2 = (1, 1) with r12 = (v, 0) and r22 = v puts p12 and p22 at (v, v), anywhere in the
+    port's 20 bits.
+    """
+    cases = []
+    high21 = (1 << 20) - 1
+    low21 = -(1 << 20)
+    high20 = (1 << 19) - 1
+    low20 = -(1 << 19)
+    for r11 in (0, 1, 15, 16, 17, 65535):
+        for p12 in (low20, high20):
+            terms = random_terms(rng, lambda bits: rng.randint(-4000, 4000))
+            terms["b14"] = [(high21, low21) if i4 % 2 == 0 else (low21, high21) for i4 in range(5)]
+            terms["a13"] = [(low20, high20) if i3 % 2 == 0 else (high20, low20) for i3 in range(4)]
+            terms["b24"] = terms["b14"]
+            terms["a23"] = terms["a13"]
+            terms["b34"] = [(high21, low21) if i4 < 2 else (low21, high21) for i4 in range(5)]
+            terms["a33"] = [(low20, high20) if i3 < 2 else (high20, low20) for i3 in range(4)]
+            r, terms, shared = crafted_case(rng, modulation, r11, (p12, 0), p12, terms)
+            shared["points"] = ([(1, 1)] * 3,) + shared["points"][1:]
+            cases.append((r, terms, shared))
+    return cases
+
+
 def extreme(rng, bits):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
@@ -231,6 +257,7 @@ def main():
         cases.append((modulation,) + detection_case(rng, modulation))
     for modulation in (1, 0):
         cases += [(modulation,) + case for case in slicer_cases(rng, modulation)]
+        cases += [(modulation,) + case for case in width_cases(rng, modulation)]
     for number in range(args.saturating):
         modulation = number % 2
         cases.append((modulation,) + saturation_case(rng, modulation))
