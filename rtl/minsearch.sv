@@ -27,8 +27,11 @@ module minsearch #(
   localparam int NODE = KEY + 24;
 
   // A lower key wins, and the index in its low bits settles a tie in distance.
+  // In the tree every index on the left is below every index on the right,
+  // because lane n takes candidates n P to n P + P - 1. A tie there keeps the
+  // left node, so the tree compares the flag and the distance only.
   function automatic logic [NODE-1:0] better(input logic [NODE-1:0] left, input logic [NODE-1:0] right);
-    return (right[NODE-1 -: KEY] < left[NODE-1 -: KEY]) ? right : left;
+    return (right[NODE-1 -: 21] < left[NODE-1 -: 21]) ? right : left;
   endfunction
 
   // The loop leaves out the invalid flag and holds on an invalid result instead.
@@ -60,9 +63,16 @@ module minsearch #(
       end
     end
 
+    // Nodes with no lane below them stay padding and take no register.
     if (level == SPLIT || level == DEPTH) begin : g_register
-      always_ff @(posedge clk) begin
-        held <= node;
+      for (genvar n = 0; n < COUNT; n++) begin : g_held
+        if ((n << level) < LANES) begin : g_lanes
+          always_ff @(posedge clk) begin
+            held[n] <= node[n];
+          end
+        end else begin : g_pad
+          assign held[n] = node[n];
+        end
       end
     end else begin : g_wire
       assign held = node;
