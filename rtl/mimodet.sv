@@ -219,10 +219,14 @@ module mimodet
     .out_ytilde(ytilde)
   );
 
+  // The bank's read registers and the launch record hold for P cycles. The side queue's output holds
+  // as long, because u_backsub_side writes in the last of those cycles.
   side_queue #(
     .WIDTH(374),
     .LATENCY(ROTATE_LATENCY),
-    .HOLD(P)
+    .HOLD(P),
+    .SPACING(P),
+    .OUT_HOLD(P)
   ) u_rotate_side (
     .clk(clk),
     .rst(rst),
@@ -260,7 +264,8 @@ module mimodet
   side_queue #(
     .WIDTH(438),
     .LATENCY(BACKSUB_LATENCY),
-    .HOLD(P)
+    .HOLD(P),
+    .SPACING(P)
   ) u_backsub_side (
     .clk(clk),
     .rst(rst),
@@ -386,7 +391,8 @@ module mimodet
   side_queue #(
     .WIDTH(22),
     .LATENCY(RESULT_LATENCY),
-    .HOLD(P)
+    .HOLD(1),
+    .SPACING(P)
   ) u_result_side (
     .clk(clk),
     .rst(rst),

@@ -2,7 +2,9 @@
 module side_queue #(
   parameter int WIDTH = 8,
   parameter int LATENCY = 4,    // the unit's in_valid to out_valid
-  parameter int HOLD = 5        // cycles in_data stays stable after in_valid
+  parameter int HOLD = 5,       // cycles in_data stays stable from in_valid
+  parameter int SPACING = 5,    // fewest cycles between two in_valid
+  parameter int OUT_HOLD = 1    // cycles out_data must stay stable from out_valid
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -11,85 +13,86 @@ module side_queue #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // The entry is loaded one cycle before the unit's out_valid, so out_data is a register that changes
-  // in the out_valid cycle and holds until the next one, as the unit's own outputs do.
-  logic load;
+  // An entry is written in the last cycle in which in_data is stable, and out_data is read from it
+  // without a further register. An entry lives SPACING cycles per entry of depth after its write,
+  // and the depth is the least that covers the unit's latency and the output hold.
+  localparam int WRITE_DELAY = (LATENCY < HOLD ? LATENCY : HOLD) - 1;
+  localparam int LIFETIME = LATENCY + OUT_HOLD - 1 - WRITE_DELAY;
+  localparam int DEPTH = (LIFETIME + SPACING - 1) / SPACING;
+  localparam int RELEASE_DELAY = LATENCY + OUT_HOLD - 1;
 
-  // LOAD TIMING
-  if (LATENCY == 1) begin : g_direct
-    assign load = in_valid;
-  end else if (LATENCY == 2) begin : g_register
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        load <= 1'b0;
-      end else begin
-        load <= in_valid;
-      end
-    end
-  end else begin : g_delay
-    logic [LATENCY-2:0] pending;
+  // WRITE TIMING
+  logic write;
+
+  if (WRITE_DELAY == 0) begin : g_write_direct
+    assign write = in_valid;
+  end else begin : g_write_delay
+    logic [WRITE_DELAY-1:0] pending;
     always_ff @(posedge clk) begin
       if (rst) begin
         pending <= '0;
       end else begin
-        pending <= {pending[LATENCY-3:0], in_valid};
+        pending <= (pending << 1) | WRITE_DELAY'(in_valid);
       end
     end
-    assign load = pending[LATENCY-2];
+    assign write = pending[WRITE_DELAY-1];
   end
 
   // STORAGE
-  // in_data is still stable at the load when the unit is no slower than HOLD, so no entry is kept.
-  if (LATENCY <= HOLD) begin : g_no_storage
+  if (DEPTH == 1) begin : g_single
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (write) begin
         out_data <= in_data;
       end
     end
-  end else begin : g_storage
-    localparam int DEPTH = (LATENCY - 2) / HOLD + 1;
-    localparam int POINTER_WIDTH = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  end else begin : g_ring
+    localparam int POINTER_WIDTH = $clog2(DEPTH);
     localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
 
     logic [WIDTH-1:0]         entry [DEPTH];
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [RELEASE_DELAY-1:0] waiting;
+    logic                     release_head;
+
+    // The head is released after its last cycle of output hold.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        waiting <= '0;
+      end else begin
+        waiting <= (waiting << 1) | RELEASE_DELAY'(in_valid);
+      end
+    end
+
+    assign release_head = waiting[RELEASE_DELAY-1];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         write_pointer <= '0;
         read_pointer <= '0;
       end else begin
-        if (in_valid) begin
+        if (write) begin
           write_pointer <= write_pointer == LAST_SLOT ? '0 : write_pointer + 1'b1;
         end
-        if (load) begin
+        if (release_head) begin
           read_pointer <= read_pointer == LAST_SLOT ? '0 : read_pointer + 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (in_valid) begin
+      if (write) begin
         entry[write_pointer] <= in_data;
       end
     end
 
     // The depth need not be a power of two, so the head is picked without reading past the last entry.
-    logic [WIDTH-1:0] head;
-
     always_comb begin
-      head = entry[0];
+      out_data = entry[0];
       for (int k = 1; k < DEPTH; k++) begin
         if (read_pointer == POINTER_WIDTH'(k)) begin
-          head = entry[k];
+          out_data = entry[k];
         end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        out_data <= head;
       end
     end
   end
