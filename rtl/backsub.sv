@@ -43,31 +43,9 @@ module backsub
   // forms t3 in cycles 2 and 3, y~2 - rhu(r24 x4) in cycles 3 and 4 and t2 in
   // cycles 6 and 7. The late scaling unit forms x3 in cycles 4 and 5 and x2 in
   // cycles 8 and 9. Each operand is loaded into a register of its own unit in
-  // the cycle before use, so no stage starts with a multiplexer. The next
-  // vector can overwrite the held inputs at the end of cycle 5.
-
-  // HELD INPUTS
-  logic [39:0] held_y2;
-  logic [39:0] held_y1;
-  logic [31:0] held_r34;
-  logic [31:0] held_r24;
-  logic [31:0] held_r23;
-  logic [23:0] held_inv3;
-  logic [23:0] held_inv2;
-  logic        held_mod;
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      held_y2 <= in_ytilde[80 +: 40];
-      held_y1 <= in_ytilde[40 +: 40];
-      held_r34 <= in_r[224 +: 32];
-      held_r24 <= in_r[192 +: 32];
-      held_r23 <= in_r[160 +: 32];
-      held_inv3 <= in_inv[48 +: 24];
-      held_inv2 <= in_inv[24 +: 24];
-      held_mod <= in_mod;
-    end
-  end
+  // the cycle before use, so no stage starts with a multiplexer. The inputs
+  // are read in cycles 0 to 4 and must hold for those five cycles, as the
+  // output registers of rotate and its side queue do.
 
   // CARRY-SAVE HELPERS
   // Products are formed as radix-4 Booth rows and reduced by 3:2 counters, and
@@ -191,7 +169,7 @@ module backsub
     early_parts_im <= scale_rows(value_digits(REMAINDER'(signed'(in_ytilde[140 +: 20]))), in_inv[72 +: 24]);
   end
 
-  assign early_result = {scale_finish(early_parts_im, held_mod), scale_finish(early_parts_re, held_mod)};
+  assign early_result = {scale_finish(early_parts_im, in_mod), scale_finish(early_parts_re, in_mod)};
 
   // LATE SCALING UNIT (x3, then x2)
   // The remainder is kept as Booth digits, t3 from the end of cycle 3 and t2
@@ -205,11 +183,11 @@ module backsub
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      late_inv <= held_inv3;
+      late_inv <= in_inv[48 +: 24];
     end
     if (stage_valid[3]) begin
-      late_inv <= held_inv2;
-      late_mod <= held_mod;
+      late_inv <= in_inv[24 +: 24];
+      late_mod <= in_mod;
     end
   end
 
@@ -247,19 +225,20 @@ module backsub
 
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
-      operand_r <= held_r34;
-      operand_base <= {REMAINDER'(signed'(held_y2[39:20])), REMAINDER'(signed'(held_y2[19:0]))};
+      operand_r <= in_r[224 +: 32];
+      operand_base <= {REMAINDER'(signed'(in_ytilde[100 +: 20])), REMAINDER'(signed'(in_ytilde[80 +: 20]))};
       operand_x <= {estimate_digits(early_result[25:13]), estimate_digits(early_result[12:0])};
     end
     if (stage_valid[1]) begin
-      operand_r <= held_r24;
-      operand_base <= {REMAINDER'(signed'(held_y1[39:20])), REMAINDER'(signed'(held_y1[19:0]))};
+      operand_r <= in_r[192 +: 32];
+      operand_base <= {REMAINDER'(signed'(in_ytilde[60 +: 20])), REMAINDER'(signed'(in_ytilde[40 +: 20]))};
     end
+    // r23 waits in operand_r from cycle 4, so that the inputs are read within five cycles.
     if (stage_valid[3]) begin
+      operand_r <= in_r[160 +: 32];
       operand_base <= difference;
     end
     if (stage_valid[4]) begin
-      operand_r <= held_r23;
       operand_x <= {estimate_digits(late_result[25:13]), estimate_digits(late_result[12:0])};
     end
   end

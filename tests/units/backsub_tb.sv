@@ -3,6 +3,7 @@ module backsub_tb;
 
   localparam int LATENCY = 10;
   localparam int SPACING = 5;
+  localparam int HOLD = 5;         // cycles the inputs hold from in_valid
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -98,14 +99,15 @@ module backsub_tb;
       in_inv <= vector_inv[n];
       in_mod <= vector_mod[n];
       @(posedge clk);
-      // Inputs change right after the strobe to catch reads of stale ports.
       in_valid <= 1'b0;
+      repeat (HOLD - 1) @(posedge clk);
+      // Inputs change right after the hold to catch reads of stale ports.
       in_ytilde <= {5{$urandom()}};
       in_r <= {8{$urandom()}};
       in_inv <= {3{$urandom()}};
       in_mod <= ~vector_mod[n];
       sent++;
-      repeat (SPACING - 1 + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
+      repeat (SPACING - HOLD + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
     end
   end
   // verilator lint_on INITIALDLY
