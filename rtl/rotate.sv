@@ -46,23 +46,25 @@ module rotate
   end
 
   // WEIGHT OPERANDS
-  // One layer per cycle: layer 0 comes from the input, layers 1 to 3 shift
-  // out of the held copy in the three cycles after.
-  logic [127:0] held_q[3];
+  // One layer per cycle, layer k in cycle k. in_q must hold for four cycles,
+  // as the bank's read register does, and the selects are one-hot registers.
   logic [127:0] column;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    column = '0;
     if (in_valid) begin
-      held_q[0] <= in_q[255:128];
-      held_q[1] <= in_q[383:256];
-      held_q[2] <= in_q[511:384];
-    end else begin
-      held_q[0] <= held_q[1];
-      held_q[1] <= held_q[2];
+      column = column | in_q[127:0];
+    end
+    if (stage_valid[0]) begin
+      column = column | in_q[255:128];
+    end
+    if (stage_valid[1]) begin
+      column = column | in_q[383:256];
+    end
+    if (stage_valid[2]) begin
+      column = column | in_q[511:384];
     end
   end
-
-  assign column = in_valid ? in_q[127:0] : held_q[0];
 
   logic signed [15:0] weight_a [4];
   logic signed [15:0] weight_b [4];

@@ -3,6 +3,7 @@ module rotate_tb;
 
   localparam int LATENCY = 6;
   localparam int SPACING = 5;
+  localparam int Q_HOLD = 4;       // cycles in_q holds from in_valid
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -86,12 +87,14 @@ module rotate_tb;
       in_y <= vector_y[n];
       in_q <= vector_q[n];
       @(posedge clk);
-      // Inputs change right after the strobe to catch reads of stale ports.
+      // The samples change right after the strobe and Q right after its hold, to catch reads of
+      // stale ports.
       in_valid <= 1'b0;
       in_y <= {$urandom(), $urandom(), $urandom()};
+      repeat (Q_HOLD - 1) @(posedge clk);
       in_q <= {16{$urandom()}};
       sent++;
-      repeat (SPACING - 1 + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
+      repeat (SPACING - Q_HOLD + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
     end
   end
   // verilator lint_on INITIALDLY
