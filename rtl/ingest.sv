@@ -159,11 +159,11 @@ module ingest (
 
   // CHANNEL BUFFER WRITES
   // The first beat's upper 64 bits are held, so every macro is written once per matrix.
-  logic [63:0] held_half;
+  logic [63:0] held_half_n;        // complement of a plain copy, so neither side needs an inverter
 
   always_ff @(posedge clk) begin
     if (kept && !second_half) begin
-      held_half <= beat_data[191:128];
+      held_half_n <= ~beat_data[191:128];
     end
   end
 
@@ -172,7 +172,7 @@ module ingest (
   assign write_enable[2] = matrix_done;
   assign write_address = matrices_received[7:0];
   assign write_data[127:0] = beat_data[127:0];
-  assign write_data[255:128] = {beat_data[63:0], held_half};
+  assign write_data[255:128] = {beat_data[63:0], ~held_half_n};
   assign write_data[383:256] = beat_data[191:64];
 
   // NOISE STANDARD DEVIATION

@@ -17,7 +17,7 @@ module vecfifo (
 
   // WRITE STAGE
   // The SRAM has one port and reads win, so a beat waits here for a cycle without a read.
-  logic [96:0] slot [2];
+  logic [96:0] slot_n [2];         // complement, read through one inverter after the select
   logic        slot_write;
   logic        slot_read;
   logic [1:0]  staged;
@@ -29,7 +29,7 @@ module vecfifo (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      slot[slot_write] <= {vec_tlast, vec_tdata};
+      slot_n[slot_write] <= ~{vec_tlast, vec_tdata};
     end
   end
 
@@ -93,7 +93,7 @@ module vecfifo (
     .ce(read_enable | drain),
     .we(!read_enable),
     .addr(read_enable ? read_pointer : write_pointer),
-    .wdata({31'd0, slot[slot_read]}),
+    .wdata({31'd0, ~slot_n[slot_read]}),
     .rdata(macro_data)
   );
 
