@@ -170,7 +170,9 @@ module mimodet
   logic         fifo_tlast;
   logic [95:0]  fifo_data;
 
-  bank u_bank (
+  bank #(
+    .LATE_READ(ROTATE_LATENCY)
+  ) u_bank (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -202,7 +204,6 @@ module mimodet
   // ROTATE
   logic         rotate_valid;
   logic [159:0] ytilde;
-  logic [373:0] rotate_side;
   logic [255:0] rotate_r;
   logic [95:0]  rotate_inv;
   logic [7:0]   rotate_perm;
@@ -219,10 +220,10 @@ module mimodet
     .out_ytilde(ytilde)
   );
 
-  // The bank's read registers and the launch record hold for P cycles. The side queue's output holds
-  // as long, because u_backsub_side writes in the last of those cycles.
+  // The launch record holds for P cycles. The side queue's output holds as long, as do the bank's
+  // late words, because u_backsub_side writes in the last of those cycles.
   side_queue #(
-    .WIDTH(374),
+    .WIDTH(14),
     .LATENCY(ROTATE_LATENCY),
     .HOLD(P),
     .SPACING(P),
@@ -231,15 +232,15 @@ module mimodet
     .clk(clk),
     .rst(rst),
     .in_valid(launch_valid),
-    .in_data({launch_status, launch_last, launch_mod, bank_data[871:512]}),
-    .out_data(rotate_side)
+    .in_data({launch_status, launch_last, launch_mod}),
+    .out_data(rotate_marks)
   );
 
-  assign rotate_r = rotate_side[255:0];
-  assign rotate_inv = rotate_side[351:256];
-  assign rotate_perm = rotate_side[359:352];
-  assign rotate_mod = rotate_side[360];
-  assign rotate_marks = rotate_side[373:360];
+  // The bank reads words 4 to 6 as rotate finishes, so they arrive with its result.
+  assign rotate_r = bank_data[767:512];
+  assign rotate_inv = bank_data[863:768];
+  assign rotate_perm = bank_data[871:864];
+  assign rotate_mod = rotate_marks[0];
 
   // BACK-SUBSTITUTION
   logic         backsub_valid;
