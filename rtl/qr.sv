@@ -56,7 +56,7 @@ module qr (
 
   logic [11:0]        sigma;
   logic [23:0]        sigma_square;
-  logic signed [19:0] sigma_scaled;
+  logic signed [17:0] sigma_scaled;
 
   always_ff @(posedge clk) begin
     if (in_start) begin
@@ -65,7 +65,7 @@ module qr (
     sigma_square <= sigma * sigma;
   end
 
-  assign sigma_scaled = {4'b0, sigma, 4'b0};
+  assign sigma_scaled = {2'b0, sigma, 4'b0};
 
   function automatic logic at(input logic [6:0] now, input int first);
     return int'(now) == first;
@@ -78,7 +78,6 @@ module qr (
   logic       compare_now;
   logic [1:0] compare_layer;
   logic       horner_load;
-  logic       horner_step;
   logic       horner_round;
   logic       q_capture;
   logic       word_capture;
@@ -90,8 +89,6 @@ module qr (
     compare_layer = at(cycle, COMPARE_3) ? 2'd3 : at(cycle, COMPARE_2) ? 2'd2 : at(cycle, COMPARE_1) ? 2'd1 : 2'd0;
     horner_load = busy && (at(cycle, COMPARE_0 + 1) || at(cycle, COMPARE_1 + 1)
                            || at(cycle, COMPARE_2 + 1) || at(cycle, COMPARE_3 + 1));
-    horner_step = busy && (between(cycle, COMPARE_0 + 2, PIVOT_0) || between(cycle, COMPARE_1 + 2, PIVOT_1)
-                           || between(cycle, COMPARE_2 + 2, PIVOT_2) || between(cycle, COMPARE_3 + 2, PIVOT_3));
     horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
                             || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
     q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
@@ -214,20 +211,20 @@ module qr (
   assign issue_slot = issue_direct ? 2'(cycle - 7'd1) : position_slot[issue_position];
 
   // NORMS AND COMPARE
-  logic [42:0] norm [4];
+  logic [33:0] norm [4];                // below 2^34
   logic [3:0]  clamp;
   logic        beats [4][4];            // column i wins over column j
   logic [3:0]  winner;
   logic [3:0]  remaining_next;
   logic [1:0]  winner_slot;
-  logic [42:0] winner_norm;
+  logic [33:0] winner_norm;
   logic        winner_clamp;
   logic [1:0]  position_next [4];
   int          placed;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      clamp[j] = norm[j] <= 43'd262144;
+      clamp[j] = norm[j] <= 34'd262144;
     end
 
     // equal norms go to the lower original column
@@ -288,9 +285,11 @@ module qr (
   // DIAGONAL AND RECIPROCAL
   logic [1:0]  digit;
   logic [23:0] reciprocal;
-  logic [14:0] diagonal;
+  logic [13:0] diagonal;
+  // Registers with the suffix _n hold a complement, which spares the inverter behind
+  // the flop's only output where the value is read as it is.
   logic [23:0] inverse [4];
-  logic [14:0] diag [4];
+  logic [13:0] diag_n [4];
 
   qr_rsqrt u_rsqrt (
     .clk        (clk),
@@ -311,54 +310,29 @@ module qr (
   always_ff @(posedge clk) begin
     if (q_capture) begin
       inverse[layer] <= reciprocal;
-      diag[layer] <= diagonal;
+      diag_n[layer] <= ~diagonal;
     end
   end
 
-  // SATURATION
-  function automatic logic signed [19:0] sat20(input logic signed [30:0] value);
-    if (value > 31'sd524287) begin
-      return 20'sh7FFFF;
-    end else if (value < -31'sd524288) begin
-      return 20'sh80000;
-    end
-    return value[19:0];
-  endfunction
-
-  function automatic logic signed [15:0] sat16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -18'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
   // ROWS
-  logic [79:0]        load_re [ROWS];
-  logic [79:0]        load_im [ROWS];
-  logic signed [41:0] product [ROWS];
+  logic [71:0]        load_re [ROWS];
+  logic [71:0]        load_im [ROWS];
+  logic signed [34:0] product [ROWS];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        q_word [ROWS];   // the noise slots hold no part of Q1
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [30:0] proj_re [4];     // projection before saturation to 20 bits
-  logic signed [30:0] proj_im [4];
-  logic signed [19:0] issue_proj_re;
-  logic signed [19:0] issue_proj_im;
+  logic signed [17:0] proj_re [4];
+  logic signed [17:0] proj_im [4];
   logic               write_valid;
   logic               write_part;
   logic               write_extra;
   logic [1:0]         write_slot;
 
-  // The projection saturates where it is read, to keep the row sum off the clock's edge.
-  assign issue_proj_re = sat20(proj_re[issue_slot]);
-  assign issue_proj_im = sat20(proj_im[issue_slot]);
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        load_re[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+11]}}, in_matrix[24*(4*i+j) +: 12], 4'b0};
-        load_im[i][20*j +: 20] = {{4{in_matrix[24*(4*i+j)+23]}}, in_matrix[24*(4*i+j)+12 +: 12], 4'b0};
+        load_re[i][18*j +: 18] = {{2{in_matrix[24*(4*i+j)+11]}}, in_matrix[24*(4*i+j) +: 12], 4'b0};
+        load_im[i][18*j +: 18] = {{2{in_matrix[24*(4*i+j)+23]}}, in_matrix[24*(4*i+j)+12 +: 12], 4'b0};
       end
     end
     for (int i = 4; i < ROWS; i++) begin
@@ -379,19 +353,17 @@ module qr (
       .pivot          (pivot_slot),
       .pivot_force    (i >= 4 && int'(layer) == i - 4),
       .pivot_value    (sigma_scaled),
-      .horner_step    (horner_step),
       .horner_round   (horner_round),
       .horner_digit   (digit),
       .q_capture      (q_capture),
-      .issue_norm     (issue_norm),
       .issue_project  (issue_project),
       .issue_update   (issue_update),
       .issue_part     (issue_part),
       .issue_fresh    (issue_fresh),
       .issue_slot     (issue_slot),
       .issue_extra    (issue_extra),
-      .proj_re        (issue_proj_re),
-      .proj_im        (issue_proj_im),
+      .proj_re        (proj_re[issue_slot]),
+      .proj_im        (proj_im[issue_slot]),
       .write_valid    (write_valid),
       .write_part     (write_part),
       .write_slot     (write_slot),
@@ -446,27 +418,27 @@ module qr (
   assign write_slot = tag_slot[2];
 
   // ROW SUM
-  logic signed [44:0] row_sum;
+  logic signed [34:0] row_sum;
 
   always_comb begin
-    row_sum = tag_project[2] ? 45'sd8192 : tag_norm[2] ? 45'(sigma_square) <<< 8 : 45'sd0;
+    row_sum = tag_project[2] ? 35'sd8192 : tag_norm[2] ? 35'(sigma_square) <<< 8 : 35'sd0;
     for (int i = 0; i < ROWS; i++) begin
-      row_sum = row_sum + 45'(product[i]);
+      row_sum = row_sum + product[i];
     end
   end
 
   always_ff @(posedge clk) begin
     // slot 2 square from the last unit alone
     if (tag_norm[2] && tag_extra[2]) begin
-      norm[tag_slot[2]] <= norm[tag_slot[2]] + 43'(product[ROWS-1]);
+      norm[tag_slot[2]] <= norm[tag_slot[2]] + 34'(product[ROWS-1]);
     end else if (tag_norm[2]) begin
-      norm[tag_slot[2]] <= row_sum[42:0];
+      norm[tag_slot[2]] <= row_sum[33:0];
     end
     if (tag_project[2]) begin
       if (tag_part[2]) begin
-        proj_im[tag_slot[2]] <= row_sum[44:14];
+        proj_im[tag_slot[2]] <= row_sum[31:14];
       end else begin
-        proj_re[tag_slot[2]] <= row_sum[44:14];
+        proj_re[tag_slot[2]] <= row_sum[31:14];
       end
     end
   end
@@ -476,28 +448,28 @@ module qr (
   // entry[k][m] is found again from the pivot order once every pivot is known.
   logic [15:0]        stored_re [6];
   logic [15:0]        stored_im [6];
-  logic signed [19:0] stored_projection;
+  logic signed [17:0] stored_projection;
   logic [2:0]         store_index;
 
-  assign stored_projection = sat20(store_part ? proj_im[store_slot] : proj_re[store_slot]);
+  assign stored_projection = store_part ? proj_im[store_slot] : proj_re[store_slot];
   assign store_index = layer == 2'd0 ? 3'(store_position) : layer == 2'd1 ? 3'd3 + 3'(store_position) : 3'd5;
 
   always_ff @(posedge clk) begin
     if (store_valid) begin
       if (store_part) begin
-        stored_im[store_index] <= sat16(18'((21'(stored_projection) + 21'sd4) >>> 3));
+        stored_im[store_index] <= 16'((19'(stored_projection) + 19'sd4) >>> 3);
       end else begin
-        stored_re[store_index] <= sat16(18'((21'(stored_projection) + 21'sd4) >>> 3));
+        stored_re[store_index] <= 16'((19'(stored_projection) + 19'sd4) >>> 3);
       end
     end
   end
 
   // OUTPUT WORDS
-  logic [127:0] q_words [3];
+  logic [127:0] q_words_n [3];
 
   always_ff @(posedge clk) begin
     if (word_capture) begin
-      q_words[word_layer] <= {q_word[3], q_word[2], q_word[1], q_word[0]};
+      q_words_n[word_layer] <= ~{q_word[3], q_word[2], q_word[1], q_word[0]};
     end
   end
 
@@ -525,12 +497,13 @@ module qr (
   assign entry13 = entry(3'd3, perm[3], perm[2], perm[3], stored_re, stored_im);
   assign entry23 = {stored_im[5], stored_re[5]};
 
-  assign out_words[127:0] = q_words[0];
-  assign out_words[255:128] = q_words[1];
-  assign out_words[383:256] = q_words[2];
+  assign out_words[127:0] = ~q_words_n[0];
+  assign out_words[255:128] = ~q_words_n[1];
+  assign out_words[383:256] = ~q_words_n[2];
   assign out_words[511:384] = {q_word[3], q_word[2], q_word[1], q_word[0]};
-  assign out_words[639:512] = {entry02, entry01, 1'b0, diag[3], 1'b0, diag[2], 1'b0, diag[1], 1'b0, diag[0]};
+  assign out_words[639:512] = {entry02, entry01, 2'b0, ~diag_n[3], 2'b0, ~diag_n[2], 2'b0, ~diag_n[1], 2'b0, ~diag_n[0]};
   assign out_words[767:640] = {entry23, entry13, entry12, entry03};
-  assign out_words[895:768] = {24'd0, perm[3], perm[2], perm[1], perm[0], inverse[3], inverse[2], inverse[1], inverse[0]};
+  assign out_words[895:768] = {24'd0, perm[3], perm[2], perm[1], perm[0],
+                               inverse[3], inverse[2], inverse[1], inverse[0]};
 
 endmodule
