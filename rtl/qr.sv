@@ -13,10 +13,10 @@ module qr (
   // Each layer starts with a pivot compare (COMPARE_k), followed by twelve digit cycles.
   // Its first projection issues in the cycle after the last digit (PIVOT_k), when the
   // scaled pivot column is still on its way into the q registers.
-  localparam int COMPARE_0 = 8;
-  localparam int COMPARE_1 = 40;
-  localparam int COMPARE_2 = 69;
-  localparam int COMPARE_3 = 98;
+  localparam int COMPARE_0 = 9;
+  localparam int COMPARE_1 = 42;
+  localparam int COMPARE_2 = 72;
+  localparam int COMPARE_3 = 101;
   localparam int DIGITS = 12;
   localparam int PIVOT_0 = COMPARE_0 + DIGITS + 1;
   localparam int PIVOT_1 = COMPARE_1 + DIGITS + 1;
@@ -105,6 +105,7 @@ module qr (
   logic       issue_update;
   logic       issue_part;
   logic       issue_fresh;
+  logic       issue_first;
   logic       issue_direct;
   logic       issue_extra;
   logic [1:0] issue_position;
@@ -198,6 +199,7 @@ module qr (
       endcase
     end
     issue_fresh = issue_project && offset == 5'd0;
+    issue_first = issue_norm && !issue_extra && (issue_direct ? cycle == 7'd1 : issue_position == 2'd0);
   end
 
   // PIVOT ORDER
@@ -211,54 +213,25 @@ module qr (
   assign issue_slot = issue_direct ? 2'(cycle - 7'd1) : position_slot[issue_position];
 
   // NORMS AND COMPARE
-  logic [33:0] norm [4];                // below 2^34
-  logic [3:0]  clamp;
-  logic        beats [4][4];            // column i wins over column j
-  logic [3:0]  winner;
-  logic [3:0]  remaining_next;
-  logic [1:0]  winner_slot;
+  // The norms of a layer arrive in ascending original order, so the running largest one
+  // is replaced only by a strictly larger one: equal norms go to the lower original column.
+  // A norm is compared in the cycle after its row sum, since both in one cycle would be
+  // too long a path. The slot 2 square of the last column is added to the largest norm
+  // itself, which by then is that column's.
+  logic [33:0] latest;                  // below 2^34
+  logic        fold_valid;
+  logic        fold_first;
+  logic [1:0]  fold_slot;
   logic [33:0] winner_norm;
+  logic [1:0]  winner_slot;
   logic        winner_clamp;
+  logic [3:0]  remaining_next;
   logic [1:0]  position_next [4];
   int          placed;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      clamp[j] = norm[j] <= 34'd262144;
-    end
-
-    // equal norms go to the lower original column
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        beats[i][j] = 1'b0;
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        beats[j][i] = norm[j] > norm[i];
-        beats[i][j] = !beats[j][i];
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      winner[j] = remaining[j];
-      for (int i = 0; i < 4; i++) begin
-        if (i != j && remaining[i] && !beats[j][i]) begin
-          winner[j] = 1'b0;
-        end
-      end
-    end
-
-    winner_slot = '0;
-    winner_norm = '0;
-    winner_clamp = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      if (winner[j]) begin
-        winner_slot = 2'(j);
-        winner_norm = norm[j];
-        winner_clamp = clamp[j];
-      end
-    end
-    remaining_next = remaining & ~winner;
+    winner_clamp = winner_norm <= 34'd262144;
+    remaining_next = remaining & ~(4'd1 << winner_slot);
 
     position_next = '{default: 2'd0};
     placed = 0;
@@ -380,6 +353,7 @@ module qr (
   logic [2:0] tag_update;
   logic [2:0] tag_part;
   logic [2:0] tag_extra;
+  logic [2:0] tag_first;
   logic [1:0] tag_slot [3];
   logic [1:0] tag_position [3];
   logic       store_valid;
@@ -401,6 +375,7 @@ module qr (
     end
     tag_part <= {tag_part[1:0], issue_part};
     tag_extra <= {tag_extra[1:0], issue_extra};
+    tag_first <= {tag_first[1:0], issue_first};
     tag_slot[0] <= issue_slot;
     tag_slot[1] <= tag_slot[0];
     tag_slot[2] <= tag_slot[1];
@@ -428,12 +403,27 @@ module qr (
   end
 
   always_ff @(posedge clk) begin
-    // slot 2 square from the last unit alone
-    if (tag_norm[2] && tag_extra[2]) begin
-      norm[tag_slot[2]] <= norm[tag_slot[2]] + 34'(product[ROWS-1]);
-    end else if (tag_norm[2]) begin
-      norm[tag_slot[2]] <= row_sum[33:0];
+    if (rst) begin
+      fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= tag_norm[2] && !tag_extra[2];
     end
+    latest <= row_sum[33:0];
+    fold_first <= tag_first[2];
+    fold_slot <= tag_slot[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fold_valid && (fold_first || latest > winner_norm)) begin
+      winner_norm <= latest;
+      winner_slot <= fold_slot;
+    end else if (tag_norm[2] && tag_extra[2]) begin
+      // slot 2 square from the last unit alone
+      winner_norm <= winner_norm + 34'(product[ROWS-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (tag_project[2]) begin
       if (tag_part[2]) begin
         proj_im[tag_slot[2]] <= row_sum[31:14];
