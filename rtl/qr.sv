@@ -100,106 +100,139 @@ module qr (
   // A result is ready for the issue four cycles after its own. Three, two and one columns
   // remain after the pivots of layers 1, 2 and 3. In layer 3 the extra issues run on the
   // last unit alone: the slot 2 entry is updated, then its square is added to the norm.
+  // The program is decoded a cycle ahead and registered, which keeps the decode off the
+  // operand paths of the rows.
+  logic [6:0] ahead;
+  logic       ahead_busy;
+  logic       next_norm;
+  logic       next_project;
+  logic       next_update;
+  logic       next_part;
+  logic       next_fresh;
+  logic       next_first;
+  logic       next_direct;
+  logic       next_extra;
+  logic [1:0] next_position;
+  logic [4:0] offset;
   logic       issue_norm;
   logic       issue_project;
   logic       issue_update;
   logic       issue_part;
   logic       issue_fresh;
   logic       issue_first;
-  logic       issue_direct;
   logic       issue_extra;
   logic [1:0] issue_position;
-  logic [4:0] offset;
+
+  assign ahead = in_start ? 7'd1 : cycle + 7'd1;
+  assign ahead_busy = in_start || busy;
 
   always_comb begin
-    issue_norm = 1'b0;
-    issue_project = 1'b0;
-    issue_update = 1'b0;
-    issue_part = 1'b0;
-    issue_fresh = 1'b0;
-    issue_direct = 1'b0;
-    issue_extra = 1'b0;
-    issue_position = 2'd0;
+    next_norm = 1'b0;
+    next_project = 1'b0;
+    next_update = 1'b0;
+    next_part = 1'b0;
+    next_fresh = 1'b0;
+    next_direct = 1'b0;
+    next_extra = 1'b0;
+    next_position = 2'd0;
     offset = '0;
-    if (busy && between(cycle, 1, 4)) begin
-      issue_norm = 1'b1;
-      issue_direct = 1'b1;
-    end else if (busy && between(cycle, PIVOT_0, COMPARE_1 - 1)) begin
-      offset = 5'(cycle - 7'(PIVOT_0));
+    if (ahead_busy && between(ahead, 1, 4)) begin
+      next_norm = 1'b1;
+      next_direct = 1'b1;
+    end else if (ahead_busy && between(ahead, PIVOT_0, COMPARE_1 - 1)) begin
+      offset = 5'(ahead - 7'(PIVOT_0));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
-          issue_project = 1'b1;
-          issue_part = offset[0];
-          issue_position = 2'(offset[4:1]);
+          next_project = 1'b1;
+          next_part = offset[0];
+          next_position = 2'(offset[4:1]);
         end
         5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11: begin
-          issue_update = 1'b1;
-          issue_part = offset[0];
-          issue_position = 2'(offset[4:1] - 4'd3);
+          next_update = 1'b1;
+          next_part = offset[0];
+          next_position = 2'(offset[4:1] - 4'd3);
         end
         5'd12: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd0;
+          next_norm = 1'b1;
+          next_position = 2'd0;
         end
         5'd13: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd1;
+          next_norm = 1'b1;
+          next_position = 2'd1;
         end
         5'd15: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd2;
+          next_norm = 1'b1;
+          next_position = 2'd2;
         end
         default: ;
       endcase
-    end else if (busy && between(cycle, PIVOT_1, COMPARE_2 - 1)) begin
-      offset = 5'(cycle - 7'(PIVOT_1));
+    end else if (ahead_busy && between(ahead, PIVOT_1, COMPARE_2 - 1)) begin
+      offset = 5'(ahead - 7'(PIVOT_1));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3: begin
-          issue_project = 1'b1;
-          issue_part = offset[0];
-          issue_position = 2'(offset[4:1]);
+          next_project = 1'b1;
+          next_part = offset[0];
+          next_position = 2'(offset[4:1]);
         end
         5'd5, 5'd6, 5'd7, 5'd8: begin
-          issue_update = 1'b1;
-          issue_part = !offset[0];
-          issue_position = offset < 5'd7 ? 2'd0 : 2'd1;
+          next_update = 1'b1;
+          next_part = !offset[0];
+          next_position = offset < 5'd7 ? 2'd0 : 2'd1;
         end
         5'd10: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd0;
+          next_norm = 1'b1;
+          next_position = 2'd0;
         end
         5'd12: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd1;
+          next_norm = 1'b1;
+          next_position = 2'd1;
         end
         default: ;
       endcase
-    end else if (busy && between(cycle, PIVOT_2, COMPARE_3 - 1)) begin
-      offset = 5'(cycle - 7'(PIVOT_2));
+    end else if (ahead_busy && between(ahead, PIVOT_2, COMPARE_3 - 1)) begin
+      offset = 5'(ahead - 7'(PIVOT_2));
       case (offset)
         5'd0, 5'd1: begin
-          issue_project = 1'b1;
-          issue_part = offset[0];
+          next_project = 1'b1;
+          next_part = offset[0];
         end
         5'd5, 5'd6: begin
-          issue_update = 1'b1;
-          issue_part = !offset[0];
+          next_update = 1'b1;
+          next_part = !offset[0];
         end
         5'd7, 5'd8: begin
-          issue_update = 1'b1;
-          issue_part = !offset[0];
-          issue_extra = 1'b1;
+          next_update = 1'b1;
+          next_part = !offset[0];
+          next_extra = 1'b1;
         end
-        5'd10: issue_norm = 1'b1;
+        5'd10: next_norm = 1'b1;
         5'd12: begin
-          issue_norm = 1'b1;
-          issue_extra = 1'b1;
+          next_norm = 1'b1;
+          next_extra = 1'b1;
         end
         default: ;
       endcase
     end
-    issue_fresh = issue_project && offset == 5'd0;
-    issue_first = issue_norm && !issue_extra && (issue_direct ? cycle == 7'd1 : issue_position == 2'd0);
+    next_fresh = next_project && offset == 5'd0;
+    next_first = next_norm && !next_extra && (next_direct ? ahead == 7'd1 : next_position == 2'd0);
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_norm <= 1'b0;
+      issue_project <= 1'b0;
+      issue_update <= 1'b0;
+    end else begin
+      issue_norm <= next_norm;
+      issue_project <= next_project;
+      issue_update <= next_update;
+    end
+    issue_part <= next_part;
+    issue_fresh <= next_fresh;
+    issue_first <= next_first;
+    issue_extra <= next_extra;
+    issue_position <= next_position;
   end
 
   // PIVOT ORDER
@@ -209,8 +242,6 @@ module qr (
   logic [1:0]  layer;
   logic [1:0]  perm [4];
   logic [1:0]  issue_slot;
-
-  assign issue_slot = issue_direct ? 2'(cycle - 7'd1) : position_slot[issue_position];
 
   // NORMS AND COMPARE
   // The norms of a layer arrive in ascending original order, so the running largest one
@@ -240,6 +271,20 @@ module qr (
         position_next[placed] = 2'(j);
         placed++;
       end
+    end
+  end
+
+  // From the compare to the last digit no issue runs, and the slot selects the pivot
+  // column for the rows' Horner steps.
+  always_ff @(posedge clk) begin
+    if (next_direct) begin
+      issue_slot <= 2'(ahead - 7'd1);
+    end else if (next_norm || next_project || next_update) begin
+      issue_slot <= position_slot[next_position];
+    end else if (compare_now) begin
+      issue_slot <= winner_slot;
+    end else begin
+      issue_slot <= pivot_slot;
     end
   end
 
@@ -323,7 +368,6 @@ module qr (
       .load_re        (load_re[i]),
       .load_im        (load_im[i]),
       .horner_load    (horner_load),
-      .pivot          (pivot_slot),
       .pivot_force    (i >= 4 && int'(layer) == i - 4),
       .pivot_value    (sigma_scaled),
       .horner_round   (horner_round),

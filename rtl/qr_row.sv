@@ -9,7 +9,6 @@ module qr_row #(
   input  logic [71:0]        load_im,
 
   input  logic               horner_load,
-  input  logic [1:0]         pivot,
   input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
   input  logic signed [17:0] pivot_value,
   input  logic               horner_round,
@@ -84,8 +83,6 @@ module qr_row #(
   // 2^18 enters as the low bit of the shifted accumulator at the third digit, since nine
   // more shifts by two bits follow it. The product stays within 2^33 in magnitude
   // because v*v*n <= 2^66 and every entry squared is at most n.
-  // No column is written from the compare to the last digit, so the pivot entry is taken
-  // in every cycle and holds its value for the digits.
   logic signed [17:0] pivot_re;
   logic signed [17:0] pivot_im;
   logic signed [32:0] acc_re;           // the top two bits of a sum are read only as q
@@ -99,11 +96,6 @@ module qr_row #(
   logic signed [32:0] acc_extra;
   logic signed [34:0] acc_extra_next;
   logic signed [15:0] q_extra;
-
-  always_ff @(posedge clk) begin
-    pivot_re <= pivot_force ? pivot_value : column_re[pivot];
-    pivot_im <= pivot_force ? 18'sd0 : column_im[pivot];
-  end
 
   // A q entry is at most 2^14 + 1/2 in magnitude, so the 16-bit saturation never acts.
   always_comb begin
@@ -206,6 +198,14 @@ module qr_row #(
       base_valid = 1'b1;
       base = selected_im;
     end
+  end
+
+  // No column is written from the compare to the last digit, and the issue slot then
+  // names the pivot, so the pivot entry is taken in every cycle and holds its value for
+  // the digits.
+  always_ff @(posedge clk) begin
+    pivot_re <= pivot_force ? pivot_value : selected_re;
+    pivot_im <= pivot_force ? 18'sd0 : selected_im;
   end
 
   // The operands load in every cycle, since only a tagged result is read.
