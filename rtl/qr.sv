@@ -276,21 +276,24 @@ module qr (
 
   // From the compare to the last digit no issue runs, and the slot selects the pivot
   // column for the rows' Horner steps.
-  always_ff @(posedge clk) begin
+  logic [1:0]  slot_ahead;
+
+  always_comb begin
     if (next_direct) begin
-      issue_slot <= 2'(ahead - 7'd1);
+      slot_ahead = 2'(ahead - 7'd1);
     end else if (next_norm || next_project || next_update) begin
-      issue_slot <= position_slot[next_position];
+      slot_ahead = position_slot[next_position];
     end else if (compare_now) begin
-      issue_slot <= winner_slot;
+      slot_ahead = winner_slot;
     end else begin
-      issue_slot <= pivot_slot;
+      slot_ahead = pivot_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (in_start) begin
       remaining <= 4'b1111;
+      perm <= '{default: 2'd0};
     end else if (compare_now) begin
       remaining <= remaining_next;
       pivot_slot <= winner_slot;
@@ -332,6 +335,37 @@ module qr (
     end
   end
 
+  // NOISE ENTRIES
+  // A noise unit holds only the columns left after its own pivot: three for the first
+  // pivot and two for the second, indexed by their order among those columns. Before a
+  // unit's pivot is known every entry it holds is zero, so any index reads and writes
+  // zero. The first norms and a cleared order keep the index known in simulation.
+  function automatic logic [1:0] first_index(input logic [1:0] slot);
+    return slot >= perm[0] && slot != 2'd0 ? slot - 2'd1 : slot;
+  endfunction
+
+  function automatic logic second_index(input logic [1:0] slot);
+    return 1'(slot - 2'(perm[0] < slot) - 2'(perm[1] < slot));
+  endfunction
+
+  logic [1:0] row_issue [ROWS];
+  logic [1:0] row_write [ROWS];
+
+  always_ff @(posedge clk) begin
+    issue_slot <= slot_ahead;
+    row_issue[ROWS-2] <= next_direct ? 2'd0 : first_index(slot_ahead);
+    row_issue[ROWS-1] <= {1'b0, !next_direct && second_index(slot_ahead)};
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      row_issue[i] = issue_slot;
+      row_write[i] = write_slot;
+    end
+    row_write[ROWS-2] = first_index(write_slot);
+    row_write[ROWS-1] = {1'b0, second_index(write_slot)};
+  end
+
   // ROWS
   logic [71:0]        load_re [ROWS];
   logic [71:0]        load_im [ROWS];
@@ -339,8 +373,8 @@ module qr (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        q_word [ROWS];   // the noise slots hold no part of Q1
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] proj_re [4];
-  logic signed [17:0] proj_im [4];
+  logic signed [17:0] proj_re [3];     // by position among the remaining columns
+  logic signed [17:0] proj_im [3];
   logic               write_valid;
   logic               write_part;
   logic               write_extra;
@@ -360,13 +394,17 @@ module qr (
   end
 
   for (genvar i = 0; i < ROWS; i++) begin : g_row
+    localparam int COLUMNS = i < 4 ? 4 : 7 - i;
+    localparam int INDEX = $clog2(COLUMNS);
+
     qr_row #(
-      .EXTRA (i == ROWS - 1)
+      .EXTRA   (i == ROWS - 1),
+      .COLUMNS (COLUMNS)
     ) u_row (
       .clk            (clk),
       .load           (in_start),
-      .load_re        (load_re[i]),
-      .load_im        (load_im[i]),
+      .load_re        (load_re[i][18*COLUMNS-1:0]),
+      .load_im        (load_im[i][18*COLUMNS-1:0]),
       .horner_load    (horner_load),
       .pivot_force    (i >= 4 && int'(layer) == i - 4),
       .pivot_value    (sigma_scaled),
@@ -377,13 +415,13 @@ module qr (
       .issue_update   (issue_update),
       .issue_part     (issue_part),
       .issue_fresh    (issue_fresh),
-      .issue_slot     (issue_slot),
+      .issue_slot     (row_issue[i][INDEX-1:0]),
       .issue_extra    (issue_extra),
-      .proj_re        (proj_re[issue_slot]),
-      .proj_im        (proj_im[issue_slot]),
+      .proj_re        (proj_re[issue_position]),
+      .proj_im        (proj_im[issue_position]),
       .write_valid    (write_valid),
       .write_part     (write_part),
-      .write_slot     (write_slot),
+      .write_slot     (row_write[i][INDEX-1:0]),
       .write_extra    (write_extra),
       .product        (product[i]),
       .q_word         (q_word[i])
@@ -402,7 +440,6 @@ module qr (
   logic [1:0] tag_position [3];
   logic       store_valid;
   logic       store_part;
-  logic [1:0] store_slot;
   logic [1:0] store_position;
 
   always_ff @(posedge clk) begin
@@ -427,7 +464,6 @@ module qr (
     tag_position[1] <= tag_position[0];
     tag_position[2] <= tag_position[1];
     store_part <= tag_part[2];
-    store_slot <= tag_slot[2];
     store_position <= tag_position[2];
   end
 
@@ -470,9 +506,9 @@ module qr (
   always_ff @(posedge clk) begin
     if (tag_project[2]) begin
       if (tag_part[2]) begin
-        proj_im[tag_slot[2]] <= row_sum[31:14];
+        proj_im[tag_position[2]] <= row_sum[31:14];
       end else begin
-        proj_re[tag_slot[2]] <= row_sum[31:14];
+        proj_re[tag_position[2]] <= row_sum[31:14];
       end
     end
   end
@@ -485,7 +521,7 @@ module qr (
   logic signed [17:0] stored_projection;
   logic [2:0]         store_index;
 
-  assign stored_projection = store_part ? proj_im[store_slot] : proj_re[store_slot];
+  assign stored_projection = store_part ? proj_im[store_position] : proj_re[store_position];
   assign store_index = layer == 2'd0 ? 3'(store_position) : layer == 2'd1 ? 3'd3 + 3'(store_position) : 3'd5;
 
   always_ff @(posedge clk) begin

@@ -1,12 +1,14 @@
 // One row of the extended channel: working columns, scaled pivot entry and product unit.
 module qr_row #(
-  parameter bit EXTRA = 1'b0           // also holds the slot 2 entry
+  parameter bit EXTRA = 1'b0,          // also holds the slot 2 entry
+  parameter int COLUMNS = 4,           // working entries held
+  parameter int INDEX = $clog2(COLUMNS)
 ) (
   input  logic               clk,
 
   input  logic               load,
-  input  logic [71:0]        load_re,        // column j at [18j+17:18j]
-  input  logic [71:0]        load_im,
+  input  logic [18*COLUMNS-1:0] load_re,     // entry j at [18j+17:18j]
+  input  logic [18*COLUMNS-1:0] load_im,
 
   input  logic               horner_load,
   input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
@@ -19,14 +21,14 @@ module qr_row #(
   input  logic               issue_update,
   input  logic               issue_part,     // 0 real, 1 imaginary
   input  logic               issue_fresh,    // q is taken from the last pivot step
-  input  logic [1:0]         issue_slot,
+  input  logic [INDEX-1:0]   issue_slot,     // entry index
   input  logic               issue_extra,    // act on the slot 2 entry
   input  logic signed [17:0] proj_re,
   input  logic signed [17:0] proj_im,
 
   input  logic               write_valid,
   input  logic               write_part,
-  input  logic [1:0]         write_slot,
+  input  logic [INDEX-1:0]   write_slot,     // entry index
   input  logic               write_extra,
 
   output logic signed [34:0] product,
@@ -37,18 +39,18 @@ module qr_row #(
   // An extended column's norm is at most 113,500 LSB, and a rounded projection lengthens
   // it by a few LSB at most, so every working entry and projection lies within 18 bits
   // and the 20-bit saturation of the reference never acts.
-  logic signed [17:0] column_re [4];
-  logic signed [17:0] column_im [4];
+  logic signed [17:0] column_re [COLUMNS];
+  logic signed [17:0] column_im [COLUMNS];
   logic signed [17:0] written;
 
   assign written = product[31:14];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < COLUMNS; j++) begin
       if (load) begin
         column_re[j] <= load_re[18*j +: 18];
         column_im[j] <= load_im[18*j +: 18];
-      end else if (write_valid && !write_extra && write_slot == 2'(j)) begin
+      end else if (write_valid && !write_extra && write_slot == INDEX'(j)) begin
         if (write_part) begin
           column_im[j] <= written;
         end else begin
