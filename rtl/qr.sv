@@ -350,11 +350,32 @@ module qr (
 
   logic [1:0] row_issue [ROWS];
   logic [1:0] row_write [ROWS];
+  logic [1:0] first_by_position [3];
+  logic       second_by_position [3];
+
+  // The indices are formed ahead of the program's select, which is the late input.
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      first_by_position[p] = first_index(position_slot[p]);
+      second_by_position[p] = second_index(position_slot[p]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     issue_slot <= slot_ahead;
-    row_issue[ROWS-2] <= next_direct ? 2'd0 : first_index(slot_ahead);
-    row_issue[ROWS-1] <= {1'b0, !next_direct && second_index(slot_ahead)};
+    if (next_direct) begin
+      row_issue[ROWS-2] <= 2'd0;
+      row_issue[ROWS-1] <= 2'd0;
+    end else if (next_norm || next_project || next_update) begin
+      row_issue[ROWS-2] <= first_by_position[next_position];
+      row_issue[ROWS-1] <= {1'b0, second_by_position[next_position]};
+    end else if (compare_now) begin
+      row_issue[ROWS-2] <= first_index(winner_slot);
+      row_issue[ROWS-1] <= {1'b0, second_index(winner_slot)};
+    end else begin
+      row_issue[ROWS-2] <= first_index(pivot_slot);
+      row_issue[ROWS-1] <= {1'b0, second_index(pivot_slot)};
+    end
   end
 
   always_comb begin
