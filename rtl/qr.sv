@@ -427,7 +427,7 @@ module qr (
       .load_re        (load_re[i][18*COLUMNS-1:0]),
       .load_im        (load_im[i][18*COLUMNS-1:0]),
       .horner_load    (horner_load),
-      .pivot_force    (i >= 4 && int'(layer) == i - 4),
+      .pivot_force    (i >= 4 && int'(layer) == i - 4 && !(issue_norm || issue_project || issue_update)),
       .pivot_value    (sigma_scaled),
       .horner_round   (horner_round),
       .horner_digit   (digit),

@@ -11,7 +11,7 @@ module qr_row #(
   input  logic [18*COLUMNS-1:0] load_im,
 
   input  logic               horner_load,
-  input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
+  input  logic               pivot_force,    // noise slot of the pivot: take pivot_value while idle
   input  logic signed [17:0] pivot_value,
   input  logic               horner_round,
   input  logic [1:0]         horner_digit,
@@ -85,8 +85,8 @@ module qr_row #(
   // 2^18 enters as the low bit of the shifted accumulator at the third digit, since nine
   // more shifts by two bits follow it. The product stays within 2^33 in magnitude
   // because v*v*n <= 2^66 and every entry squared is at most n.
-  logic signed [17:0] pivot_re;
-  logic signed [17:0] pivot_im;
+  logic signed [17:0] x1_q;             // first operand, the pivot entry during the digits
+  logic signed [17:0] x2_q;
   logic signed [32:0] acc_re;           // the top two bits of a sum are read only as q
   logic signed [32:0] acc_im;
   logic signed [34:0] acc_re_next;
@@ -101,10 +101,10 @@ module qr_row #(
 
   // A q entry is at most 2^14 + 1/2 in magnitude, so the 16-bit saturation never acts.
   always_comb begin
-    acc_re_next = {acc_re, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_re) <<< 1 : 35'sd0)
-                + (horner_digit[0] ? 35'(pivot_re) : 35'sd0);
-    acc_im_next = {acc_im, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_im) <<< 1 : 35'sd0)
-                + (horner_digit[0] ? 35'(pivot_im) : 35'sd0);
+    acc_re_next = {acc_re, 1'b0, horner_round} + (horner_digit[1] ? 35'(x1_q) <<< 1 : 35'sd0)
+                + (horner_digit[0] ? 35'(x1_q) : 35'sd0);
+    acc_im_next = {acc_im, 1'b0, horner_round} + (horner_digit[1] ? 35'(x2_q) <<< 1 : 35'sd0)
+                + (horner_digit[0] ? 35'(x2_q) : 35'sd0);
     q_re_next = acc_re_next[34:19];
     q_im_next = acc_im_next[34:19];
     acc_extra_next = {acc_extra, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_value) <<< 1 : 35'sd0)
@@ -153,9 +153,7 @@ module qr_row #(
   logic signed [17:0] base;
   logic signed [15:0] q_re_negated;
   logic signed [15:0] q_im_negated;
-  logic signed [17:0] x1_q;
   logic signed [17:0] y1_q;
-  logic signed [17:0] x2_q;
   logic signed [17:0] y2_q;
   logic               base_valid_q;
   logic signed [17:0] base_n;
@@ -171,9 +169,9 @@ module qr_row #(
   assign q_im_negated = -q_im_now;
 
   always_comb begin
-    x1 = selected_re;
+    x1 = pivot_force ? pivot_value : selected_re;
     y1 = selected_re;
-    x2 = selected_im;
+    x2 = pivot_force ? 18'sd0 : selected_im;
     y2 = selected_im;
     base_valid = 1'b0;
     base = selected_re;
@@ -202,15 +200,9 @@ module qr_row #(
     end
   end
 
-  // No column is written from the compare to the last digit, and the issue slot then
-  // names the pivot, so the pivot entry is taken in every cycle and holds its value for
-  // the digits.
-  always_ff @(posedge clk) begin
-    pivot_re <= pivot_force ? pivot_value : selected_re;
-    pivot_im <= pivot_force ? 18'sd0 : selected_im;
-  end
-
-  // The operands load in every cycle, since only a tagged result is read.
+  // The operands load in every cycle, since only a tagged result is read. No column is
+  // written from the compare to the last digit, and no issue runs while the issue slot
+  // names the pivot, so x1_q and x2_q then hold the pivot entry for the digits.
   always_ff @(posedge clk) begin
     x1_q <= x1;
     y1_q <= y1;
