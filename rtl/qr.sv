@@ -92,8 +92,8 @@ module qr (
     horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
                             || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
     q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
-    word_capture = busy && (at(cycle, PIVOT_0 + 1) || at(cycle, PIVOT_1 + 1) || at(cycle, PIVOT_2 + 1));
-    word_layer = at(cycle, PIVOT_2 + 1) ? 2'd2 : at(cycle, PIVOT_1 + 1) ? 2'd1 : 2'd0;
+    word_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2));
+    word_layer = at(cycle, PIVOT_2) ? 2'd2 : at(cycle, PIVOT_1) ? 2'd1 : 2'd0;
   end
 
   // ISSUE PROGRAM
@@ -393,6 +393,7 @@ module qr (
   logic signed [34:0] product [ROWS];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        q_word [ROWS];   // the noise slots hold no part of Q1
+  logic [31:0]        q_word_next [ROWS];
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] proj_re [3];     // by position among the remaining columns
   logic signed [17:0] proj_im [3];
@@ -445,7 +446,8 @@ module qr (
       .write_slot     (row_write[i][INDEX-1:0]),
       .write_extra    (write_extra),
       .product        (product[i]),
-      .q_word         (q_word[i])
+      .q_word         (q_word[i]),
+      .q_word_next    (q_word_next[i])
     );
   end
 
@@ -560,7 +562,7 @@ module qr (
 
   always_ff @(posedge clk) begin
     if (word_capture) begin
-      q_words_n[word_layer] <= ~{q_word[3], q_word[2], q_word[1], q_word[0]};
+      q_words_n[word_layer] <= ~{q_word_next[3], q_word_next[2], q_word_next[1], q_word_next[0]};
     end
   end
 

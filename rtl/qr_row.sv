@@ -32,7 +32,8 @@ module qr_row #(
   input  logic               write_extra,
 
   output logic signed [34:0] product,
-  output logic [31:0]        q_word          // {im, re}
+  output logic [31:0]        q_word,         // {im, re}
+  output logic [31:0]        q_word_next     // q_word as it is taken at q_capture
 );
 
   // COLUMNS
@@ -91,8 +92,8 @@ module qr_row #(
   logic signed [32:0] acc_im;
   logic signed [34:0] acc_re_next;
   logic signed [34:0] acc_im_next;
-  logic signed [15:0] q_re;
-  logic signed [15:0] q_im;
+  logic signed [15:0] q_re_n;
+  logic signed [15:0] q_im_n;
   logic signed [15:0] q_re_next;
   logic signed [15:0] q_im_next;
   logic signed [32:0] acc_extra;
@@ -120,8 +121,8 @@ module qr_row #(
       acc_im <= acc_im_next[32:0];
     end
     if (q_capture) begin
-      q_re <= q_re_next;
-      q_im <= q_im_next;
+      q_re_n <= ~q_re_next;
+      q_im_n <= ~q_im_next;
     end
     if (EXTRA) begin
       if (horner_load) begin
@@ -135,7 +136,8 @@ module qr_row #(
     end
   end
 
-  assign q_word = {q_im, q_re};
+  assign q_word = ~{q_im_n, q_re_n};
+  assign q_word_next = {q_im_next, q_re_next};
 
   // OPERANDS
   logic               use_extra;
@@ -161,8 +163,8 @@ module qr_row #(
   assign use_extra = EXTRA && issue_extra;
   assign selected_re = use_extra ? extra_re : column_re[issue_slot];
   assign selected_im = use_extra ? extra_im : column_im[issue_slot];
-  assign q_re_now = use_extra ? q_extra : q_re;
-  assign q_im_now = use_extra ? 16'sd0 : q_im;
+  assign q_re_now = use_extra ? q_extra : ~q_re_n;
+  assign q_im_now = use_extra ? 16'sd0 : ~q_im_n;
   assign q_re_use = issue_fresh ? q_re_next : q_re_now;
   assign q_im_use = issue_fresh ? q_im_next : q_im_now;
   assign q_re_negated = -q_re_now;
