@@ -51,13 +51,18 @@ module qr_feed (
 
   assign buffer_address = matrix[7:0];
 
+  // The matrix is held in complement, which spares an inverter behind each flop.
+  logic [383:0] matrix_n;
+
   for (genvar part = 0; part < 3; part++) begin : g_part
     always_ff @(posedge clk) begin
       if (arriving[part]) begin
-        qr_matrix[128*part +: 128] <= buffer_data[128*part +: 128];
+        matrix_n[128*part +: 128] <= ~buffer_data[128*part +: 128];
       end
     end
   end
+
+  assign qr_matrix = ~matrix_n;
 
   // QR HANDSHAKE
   // A start waits while the fill bank still holds the last chunk.
