@@ -69,6 +69,46 @@ module nearest_points #(
   endfunction
 
   localparam int WINDOW = window_size(COUNT);
+
+  // Entry e precedes entry f by its ranks alone, with no compare.
+  function automatic bit dominates(int e, int f);
+    return window_rank(COUNT, e, 1'b0) <= window_rank(COUNT, f, 1'b0)
+           && window_rank(COUNT, e, 1'b1) <= window_rank(COUNT, f, 1'b1);
+  endfunction
+
+  // Bit WINDOW f + e is set if entry e precedes entry f by rank.
+  function automatic logic [WINDOW*WINDOW-1:0] dominance();
+    logic [WINDOW*WINDOW-1:0] table_bits;
+    for (int f = 0; f < WINDOW; f++) begin
+      for (int e = 0; e < WINDOW; e++) begin
+        table_bits[WINDOW*f+e] = dominates(e, f);
+      end
+    end
+    return table_bits;
+  endfunction
+
+  // Byte WINDOW f + e, e < f, numbers the pairs that need a compare. The top
+  // byte holds their count.
+  function automatic logic [8*WINDOW*WINDOW+7:0] pair_numbers();
+    logic [8*WINDOW*WINDOW+7:0] table_bytes;
+    int                         number;
+    table_bytes = '0;
+    number = 0;
+    for (int f = 0; f < WINDOW; f++) begin
+      for (int e = 0; e < f; e++) begin
+        if (!dominates(e, f) && !dominates(f, e)) begin
+          table_bytes[8*(WINDOW*f+e) +: 8] = 8'(number);
+          number++;
+        end
+      end
+    end
+    table_bytes[8*WINDOW*WINDOW +: 8] = 8'(number);
+    return table_bytes;
+  endfunction
+
+  localparam logic [WINDOW*WINDOW-1:0] BY_RANK = dominance();
+  localparam logic [8*WINDOW*WINDOW+7:0] PAIR = pair_numbers();
+  localparam int PAIRS = int'(PAIR[8*WINDOW*WINDOW +: 8]);
   localparam int RIGHT = window_entry(COUNT, 1, 2);
   localparam int BELOW = window_entry(COUNT, 2, 1);
 
@@ -131,11 +171,9 @@ module nearest_points #(
       for (int e = 0; e < WINDOW; e++) begin
         if (e == f) begin
           order[f][e] = 1'b0;
-        end else if (window_rank(COUNT, e, 1'b0) <= window_rank(COUNT, f, 1'b0)
-                     && window_rank(COUNT, e, 1'b1) <= window_rank(COUNT, f, 1'b1)) begin
+        end else if (BY_RANK[WINDOW*f+e]) begin
           order[f][e] = 1'b1;
-        end else if (window_rank(COUNT, f, 1'b0) <= window_rank(COUNT, e, 1'b0)
-                     && window_rank(COUNT, f, 1'b1) <= window_rank(COUNT, e, 1'b1)) begin
+        end else if (BY_RANK[WINDOW*e+f]) begin
           order[f][e] = 1'b0;
         end else begin
           order[f][e] = entry_valid[e] && (!entry_valid[f] || sort_key[e] < sort_key[f]);
@@ -149,14 +187,43 @@ module nearest_points #(
   assign out_second = order[BELOW][RIGHT] ? {first_index_im[5:3], first_index_re[2:0]}
                                           : {first_index_im[2:0], first_index_re[5:3]};
 
+  // Only the order of pairs that needed a compare is registered, once per
+  // pair. Keys of valid entries differ in their index fields, so order[e][f]
+  // is the complement of order[f][e]. Two invalid entries then order one way,
+  // which leaves both at a rank of at least 8.
+  logic [PAIRS-1:0]   second_decided;
   logic [WINDOW-1:0]  second_order[WINDOW];
   logic [3*COUNT-1:0] second_index_re;
   logic [3*COUNT-1:0] second_index_im;
 
   always_ff @(posedge clk) begin
-    second_order <= order;
+    for (int f = 0; f < WINDOW; f++) begin
+      for (int e = 0; e < f; e++) begin
+        if (!BY_RANK[WINDOW*f+e] && !BY_RANK[WINDOW*e+f]) begin
+          second_decided[PAIR[8*(WINDOW*f+e) +: 8]] <= order[f][e];
+        end
+      end
+    end
     second_index_re <= first_index_re;
     second_index_im <= first_index_im;
+  end
+
+  always_comb begin
+    for (int f = 0; f < WINDOW; f++) begin
+      for (int e = 0; e < WINDOW; e++) begin
+        if (e == f) begin
+          second_order[f][e] = 1'b0;
+        end else if (BY_RANK[WINDOW*f+e]) begin
+          second_order[f][e] = 1'b1;
+        end else if (BY_RANK[WINDOW*e+f]) begin
+          second_order[f][e] = 1'b0;
+        end else if (e < f) begin
+          second_order[f][e] = second_decided[PAIR[8*(WINDOW*f+e) +: 8]];
+        end else begin
+          second_order[f][e] = !second_decided[PAIR[8*(WINDOW*e+f) +: 8]];
+        end
+      end
+    end
   end
 
   // STAGE 3: RANK AND SELECT
