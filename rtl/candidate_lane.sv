@@ -278,7 +278,7 @@ module candidate_lane
   logic [1:0]         signs_im2;
   logic               outside2;    // a layer-2 or layer-3 residual saturates
   logic [21:0]        partial2;    // layer-3 squares and the layer-4 term
-  logic [21:0]        e2_2;        // layer-2 residuals, im in the high half
+  logic [21:0]        e2_2_n;      // layer-2 residuals, im in the high half
   logic [17:0]        upper2_n;
   logic [15:0]        r11_2_n;
   logic               mod2;
@@ -298,7 +298,7 @@ module candidate_lane
     signs_im2 <= {!z_im1[21], above_im};
     outside2 <= outside(e2_re1) || outside(e2_im1) || outside(e3_re1) || outside(e3_im1);
     partial2 <= 22'(squares(e3_re1[10:0], e3_im1[10:0], 22'(e4sq1)));
-    e2_2 <= {e2_im1[10:0], e2_re1[10:0]};
+    e2_2_n <= ~{e2_im1[10:0], e2_re1[10:0]};
     upper2_n <= ~upper1;
     r11_2_n <= ~r11_1;
     mod2 <= mod1;
@@ -327,7 +327,7 @@ module candidate_lane
   logic [20:0] partial3;
   logic [23:0] levels3;
 
-  assign partial = squares(e2_2[10:0], e2_2[21:11], partial2);
+  assign partial = squares(~e2_2_n[10:0], ~e2_2_n[21:11], partial2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
