@@ -172,9 +172,8 @@ module backsub
   assign early_result = {scale_finish(early_parts_im, in_mod), scale_finish(early_parts_re, in_mod)};
 
   // LATE SCALING UNIT (x3, then x2)
-  // The remainder is kept as Booth digits, t3 from the end of cycle 3 and t2
-  // from the end of cycle 7.
-  logic [6*VALUE_DIGITS-1:0] remainder;
+  // The remainder is t3 from the end of cycle 3 and t2 from the end of cycle 7.
+  logic [2*REMAINDER-1:0]    remainder;
   logic [23:0]               late_inv;   // inv3, then inv2
   logic                      late_mod;
   logic [2*SCALE_SUM-1:0]    late_parts_re;
@@ -192,23 +191,20 @@ module backsub
   end
 
   always_ff @(posedge clk) begin
-    late_parts_re <= scale_rows(remainder[0 +: 3*VALUE_DIGITS], late_inv);
-    late_parts_im <= scale_rows(remainder[3*VALUE_DIGITS +: 3*VALUE_DIGITS], late_inv);
+    late_parts_re <= scale_rows(value_digits(remainder[0 +: REMAINDER]), late_inv);
+    late_parts_im <= scale_rows(value_digits(remainder[REMAINDER +: REMAINDER]), late_inv);
   end
 
   assign late_result = {scale_finish(late_parts_im, late_mod), scale_finish(late_parts_re, late_mod)};
 
   // ESTIMATES
-  logic [25:0] x4;
   logic [25:0] x3;
   logic [25:0] late_x4;
+  logic [25:0] operand_x;     // x4, then x3
 
   always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      x4 <= early_result;
-    end
     if (stage_valid[3]) begin
-      late_x4 <= x4;
+      late_x4 <= operand_x;
     end
     if (stage_valid[4]) begin
       x3 <= late_result;
@@ -218,7 +214,6 @@ module backsub
   // COMPLEX MULTIPLIER OPERANDS
   logic [31:0]                  operand_r;
   logic [2*REMAINDER-1:0]       operand_base;  // y~3, y~2, then y~2 - rhu(r24 x4)
-  logic [6*ESTIMATE_DIGITS-1:0] operand_x;     // Booth digits of x4, then of x3
   logic signed [COMBINE-1:0]    combined_re;
   logic signed [COMBINE-1:0]    combined_im;
   logic [2*REMAINDER-1:0]       difference;
@@ -227,7 +222,7 @@ module backsub
     if (stage_valid[0]) begin
       operand_r <= in_r[224 +: 32];
       operand_base <= {REMAINDER'(signed'(in_ytilde[100 +: 20])), REMAINDER'(signed'(in_ytilde[80 +: 20]))};
-      operand_x <= {estimate_digits(early_result[25:13]), estimate_digits(early_result[12:0])};
+      operand_x <= early_result;
     end
     if (stage_valid[1]) begin
       operand_r <= in_r[192 +: 32];
@@ -239,7 +234,7 @@ module backsub
       operand_base <= difference;
     end
     if (stage_valid[4]) begin
-      operand_x <= {estimate_digits(late_result[25:13]), estimate_digits(late_result[12:0])};
+      operand_x <= late_result;
     end
   end
 
@@ -289,18 +284,19 @@ module backsub
     return {reduced[2*SCALE_SUM +: COMBINE], reduced[SCALE_SUM +: COMBINE], reduced[0 +: COMBINE]};
   endfunction
 
-  logic [3*COMBINE-1:0] rows_re;
-  logic [3*COMBINE-1:0] rows_im;
+  logic [3*COMBINE-1:0]         rows_re;
+  logic [3*COMBINE-1:0]         rows_im;
+  logic [3*ESTIMATE_DIGITS-1:0] x_re_digits;
+  logic [3*ESTIMATE_DIGITS-1:0] x_im_digits;
+
+  assign x_re_digits = estimate_digits(operand_x[12:0]);
+  assign x_im_digits = estimate_digits(operand_x[25:13]);
 
   // re: base * 256 + 127 - r_re x_re + r_im x_im
   // im: base * 256 + 127 - r_re x_im - r_im x_re
   always_ff @(posedge clk) begin
-    rows_re <= combine_rows(operand_base[0 +: REMAINDER], operand_r,
-                            {operand_x[3*ESTIMATE_DIGITS +: 3*ESTIMATE_DIGITS], operand_x[0 +: 3*ESTIMATE_DIGITS]},
-                            2'b01);
-    rows_im <= combine_rows(operand_base[REMAINDER +: REMAINDER], operand_r,
-                            {operand_x[0 +: 3*ESTIMATE_DIGITS], operand_x[3*ESTIMATE_DIGITS +: 3*ESTIMATE_DIGITS]},
-                            2'b11);
+    rows_re <= combine_rows(operand_base[0 +: REMAINDER], operand_r, {x_im_digits, x_re_digits}, 2'b01);
+    rows_im <= combine_rows(operand_base[REMAINDER +: REMAINDER], operand_r, {x_re_digits, x_im_digits}, 2'b11);
   end
 
   always_comb begin
@@ -311,7 +307,7 @@ module backsub
 
   always_ff @(posedge clk) begin
     if (stage_valid[2] || stage_valid[6]) begin
-      remainder <= {value_digits(difference[REMAINDER +: REMAINDER]), value_digits(difference[0 +: REMAINDER])};
+      remainder <= difference;
     end
   end
 
