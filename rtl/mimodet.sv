@@ -170,8 +170,13 @@ module mimodet
   logic         fifo_tlast;
   logic [95:0]  fifo_data;
 
+  // Word 4 is read so that its read register holds it through backsub's out_valid cycle, the only
+  // one in which expand takes it.
+  localparam int EXPAND_READ = ROTATE_LATENCY + BACKSUB_LATENCY + 1 - P;
+
   bank #(
-    .LATE_READ(ROTATE_LATENCY)
+    .LATE_READ(ROTATE_LATENCY),
+    .EXPAND_READ(EXPAND_READ > 1 ? EXPAND_READ : 1)
   ) u_bank (
     .clk(clk),
     .rst(rst),
@@ -236,7 +241,8 @@ module mimodet
     .out_data(rotate_marks)
   );
 
-  // The bank reads words 4 to 6 as rotate finishes, so they arrive with its result.
+  // The bank reads words 5 and 6 as rotate finishes, so they arrive with its result. backsub uses no
+  // part of word 4.
   assign rotate_r = bank_data[767:512];
   assign rotate_inv = bank_data[863:768];
   assign rotate_perm = bank_data[871:864];
@@ -245,7 +251,7 @@ module mimodet
   // BACK-SUBSTITUTION
   logic         backsub_valid;
   logic [77:0]  estimate;
-  logic [437:0] backsub_side;
+  logic [309:0] backsub_side;
   logic [159:0] expand_ytilde;
   logic [255:0] expand_r;
   logic [21:0]  result_marks;
@@ -263,7 +269,7 @@ module mimodet
   );
 
   side_queue #(
-    .WIDTH(438),
+    .WIDTH(310),
     .LATENCY(BACKSUB_LATENCY),
     .HOLD(P),
     .SPACING(P)
@@ -271,13 +277,13 @@ module mimodet
     .clk(clk),
     .rst(rst),
     .in_valid(rotate_valid),
-    .in_data({rotate_marks, rotate_perm, rotate_r, ytilde}),
+    .in_data({rotate_marks, rotate_perm, rotate_r[255:128], ytilde}),
     .out_data(backsub_side)
   );
 
   assign expand_ytilde = backsub_side[159:0];
-  assign expand_r = backsub_side[415:160];
-  assign result_marks = backsub_side[437:416];
+  assign expand_r = {backsub_side[287:160], bank_data[639:512]};
+  assign result_marks = backsub_side[309:288];
 
   // EXPANSION
   logic         lanes_start;
