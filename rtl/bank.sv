@@ -57,30 +57,22 @@ module bank #(
   assign expand_enable = (EXPAND_READ - 1) % 2 == 1 ? ~line_enable[EXPAND_READ-1] : line_enable[EXPAND_READ-1];
   assign expand_address = (EXPAND_READ - 1) % 2 == 1 ? ~line_address[EXPAND_READ-1] : line_address[EXPAND_READ-1];
 
-  // CAPTURE TIMING
-  logic captured;
-  logic captured_bank;
-  logic captured_late;
-  logic captured_late_bank;
-  logic captured_expand;
-  logic captured_expand_bank;
+  // BANK SELECTS
+  // Each select follows the bank of the last read of its words and holds between reads.
+  logic read_from_b;
+  logic late_from_b;
+  logic expand_from_b;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      captured <= 1'b0;
-      captured_late <= 1'b0;
-      captured_expand <= 1'b0;
-    end else begin
-      captured <= read_enable != 2'b00;
-      captured_late <= late_enable != 2'b00;
-      captured_expand <= expand_enable != 2'b00;
+    if (read_enable != 2'b00) begin
+      read_from_b <= read_enable[1];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    captured_bank <= read_enable[1];
-    captured_late_bank <= late_enable[1];
-    captured_expand_bank <= expand_enable[1];
+    if (late_enable != 2'b00) begin
+      late_from_b <= late_enable[1];
+    end
+    if (expand_enable != 2'b00) begin
+      expand_from_b <= expand_enable[1];
+    end
   end
 
   // WORDS
@@ -126,26 +118,23 @@ module bank #(
   sram_256x128 u_ram_b6 (.clk(clk), .scan_en(scan_en), .ce(late_enable[1] | b_write), .we(b_write), .addr(b_late_address), .wdata(write_data[6*128 +: 128]), .rdata(b_data[6]));
 
   // READ REGISTERS
-  // The macro output is taken only in the cycle after a read, and held until the next one.
+  // A macro's clock runs only in its access cycles, so its output holds from one read to the next,
+  // and the bank that detection reads is never written. Each read register therefore copies the
+  // selected macro in every cycle, which changes it only in the cycle after a read, and needs no
+  // hold multiplexer. The bank left at a swap is written no earlier than qr's latency after it.
   for (genvar word = 0; word < 4; word++) begin : g_word
     always_ff @(posedge clk) begin
-      if (captured) begin
-        read_data[128*word +: 128] <= captured_bank ? b_data[word] : a_data[word];
-      end
+      read_data[128*word +: 128] <= read_from_b ? b_data[word] : a_data[word];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (captured_expand) begin
-      read_data[128*4 +: 128] <= captured_expand_bank ? b_data[4] : a_data[4];
-    end
+    read_data[128*4 +: 128] <= expand_from_b ? b_data[4] : a_data[4];
   end
 
   for (genvar word = 5; word < 7; word++) begin : g_late_word
     always_ff @(posedge clk) begin
-      if (captured_late) begin
-        read_data[128*word +: 128] <= captured_late_bank ? b_data[word] : a_data[word];
-      end
+      read_data[128*word +: 128] <= late_from_b ? b_data[word] : a_data[word];
     end
   end
 
