@@ -31,17 +31,17 @@ module rotate
   // SAMPLE OPERANDS
   // Each conj(q) * y takes three products: t1 = c (a - b), t2 = a (d - c) and
   // t3 = b (c + d), with re = t1 + t3 and im = t1 + t2 (q = a + jb, y = c + jd).
+  // in_y holds for four cycles, like in_q, so the operands follow it in every
+  // cycle and are right in cycles 1 to 4.
   logic signed [11:0] sample_re  [4];
   logic signed [12:0] sample_sum [4];  // c + d
   logic signed [12:0] sample_diff[4];  // d - c
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int i = 0; i < 4; i++) begin
-        sample_re[i] <= in_y[24*i +: 12];
-        sample_sum[i] <= 13'(signed'(in_y[24*i +: 12])) + 13'(signed'(in_y[24*i+12 +: 12]));
-        sample_diff[i] <= 13'(signed'(in_y[24*i+12 +: 12])) - 13'(signed'(in_y[24*i +: 12]));
-      end
+    for (int i = 0; i < 4; i++) begin
+      sample_re[i] <= in_y[24*i +: 12];
+      sample_sum[i] <= 13'(signed'(in_y[24*i +: 12])) + 13'(signed'(in_y[24*i+12 +: 12]));
+      sample_diff[i] <= 13'(signed'(in_y[24*i+12 +: 12])) - 13'(signed'(in_y[24*i +: 12]));
     end
   end
 

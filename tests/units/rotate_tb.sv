@@ -3,7 +3,7 @@ module rotate_tb;
 
   localparam int LATENCY = 6;
   localparam int SPACING = 5;
-  localparam int Q_HOLD = 4;       // cycles in_q holds from in_valid
+  localparam int HOLD = 4;         // cycles the inputs hold from in_valid
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -87,14 +87,13 @@ module rotate_tb;
       in_y <= vector_y[n];
       in_q <= vector_q[n];
       @(posedge clk);
-      // The samples change right after the strobe and Q right after its hold, to catch reads of
-      // stale ports.
+      // The inputs change right after their hold, to catch reads of stale ports.
       in_valid <= 1'b0;
+      repeat (HOLD - 1) @(posedge clk);
       in_y <= {$urandom(), $urandom(), $urandom()};
-      repeat (Q_HOLD - 1) @(posedge clk);
       in_q <= {16{$urandom()}};
       sent++;
-      repeat (SPACING - Q_HOLD + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
+      repeat (SPACING - HOLD + (($urandom() % 2) == 0 ? 0 : $urandom_range(0, 4))) @(posedge clk);
     end
   end
   // verilator lint_on INITIALDLY
