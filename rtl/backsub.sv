@@ -172,7 +172,8 @@ module backsub
   assign early_result = {scale_finish(early_parts_im, in_mod), scale_finish(early_parts_re, in_mod)};
 
   // LATE SCALING UNIT (x3, then x2)
-  // The remainder is t3 from the end of cycle 3 and t2 from the end of cycle 7.
+  // The remainder follows the multiplier in every cycle, so it is t3 in cycle 4
+  // and t2 in cycle 8, when the late unit takes it.
   logic [2*REMAINDER-1:0]    remainder;
   logic [23:0]               late_inv;   // inv3, then inv2
   logic                      late_mod;
@@ -306,9 +307,7 @@ module backsub
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2] || stage_valid[6]) begin
-      remainder <= difference;
-    end
+    remainder <= difference;
   end
 
   // OUTPUT

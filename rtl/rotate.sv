@@ -121,14 +121,14 @@ module rotate
   end
 
   // LAYERS 0 TO 2 WAIT FOR LAYER 3
+  // The staging shifts in every cycle, so it holds the three layers before
+  // the last when the output loads.
   logic [39:0] staged[3];
 
   always_ff @(posedge clk) begin
-    if (|stage_valid[3:1]) begin
-      staged[2] <= layer;
-      staged[1] <= staged[2];
-      staged[0] <= staged[1];
-    end
+    staged[2] <= layer;
+    staged[1] <= staged[2];
+    staged[0] <= staged[1];
   end
 
   always_ff @(posedge clk) begin
