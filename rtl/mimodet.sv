@@ -268,11 +268,14 @@ module mimodet
     .out_estimate(estimate)
   );
 
+  // The output holds for two cycles, so u_result_side can write in the second and needs one entry
+  // fewer.
   side_queue #(
     .WIDTH(310),
     .LATENCY(BACKSUB_LATENCY),
     .HOLD(P),
-    .SPACING(P)
+    .SPACING(P),
+    .OUT_HOLD(2)
   ) u_backsub_side (
     .clk(clk),
     .rst(rst),
@@ -398,7 +401,7 @@ module mimodet
   side_queue #(
     .WIDTH(22),
     .LATENCY(RESULT_LATENCY),
-    .HOLD(1),
+    .HOLD(2),
     .SPACING(P)
   ) u_result_side (
     .clk(clk),
