@@ -17,7 +17,7 @@ module output_queue #(
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [WIDTH-1:0]         storage_n [DEPTH];  // complement, inverted once at the shared input
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   stored;
@@ -41,7 +41,7 @@ module output_queue #(
   // STORAGE
   always_ff @(posedge clk) begin
     if (write) begin
-      storage[write_pointer] <= in_data;
+      storage_n[write_pointer] <= ~in_data;
     end
   end
 
@@ -72,7 +72,7 @@ module output_queue #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data <= from_storage ? storage[read_pointer] : in_data;
+      out_data <= from_storage ? ~storage_n[read_pointer] : in_data;
     end
   end
 
