@@ -33,13 +33,13 @@ module rotate
   // t3 = b (c + d), with re = t1 + t3 and im = t1 + t2 (q = a + jb, y = c + jd).
   // in_y holds for four cycles, like in_q, so the operands follow it in every
   // cycle and are right in cycles 1 to 4.
-  logic signed [11:0] sample_re  [4];
+  logic [11:0]        sample_re_n[4];  // complement of c, a plain copy
   logic signed [12:0] sample_sum [4];  // c + d
   logic signed [12:0] sample_diff[4];  // d - c
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      sample_re[i] <= in_y[24*i +: 12];
+      sample_re_n[i] <= ~in_y[24*i +: 12];
       sample_sum[i] <= 13'(signed'(in_y[24*i +: 12])) + 13'(signed'(in_y[24*i+12 +: 12]));
       sample_diff[i] <= 13'(signed'(in_y[24*i+12 +: 12])) - 13'(signed'(in_y[24*i +: 12]));
     end
@@ -85,7 +85,7 @@ module rotate
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product_common[i] <= PRODUCT'(sample_re[i]) * PRODUCT'(weight_ab[i]);
+      product_common[i] <= PRODUCT'(signed'(~sample_re_n[i])) * PRODUCT'(weight_ab[i]);
       product_im[i] <= PRODUCT'(weight_a[i]) * PRODUCT'(sample_diff[i]);
       product_re[i] <= PRODUCT'(weight_b[i]) * PRODUCT'(sample_sum[i]);
     end
@@ -122,18 +122,21 @@ module rotate
 
   // LAYERS 0 TO 2 WAIT FOR LAYER 3
   // The staging shifts in every cycle, so it holds the three layers before
-  // the last when the output loads.
-  logic [39:0] staged[3];
+  // the last when the output loads. The middle stage holds the complement, so
+  // neither copy needs an inverter.
+  logic [39:0] staged_2;
+  logic [39:0] staged_1_n;
+  logic [39:0] staged_0;
 
   always_ff @(posedge clk) begin
-    staged[2] <= layer;
-    staged[1] <= staged[2];
-    staged[0] <= staged[1];
+    staged_2 <= layer;
+    staged_1_n <= ~staged_2;
+    staged_0 <= ~staged_1_n;
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
-      out_ytilde <= {layer, staged[2], staged[1], staged[0]};
+      out_ytilde <= {layer, staged_2, ~staged_1_n, staged_0};
     end
   end
 
