@@ -13,10 +13,10 @@ module qr (
   // Each layer starts with a pivot compare (COMPARE_k), followed by twelve digit cycles.
   // Its first projection issues in the cycle after the last digit (PIVOT_k), when the
   // scaled pivot column is still on its way into the q registers.
-  localparam int COMPARE_0 = 8;
-  localparam int COMPARE_1 = 40;
-  localparam int COMPARE_2 = 69;
-  localparam int COMPARE_3 = 98;
+  localparam int COMPARE_0 = 9;
+  localparam int COMPARE_1 = 42;
+  localparam int COMPARE_2 = 72;
+  localparam int COMPARE_3 = 101;
   localparam int DIGITS = 12;
   localparam int PIVOT_0 = COMPARE_0 + DIGITS + 1;
   localparam int PIVOT_1 = COMPARE_1 + DIGITS + 1;
@@ -92,112 +92,147 @@ module qr (
     horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
                             || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
     q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
-    word_capture = busy && (at(cycle, PIVOT_0 + 1) || at(cycle, PIVOT_1 + 1) || at(cycle, PIVOT_2 + 1));
-    word_layer = at(cycle, PIVOT_2 + 1) ? 2'd2 : at(cycle, PIVOT_1 + 1) ? 2'd1 : 2'd0;
+    word_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2));
+    word_layer = at(cycle, PIVOT_2) ? 2'd2 : at(cycle, PIVOT_1) ? 2'd1 : 2'd0;
   end
 
   // ISSUE PROGRAM
   // A result is ready for the issue four cycles after its own. Three, two and one columns
   // remain after the pivots of layers 1, 2 and 3. In layer 3 the extra issues run on the
   // last unit alone: the slot 2 entry is updated, then its square is added to the norm.
+  // The program is decoded a cycle ahead and registered, which keeps the decode off the
+  // operand paths of the rows.
+  logic [6:0] ahead;
+  logic       ahead_busy;
+  logic       next_norm;
+  logic       next_project;
+  logic       next_update;
+  logic       next_part;
+  logic       next_fresh;
+  logic       next_first;
+  logic       next_direct;
+  logic       next_extra;
+  logic [1:0] next_position;
+  logic [4:0] offset;
   logic       issue_norm;
   logic       issue_project;
   logic       issue_update;
   logic       issue_part;
   logic       issue_fresh;
-  logic       issue_direct;
+  logic       issue_first;
   logic       issue_extra;
   logic [1:0] issue_position;
-  logic [4:0] offset;
+
+  assign ahead = in_start ? 7'd1 : cycle + 7'd1;
+  assign ahead_busy = in_start || busy;
 
   always_comb begin
-    issue_norm = 1'b0;
-    issue_project = 1'b0;
-    issue_update = 1'b0;
-    issue_part = 1'b0;
-    issue_fresh = 1'b0;
-    issue_direct = 1'b0;
-    issue_extra = 1'b0;
-    issue_position = 2'd0;
+    next_norm = 1'b0;
+    next_project = 1'b0;
+    next_update = 1'b0;
+    next_part = 1'b0;
+    next_fresh = 1'b0;
+    next_direct = 1'b0;
+    next_extra = 1'b0;
+    next_position = 2'd0;
     offset = '0;
-    if (busy && between(cycle, 1, 4)) begin
-      issue_norm = 1'b1;
-      issue_direct = 1'b1;
-    end else if (busy && between(cycle, PIVOT_0, COMPARE_1 - 1)) begin
-      offset = 5'(cycle - 7'(PIVOT_0));
+    if (ahead_busy && between(ahead, 1, 4)) begin
+      next_norm = 1'b1;
+      next_direct = 1'b1;
+    end else if (ahead_busy && between(ahead, PIVOT_0, COMPARE_1 - 1)) begin
+      offset = 5'(ahead - 7'(PIVOT_0));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
-          issue_project = 1'b1;
-          issue_part = offset[0];
-          issue_position = 2'(offset[4:1]);
+          next_project = 1'b1;
+          next_part = offset[0];
+          next_position = 2'(offset[4:1]);
         end
         5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11: begin
-          issue_update = 1'b1;
-          issue_part = offset[0];
-          issue_position = 2'(offset[4:1] - 4'd3);
+          next_update = 1'b1;
+          next_part = offset[0];
+          next_position = 2'(offset[4:1] - 4'd3);
         end
         5'd12: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd0;
+          next_norm = 1'b1;
+          next_position = 2'd0;
         end
         5'd13: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd1;
+          next_norm = 1'b1;
+          next_position = 2'd1;
         end
         5'd15: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd2;
+          next_norm = 1'b1;
+          next_position = 2'd2;
         end
         default: ;
       endcase
-    end else if (busy && between(cycle, PIVOT_1, COMPARE_2 - 1)) begin
-      offset = 5'(cycle - 7'(PIVOT_1));
+    end else if (ahead_busy && between(ahead, PIVOT_1, COMPARE_2 - 1)) begin
+      offset = 5'(ahead - 7'(PIVOT_1));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3: begin
-          issue_project = 1'b1;
-          issue_part = offset[0];
-          issue_position = 2'(offset[4:1]);
+          next_project = 1'b1;
+          next_part = offset[0];
+          next_position = 2'(offset[4:1]);
         end
         5'd5, 5'd6, 5'd7, 5'd8: begin
-          issue_update = 1'b1;
-          issue_part = !offset[0];
-          issue_position = offset < 5'd7 ? 2'd0 : 2'd1;
+          next_update = 1'b1;
+          next_part = !offset[0];
+          next_position = offset < 5'd7 ? 2'd0 : 2'd1;
         end
         5'd10: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd0;
+          next_norm = 1'b1;
+          next_position = 2'd0;
         end
         5'd12: begin
-          issue_norm = 1'b1;
-          issue_position = 2'd1;
+          next_norm = 1'b1;
+          next_position = 2'd1;
         end
         default: ;
       endcase
-    end else if (busy && between(cycle, PIVOT_2, COMPARE_3 - 1)) begin
-      offset = 5'(cycle - 7'(PIVOT_2));
+    end else if (ahead_busy && between(ahead, PIVOT_2, COMPARE_3 - 1)) begin
+      offset = 5'(ahead - 7'(PIVOT_2));
       case (offset)
         5'd0, 5'd1: begin
-          issue_project = 1'b1;
-          issue_part = offset[0];
+          next_project = 1'b1;
+          next_part = offset[0];
         end
         5'd5, 5'd6: begin
-          issue_update = 1'b1;
-          issue_part = !offset[0];
+          next_update = 1'b1;
+          next_part = !offset[0];
         end
         5'd7, 5'd8: begin
-          issue_update = 1'b1;
-          issue_part = !offset[0];
-          issue_extra = 1'b1;
+          next_update = 1'b1;
+          next_part = !offset[0];
+          next_extra = 1'b1;
         end
-        5'd10: issue_norm = 1'b1;
+        5'd10: next_norm = 1'b1;
         5'd12: begin
-          issue_norm = 1'b1;
-          issue_extra = 1'b1;
+          next_norm = 1'b1;
+          next_extra = 1'b1;
         end
         default: ;
       endcase
     end
-    issue_fresh = issue_project && offset == 5'd0;
+    next_fresh = next_project && offset == 5'd0;
+    next_first = next_norm && !next_extra && (next_direct ? ahead == 7'd1 : next_position == 2'd0);
+  end
+
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_norm <= 1'b0;
+      issue_project <= 1'b0;
+      issue_update <= 1'b0;
+    end else begin
+      issue_norm <= next_norm;
+      issue_project <= next_project;
+      issue_update <= next_update;
+    end
+    issue_part <= next_part;
+    issue_fresh <= next_fresh;
+    issue_first <= next_first;
+    issue_extra <= next_extra;
+    issue_position <= next_position;
   end
 
   // PIVOT ORDER
@@ -208,57 +243,26 @@ module qr (
   logic [1:0]  perm [4];
   logic [1:0]  issue_slot;
 
-  assign issue_slot = issue_direct ? 2'(cycle - 7'd1) : position_slot[issue_position];
-
   // NORMS AND COMPARE
-  logic [33:0] norm [4];                // below 2^34
-  logic [3:0]  clamp;
-  logic        beats [4][4];            // column i wins over column j
-  logic [3:0]  winner;
-  logic [3:0]  remaining_next;
-  logic [1:0]  winner_slot;
+  // The norms of a layer arrive in ascending original order, so the running largest one
+  // is replaced only by a strictly larger one: equal norms go to the lower original column.
+  // A norm is compared in the cycle after its row sum, since both in one cycle would be
+  // too long a path. The slot 2 square of the last column is added to the largest norm
+  // itself, which by then is that column's.
+  logic [33:0] latest;                  // below 2^34
+  logic        fold_valid;
+  logic        fold_first;
+  logic [1:0]  fold_slot;
   logic [33:0] winner_norm;
+  logic [1:0]  winner_slot;
   logic        winner_clamp;
+  logic [3:0]  remaining_next;
   logic [1:0]  position_next [4];
   int          placed;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      clamp[j] = norm[j] <= 34'd262144;
-    end
-
-    // equal norms go to the lower original column
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        beats[i][j] = 1'b0;
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        beats[j][i] = norm[j] > norm[i];
-        beats[i][j] = !beats[j][i];
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      winner[j] = remaining[j];
-      for (int i = 0; i < 4; i++) begin
-        if (i != j && remaining[i] && !beats[j][i]) begin
-          winner[j] = 1'b0;
-        end
-      end
-    end
-
-    winner_slot = '0;
-    winner_norm = '0;
-    winner_clamp = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      if (winner[j]) begin
-        winner_slot = 2'(j);
-        winner_norm = norm[j];
-        winner_clamp = clamp[j];
-      end
-    end
-    remaining_next = remaining & ~winner;
+    winner_clamp = winner_norm <= 34'd262144;
+    remaining_next = remaining & ~(4'd1 << winner_slot);
 
     position_next = '{default: 2'd0};
     placed = 0;
@@ -270,9 +274,26 @@ module qr (
     end
   end
 
+  // From the compare to the last digit no issue runs, and the slot selects the pivot
+  // column for the rows' Horner steps.
+  logic [1:0]  slot_ahead;
+
+  always_comb begin
+    if (next_direct) begin
+      slot_ahead = 2'(ahead - 7'd1);
+    end else if (next_norm || next_project || next_update) begin
+      slot_ahead = position_slot[next_position];
+    end else if (compare_now) begin
+      slot_ahead = winner_slot;
+    end else begin
+      slot_ahead = pivot_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_start) begin
       remaining <= 4'b1111;
+      perm <= '{default: 2'd0};
     end else if (compare_now) begin
       remaining <= remaining_next;
       pivot_slot <= winner_slot;
@@ -314,15 +335,68 @@ module qr (
     end
   end
 
+  // NOISE ENTRIES
+  // A noise unit holds only the columns left after its own pivot: three for the first
+  // pivot and two for the second, indexed by their order among those columns. Before a
+  // unit's pivot is known every entry it holds is zero, so any index reads and writes
+  // zero. The first norms and a cleared order keep the index known in simulation.
+  function automatic logic [1:0] first_index(input logic [1:0] slot);
+    return slot >= perm[0] && slot != 2'd0 ? slot - 2'd1 : slot;
+  endfunction
+
+  function automatic logic second_index(input logic [1:0] slot);
+    return 1'(slot - 2'(perm[0] < slot) - 2'(perm[1] < slot));
+  endfunction
+
+  logic [1:0] row_issue [ROWS];
+  logic [1:0] row_write [ROWS];
+  logic [1:0] first_by_position [3];
+  logic       second_by_position [3];
+
+  // The indices are formed ahead of the program's select, which is the late input.
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      first_by_position[p] = first_index(position_slot[p]);
+      second_by_position[p] = second_index(position_slot[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_slot <= slot_ahead;
+    if (next_direct) begin
+      row_issue[ROWS-2] <= 2'd0;
+      row_issue[ROWS-1] <= 2'd0;
+    end else if (next_norm || next_project || next_update) begin
+      row_issue[ROWS-2] <= first_by_position[next_position];
+      row_issue[ROWS-1] <= {1'b0, second_by_position[next_position]};
+    end else if (compare_now) begin
+      row_issue[ROWS-2] <= first_index(winner_slot);
+      row_issue[ROWS-1] <= {1'b0, second_index(winner_slot)};
+    end else begin
+      row_issue[ROWS-2] <= first_index(pivot_slot);
+      row_issue[ROWS-1] <= {1'b0, second_index(pivot_slot)};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      row_issue[i] = issue_slot;
+      row_write[i] = write_slot;
+    end
+    row_write[ROWS-2] = first_index(write_slot);
+    row_write[ROWS-1] = {1'b0, second_index(write_slot)};
+  end
+
   // ROWS
   logic [71:0]        load_re [ROWS];
   logic [71:0]        load_im [ROWS];
   logic signed [34:0] product [ROWS];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]        q_word [ROWS];   // the noise slots hold no part of Q1
+  logic [31:0]        q_word_next [ROWS];
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] proj_re [4];
-  logic signed [17:0] proj_im [4];
+  logic signed [17:0] proj_re [3];     // by position among the remaining columns
+  logic signed [17:0] proj_im [3];
   logic               write_valid;
   logic               write_part;
   logic               write_extra;
@@ -342,16 +416,19 @@ module qr (
   end
 
   for (genvar i = 0; i < ROWS; i++) begin : g_row
+    localparam int COLUMNS = i < 4 ? 4 : 7 - i;
+    localparam int INDEX = $clog2(COLUMNS);
+
     qr_row #(
-      .EXTRA (i == ROWS - 1)
+      .EXTRA   (i == ROWS - 1),
+      .COLUMNS (COLUMNS)
     ) u_row (
       .clk            (clk),
       .load           (in_start),
-      .load_re        (load_re[i]),
-      .load_im        (load_im[i]),
+      .load_re        (load_re[i][18*COLUMNS-1:0]),
+      .load_im        (load_im[i][18*COLUMNS-1:0]),
       .horner_load    (horner_load),
-      .pivot          (pivot_slot),
-      .pivot_force    (i >= 4 && int'(layer) == i - 4),
+      .pivot_force    (i >= 4 && int'(layer) == i - 4 && !(issue_norm || issue_project || issue_update)),
       .pivot_value    (sigma_scaled),
       .horner_round   (horner_round),
       .horner_digit   (digit),
@@ -360,16 +437,17 @@ module qr (
       .issue_update   (issue_update),
       .issue_part     (issue_part),
       .issue_fresh    (issue_fresh),
-      .issue_slot     (issue_slot),
+      .issue_slot     (row_issue[i][INDEX-1:0]),
       .issue_extra    (issue_extra),
-      .proj_re        (proj_re[issue_slot]),
-      .proj_im        (proj_im[issue_slot]),
+      .proj_re        (proj_re[issue_position]),
+      .proj_im        (proj_im[issue_position]),
       .write_valid    (write_valid),
       .write_part     (write_part),
-      .write_slot     (write_slot),
+      .write_slot     (row_write[i][INDEX-1:0]),
       .write_extra    (write_extra),
       .product        (product[i]),
-      .q_word         (q_word[i])
+      .q_word         (q_word[i]),
+      .q_word_next    (q_word_next[i])
     );
   end
 
@@ -380,11 +458,11 @@ module qr (
   logic [2:0] tag_update;
   logic [2:0] tag_part;
   logic [2:0] tag_extra;
+  logic [2:0] tag_first;
   logic [1:0] tag_slot [3];
   logic [1:0] tag_position [3];
   logic       store_valid;
   logic       store_part;
-  logic [1:0] store_slot;
   logic [1:0] store_position;
 
   always_ff @(posedge clk) begin
@@ -401,6 +479,7 @@ module qr (
     end
     tag_part <= {tag_part[1:0], issue_part};
     tag_extra <= {tag_extra[1:0], issue_extra};
+    tag_first <= {tag_first[1:0], issue_first};
     tag_slot[0] <= issue_slot;
     tag_slot[1] <= tag_slot[0];
     tag_slot[2] <= tag_slot[1];
@@ -408,7 +487,6 @@ module qr (
     tag_position[1] <= tag_position[0];
     tag_position[2] <= tag_position[1];
     store_part <= tag_part[2];
-    store_slot <= tag_slot[2];
     store_position <= tag_position[2];
   end
 
@@ -428,17 +506,32 @@ module qr (
   end
 
   always_ff @(posedge clk) begin
-    // slot 2 square from the last unit alone
-    if (tag_norm[2] && tag_extra[2]) begin
-      norm[tag_slot[2]] <= norm[tag_slot[2]] + 34'(product[ROWS-1]);
-    end else if (tag_norm[2]) begin
-      norm[tag_slot[2]] <= row_sum[33:0];
+    if (rst) begin
+      fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= tag_norm[2] && !tag_extra[2];
     end
+    latest <= row_sum[33:0];
+    fold_first <= tag_first[2];
+    fold_slot <= tag_slot[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fold_valid && (fold_first || latest > winner_norm)) begin
+      winner_norm <= latest;
+      winner_slot <= fold_slot;
+    end else if (tag_norm[2] && tag_extra[2]) begin
+      // slot 2 square from the last unit alone
+      winner_norm <= winner_norm + 34'(product[ROWS-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (tag_project[2]) begin
       if (tag_part[2]) begin
-        proj_im[tag_slot[2]] <= row_sum[31:14];
+        proj_im[tag_position[2]] <= row_sum[31:14];
       end else begin
-        proj_re[tag_slot[2]] <= row_sum[31:14];
+        proj_re[tag_position[2]] <= row_sum[31:14];
       end
     end
   end
@@ -451,7 +544,7 @@ module qr (
   logic signed [17:0] stored_projection;
   logic [2:0]         store_index;
 
-  assign stored_projection = store_part ? proj_im[store_slot] : proj_re[store_slot];
+  assign stored_projection = store_part ? proj_im[store_position] : proj_re[store_position];
   assign store_index = layer == 2'd0 ? 3'(store_position) : layer == 2'd1 ? 3'd3 + 3'(store_position) : 3'd5;
 
   always_ff @(posedge clk) begin
@@ -469,7 +562,7 @@ module qr (
 
   always_ff @(posedge clk) begin
     if (word_capture) begin
-      q_words_n[word_layer] <= ~{q_word[3], q_word[2], q_word[1], q_word[0]};
+      q_words_n[word_layer] <= ~{q_word_next[3], q_word_next[2], q_word_next[1], q_word_next[0]};
     end
   end
 

@@ -1,16 +1,17 @@
 // One row of the extended channel: working columns, scaled pivot entry and product unit.
 module qr_row #(
-  parameter bit EXTRA = 1'b0           // also holds the slot 2 entry
+  parameter bit EXTRA = 1'b0,          // also holds the slot 2 entry
+  parameter int COLUMNS = 4,           // working entries held
+  parameter int INDEX = $clog2(COLUMNS)
 ) (
   input  logic               clk,
 
   input  logic               load,
-  input  logic [71:0]        load_re,        // column j at [18j+17:18j]
-  input  logic [71:0]        load_im,
+  input  logic [18*COLUMNS-1:0] load_re,     // entry j at [18j+17:18j]
+  input  logic [18*COLUMNS-1:0] load_im,
 
   input  logic               horner_load,
-  input  logic [1:0]         pivot,
-  input  logic               pivot_force,    // noise slot of the pivot: take pivot_value
+  input  logic               pivot_force,    // noise slot of the pivot: take pivot_value while idle
   input  logic signed [17:0] pivot_value,
   input  logic               horner_round,
   input  logic [1:0]         horner_digit,
@@ -20,36 +21,37 @@ module qr_row #(
   input  logic               issue_update,
   input  logic               issue_part,     // 0 real, 1 imaginary
   input  logic               issue_fresh,    // q is taken from the last pivot step
-  input  logic [1:0]         issue_slot,
+  input  logic [INDEX-1:0]   issue_slot,     // entry index
   input  logic               issue_extra,    // act on the slot 2 entry
   input  logic signed [17:0] proj_re,
   input  logic signed [17:0] proj_im,
 
   input  logic               write_valid,
   input  logic               write_part,
-  input  logic [1:0]         write_slot,
+  input  logic [INDEX-1:0]   write_slot,     // entry index
   input  logic               write_extra,
 
   output logic signed [34:0] product,
-  output logic [31:0]        q_word          // {im, re}
+  output logic [31:0]        q_word,         // {im, re}
+  output logic [31:0]        q_word_next     // q_word as it is taken at q_capture
 );
 
   // COLUMNS
   // An extended column's norm is at most 113,500 LSB, and a rounded projection lengthens
   // it by a few LSB at most, so every working entry and projection lies within 18 bits
   // and the 20-bit saturation of the reference never acts.
-  logic signed [17:0] column_re [4];
-  logic signed [17:0] column_im [4];
+  logic signed [17:0] column_re [COLUMNS];
+  logic signed [17:0] column_im [COLUMNS];
   logic signed [17:0] written;
 
   assign written = product[31:14];
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < COLUMNS; j++) begin
       if (load) begin
         column_re[j] <= load_re[18*j +: 18];
         column_im[j] <= load_im[18*j +: 18];
-      end else if (write_valid && !write_extra && write_slot == 2'(j)) begin
+      end else if (write_valid && !write_extra && write_slot == INDEX'(j)) begin
         if (write_part) begin
           column_im[j] <= written;
         end else begin
@@ -84,33 +86,26 @@ module qr_row #(
   // 2^18 enters as the low bit of the shifted accumulator at the third digit, since nine
   // more shifts by two bits follow it. The product stays within 2^33 in magnitude
   // because v*v*n <= 2^66 and every entry squared is at most n.
-  // No column is written from the compare to the last digit, so the pivot entry is taken
-  // in every cycle and holds its value for the digits.
-  logic signed [17:0] pivot_re;
-  logic signed [17:0] pivot_im;
+  logic signed [17:0] x1_q;             // first operand, the pivot entry during the digits
+  logic signed [17:0] x2_q;
   logic signed [32:0] acc_re;           // the top two bits of a sum are read only as q
   logic signed [32:0] acc_im;
   logic signed [34:0] acc_re_next;
   logic signed [34:0] acc_im_next;
-  logic signed [15:0] q_re;
-  logic signed [15:0] q_im;
+  logic signed [15:0] q_re_n;
+  logic signed [15:0] q_im_n;
   logic signed [15:0] q_re_next;
   logic signed [15:0] q_im_next;
   logic signed [32:0] acc_extra;
   logic signed [34:0] acc_extra_next;
   logic signed [15:0] q_extra;
 
-  always_ff @(posedge clk) begin
-    pivot_re <= pivot_force ? pivot_value : column_re[pivot];
-    pivot_im <= pivot_force ? 18'sd0 : column_im[pivot];
-  end
-
   // A q entry is at most 2^14 + 1/2 in magnitude, so the 16-bit saturation never acts.
   always_comb begin
-    acc_re_next = {acc_re, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_re) <<< 1 : 35'sd0)
-                + (horner_digit[0] ? 35'(pivot_re) : 35'sd0);
-    acc_im_next = {acc_im, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_im) <<< 1 : 35'sd0)
-                + (horner_digit[0] ? 35'(pivot_im) : 35'sd0);
+    acc_re_next = {acc_re, 1'b0, horner_round} + (horner_digit[1] ? 35'(x1_q) <<< 1 : 35'sd0)
+                + (horner_digit[0] ? 35'(x1_q) : 35'sd0);
+    acc_im_next = {acc_im, 1'b0, horner_round} + (horner_digit[1] ? 35'(x2_q) <<< 1 : 35'sd0)
+                + (horner_digit[0] ? 35'(x2_q) : 35'sd0);
     q_re_next = acc_re_next[34:19];
     q_im_next = acc_im_next[34:19];
     acc_extra_next = {acc_extra, 1'b0, horner_round} + (horner_digit[1] ? 35'(pivot_value) <<< 1 : 35'sd0)
@@ -126,8 +121,8 @@ module qr_row #(
       acc_im <= acc_im_next[32:0];
     end
     if (q_capture) begin
-      q_re <= q_re_next;
-      q_im <= q_im_next;
+      q_re_n <= ~q_re_next;
+      q_im_n <= ~q_im_next;
     end
     if (EXTRA) begin
       if (horner_load) begin
@@ -141,7 +136,8 @@ module qr_row #(
     end
   end
 
-  assign q_word = {q_im, q_re};
+  assign q_word = ~{q_im_n, q_re_n};
+  assign q_word_next = {q_im_next, q_re_next};
 
   // OPERANDS
   logic               use_extra;
@@ -159,9 +155,7 @@ module qr_row #(
   logic signed [17:0] base;
   logic signed [15:0] q_re_negated;
   logic signed [15:0] q_im_negated;
-  logic signed [17:0] x1_q;
   logic signed [17:0] y1_q;
-  logic signed [17:0] x2_q;
   logic signed [17:0] y2_q;
   logic               base_valid_q;
   logic signed [17:0] base_n;
@@ -169,17 +163,17 @@ module qr_row #(
   assign use_extra = EXTRA && issue_extra;
   assign selected_re = use_extra ? extra_re : column_re[issue_slot];
   assign selected_im = use_extra ? extra_im : column_im[issue_slot];
-  assign q_re_now = use_extra ? q_extra : q_re;
-  assign q_im_now = use_extra ? 16'sd0 : q_im;
+  assign q_re_now = use_extra ? q_extra : ~q_re_n;
+  assign q_im_now = use_extra ? 16'sd0 : ~q_im_n;
   assign q_re_use = issue_fresh ? q_re_next : q_re_now;
   assign q_im_use = issue_fresh ? q_im_next : q_im_now;
   assign q_re_negated = -q_re_now;
   assign q_im_negated = -q_im_now;
 
   always_comb begin
-    x1 = selected_re;
+    x1 = pivot_force ? pivot_value : selected_re;
     y1 = selected_re;
-    x2 = selected_im;
+    x2 = pivot_force ? 18'sd0 : selected_im;
     y2 = selected_im;
     base_valid = 1'b0;
     base = selected_re;
@@ -208,7 +202,9 @@ module qr_row #(
     end
   end
 
-  // The operands load in every cycle, since only a tagged result is read.
+  // The operands load in every cycle, since only a tagged result is read. No column is
+  // written from the compare to the last digit, and no issue runs while the issue slot
+  // names the pivot, so x1_q and x2_q then hold the pivot entry for the digits.
   always_ff @(posedge clk) begin
     x1_q <= x1;
     y1_q <= y1;
