@@ -11,15 +11,14 @@ module qr_mac (
 );
 
   // STAGE 1
-  // Each y operand is split into a signed upper and an unsigned lower half, and the four
-  // partial products are summed only in stage 2. A sum of two product trees here missed
-  // the clock at the SS corner.
+  // Each y operand is split into a signed upper and an unsigned lower half. The lower
+  // products of both terms are summed here, as are the upper ones: two 18x9 products
+  // settle about as early as a step of the reciprocal recurrence, where two full
+  // products would not.
   logic signed [9:0]  low1;
   logic signed [9:0]  low2;
-  logic signed [26:0] low1_q;
-  logic signed [26:0] low2_q;
-  logic signed [26:0] high1_q;
-  logic signed [26:0] high2_q;
+  logic signed [27:0] low_q;
+  logic signed [27:0] high_q;
   logic               base_valid_q;
   logic signed [17:0] base_q;
 
@@ -27,10 +26,8 @@ module qr_mac (
   assign low2 = $signed({1'b0, in_y2[8:0]});
 
   always_ff @(posedge clk) begin
-    low1_q <= 27'(in_x1) * 27'(low1);
-    low2_q <= 27'(in_x2) * 27'(low2);
-    high1_q <= 27'(in_x1) * 27'($signed(in_y1[17:9]));
-    high2_q <= 27'(in_x2) * 27'($signed(in_y2[17:9]));
+    low_q <= 28'(in_x1) * 28'(low1) + 28'(in_x2) * 28'(low2);
+    high_q <= 28'(in_x1) * 28'($signed(in_y1[17:9])) + 28'(in_x2) * 28'($signed(in_y2[17:9]));
     base_valid_q <= in_base_valid;
     base_q <= in_base;
   end
@@ -43,8 +40,7 @@ module qr_mac (
   assign addend = base_valid_q ? $signed({base_q, 14'h1FFF}) : 32'sd0;
 
   always_ff @(posedge clk) begin
-    out_sum <= 35'($signed({high1_q, 9'b0})) + 35'($signed({high2_q, 9'b0})) + 35'(low1_q) + 35'(low2_q)
-             + 35'(addend);
+    out_sum <= 35'($signed({high_q, 9'b0})) + 35'(low_q) + 35'(addend);
   end
 
 endmodule
