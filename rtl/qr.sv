@@ -75,27 +75,6 @@ module qr (
     return int'(now) >= first && int'(now) <= last;
   endfunction
 
-  logic       compare_now;
-  logic [1:0] compare_layer;
-  logic       horner_load;
-  logic       horner_round;
-  logic       q_capture;
-  logic       word_capture;
-  logic [1:0] word_layer;
-
-  always_comb begin
-    compare_now = busy && (at(cycle, COMPARE_0) || at(cycle, COMPARE_1) || at(cycle, COMPARE_2)
-                           || at(cycle, COMPARE_3));
-    compare_layer = at(cycle, COMPARE_3) ? 2'd3 : at(cycle, COMPARE_2) ? 2'd2 : at(cycle, COMPARE_1) ? 2'd1 : 2'd0;
-    horner_load = busy && (at(cycle, COMPARE_0 + 1) || at(cycle, COMPARE_1 + 1)
-                           || at(cycle, COMPARE_2 + 1) || at(cycle, COMPARE_3 + 1));
-    horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
-                            || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
-    q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
-    word_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2));
-    word_layer = at(cycle, PIVOT_2) ? 2'd2 : at(cycle, PIVOT_1) ? 2'd1 : 2'd0;
-  end
-
   // ISSUE PROGRAM
   // A result is ready for the issue four cycles after its own. Three, two and one columns
   // remain after the pivots of layers 1, 2 and 3. In layer 3 the extra issues run on the
@@ -125,6 +104,55 @@ module qr (
 
   assign ahead = in_start ? 7'd1 : cycle + 7'd1;
   assign ahead_busy = in_start || busy;
+
+  // EVENTS
+  // The events are decoded a cycle ahead and registered as well.
+  logic       compare_now_ahead;
+  logic [1:0] compare_layer_ahead;
+  logic       horner_load_ahead;
+  logic       horner_round_ahead;
+  logic       q_capture_ahead;
+  logic       word_capture_ahead;
+  logic [1:0] word_layer_ahead;
+  logic       compare_now;
+  logic [1:0] compare_layer;
+  logic       horner_load;
+  logic       horner_round;
+  logic       q_capture;
+  logic       word_capture;
+  logic [1:0] word_layer;
+
+  always_comb begin
+    compare_now_ahead = ahead_busy && (at(ahead, COMPARE_0) || at(ahead, COMPARE_1) || at(ahead, COMPARE_2)
+                                       || at(ahead, COMPARE_3));
+    compare_layer_ahead = at(ahead, COMPARE_3) ? 2'd3 : at(ahead, COMPARE_2) ? 2'd2 : at(ahead, COMPARE_1) ? 2'd1 : 2'd0;
+    horner_load_ahead = ahead_busy && (at(ahead, COMPARE_0 + 1) || at(ahead, COMPARE_1 + 1)
+                                       || at(ahead, COMPARE_2 + 1) || at(ahead, COMPARE_3 + 1));
+    horner_round_ahead = ahead_busy && (at(ahead, COMPARE_0 + 4) || at(ahead, COMPARE_1 + 4)
+                                        || at(ahead, COMPARE_2 + 4) || at(ahead, COMPARE_3 + 4));
+    q_capture_ahead = ahead_busy && (at(ahead, PIVOT_0) || at(ahead, PIVOT_1) || at(ahead, PIVOT_2)
+                                     || at(ahead, PIVOT_3));
+    word_capture_ahead = ahead_busy && (at(ahead, PIVOT_0) || at(ahead, PIVOT_1) || at(ahead, PIVOT_2));
+    word_layer_ahead = at(ahead, PIVOT_2) ? 2'd2 : at(ahead, PIVOT_1) ? 2'd1 : 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_now <= 1'b0;
+      horner_load <= 1'b0;
+      horner_round <= 1'b0;
+      q_capture <= 1'b0;
+      word_capture <= 1'b0;
+    end else begin
+      compare_now <= compare_now_ahead;
+      horner_load <= horner_load_ahead;
+      horner_round <= horner_round_ahead;
+      q_capture <= q_capture_ahead;
+      word_capture <= word_capture_ahead;
+    end
+    compare_layer <= compare_layer_ahead;
+    word_layer <= word_layer_ahead;
+  end
 
   always_comb begin
     next_norm = 1'b0;
