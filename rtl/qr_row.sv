@@ -23,8 +23,8 @@ module qr_row #(
   input  logic               issue_fresh,    // q is taken from the last pivot step
   input  logic [INDEX-1:0]   issue_slot,     // entry index
   input  logic               issue_extra,    // act on the slot 2 entry
-  input  logic signed [17:0] proj_re,
-  input  logic signed [17:0] proj_im,
+  input  logic signed [17:0] proj_first,     // update operands: re, im for part 0, im, re for part 1
+  input  logic signed [17:0] proj_second,
 
   input  logic               write_valid,
   input  logic               write_part,
@@ -187,15 +187,15 @@ module qr_row #(
       y2 = 18'(q_im_negated);
     end else if (issue_update && !issue_part) begin
       // a - rhu(p, 14) is formed as floor((a * 2^14 - p + 2^13 - 1) / 2^14)
-      x1 = proj_re;
+      x1 = proj_first;
       y1 = 18'(q_re_negated);
-      x2 = proj_im;
+      x2 = proj_second;
       y2 = 18'(q_im_now);
       base_valid = 1'b1;
     end else if (issue_update) begin
-      x1 = proj_im;
+      x1 = proj_first;
       y1 = 18'(q_re_negated);
-      x2 = proj_re;
+      x2 = proj_second;
       y2 = 18'(q_im_negated);
       base_valid = 1'b1;
       base = selected_im;
