@@ -11,17 +11,20 @@ module qr (
 
   // SCHEDULE
   // Each layer starts with a pivot compare (COMPARE_k), followed by twelve digit cycles.
-  // Its first projection issues in the cycle after the last digit (PIVOT_k), when the
-  // scaled pivot column is still on its way into the q registers.
+  // The scaled pivot column enters the q registers in the cycle after the last digit
+  // (PIVOT_k), and the first projection issues in the next (ISSUE_k).
   localparam int COMPARE_0 = 9;
-  localparam int COMPARE_1 = 42;
-  localparam int COMPARE_2 = 72;
-  localparam int COMPARE_3 = 101;
+  localparam int COMPARE_1 = 43;
+  localparam int COMPARE_2 = 74;
+  localparam int COMPARE_3 = 104;
   localparam int DIGITS = 12;
   localparam int PIVOT_0 = COMPARE_0 + DIGITS + 1;
   localparam int PIVOT_1 = COMPARE_1 + DIGITS + 1;
   localparam int PIVOT_2 = COMPARE_2 + DIGITS + 1;
   localparam int PIVOT_3 = COMPARE_3 + DIGITS + 1;
+  localparam int ISSUE_0 = PIVOT_0 + 1;
+  localparam int ISSUE_1 = PIVOT_1 + 1;
+  localparam int ISSUE_2 = PIVOT_2 + 1;
   localparam int LATENCY = PIVOT_3 + 1;
 
   // SEQUENCE
@@ -87,7 +90,6 @@ module qr (
   logic       next_project;
   logic       next_update;
   logic       next_part;
-  logic       next_fresh;
   logic       next_first;
   logic       next_direct;
   logic       next_extra;
@@ -97,7 +99,6 @@ module qr (
   logic       issue_project;
   logic       issue_update;
   logic       issue_part;
-  logic       issue_fresh;
   logic       issue_first;
   logic       issue_extra;
   logic [1:0] issue_position;
@@ -159,7 +160,6 @@ module qr (
     next_project = 1'b0;
     next_update = 1'b0;
     next_part = 1'b0;
-    next_fresh = 1'b0;
     next_direct = 1'b0;
     next_extra = 1'b0;
     next_position = 2'd0;
@@ -167,8 +167,8 @@ module qr (
     if (ahead_busy && between(ahead, 1, 4)) begin
       next_norm = 1'b1;
       next_direct = 1'b1;
-    end else if (ahead_busy && between(ahead, PIVOT_0, COMPARE_1 - 1)) begin
-      offset = 5'(ahead - 7'(PIVOT_0));
+    end else if (ahead_busy && between(ahead, ISSUE_0, COMPARE_1 - 1)) begin
+      offset = 5'(ahead - 7'(ISSUE_0));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
           next_project = 1'b1;
@@ -194,8 +194,8 @@ module qr (
         end
         default: ;
       endcase
-    end else if (ahead_busy && between(ahead, PIVOT_1, COMPARE_2 - 1)) begin
-      offset = 5'(ahead - 7'(PIVOT_1));
+    end else if (ahead_busy && between(ahead, ISSUE_1, COMPARE_2 - 1)) begin
+      offset = 5'(ahead - 7'(ISSUE_1));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3: begin
           next_project = 1'b1;
@@ -217,8 +217,8 @@ module qr (
         end
         default: ;
       endcase
-    end else if (ahead_busy && between(ahead, PIVOT_2, COMPARE_3 - 1)) begin
-      offset = 5'(ahead - 7'(PIVOT_2));
+    end else if (ahead_busy && between(ahead, ISSUE_2, COMPARE_3 - 1)) begin
+      offset = 5'(ahead - 7'(ISSUE_2));
       case (offset)
         5'd0, 5'd1: begin
           next_project = 1'b1;
@@ -241,7 +241,6 @@ module qr (
         default: ;
       endcase
     end
-    next_fresh = next_project && offset == 5'd0;
     next_first = next_norm && !next_extra && (next_direct ? ahead == 7'd1 : next_position == 2'd0);
   end
 
@@ -257,7 +256,6 @@ module qr (
       issue_update <= next_update;
     end
     issue_part <= next_part;
-    issue_fresh <= next_fresh;
     issue_first <= next_first;
     issue_extra <= next_extra;
     issue_position <= next_position;
@@ -464,7 +462,6 @@ module qr (
       .issue_project  (issue_project),
       .issue_update   (issue_update),
       .issue_part     (issue_part),
-      .issue_fresh    (issue_fresh),
       .issue_slot     (row_issue[i][INDEX-1:0]),
       .issue_extra    (issue_extra),
       .proj_first     (issue_part ? proj_im[issue_position] : proj_re[issue_position]),

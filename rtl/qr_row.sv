@@ -20,7 +20,6 @@ module qr_row #(
   input  logic               issue_project,
   input  logic               issue_update,
   input  logic               issue_part,     // 0 real, 1 imaginary
-  input  logic               issue_fresh,    // q is taken from the last pivot step
   input  logic [INDEX-1:0]   issue_slot,     // entry index
   input  logic               issue_extra,    // act on the slot 2 entry
   input  logic signed [17:0] proj_first,     // update operands: re, im for part 0, im, re for part 1
@@ -145,8 +144,6 @@ module qr_row #(
   logic signed [15:0] q_im_now;
   logic signed [17:0] selected_re;
   logic signed [17:0] selected_im;
-  logic signed [15:0] q_re_use;
-  logic signed [15:0] q_im_use;
   logic signed [17:0] x1;
   logic signed [17:0] y1;
   logic signed [17:0] x2;
@@ -165,8 +162,6 @@ module qr_row #(
   assign selected_im = use_extra ? extra_im : column_im[issue_slot];
   assign q_re_now = use_extra ? q_extra : ~q_re_n;
   assign q_im_now = use_extra ? 16'sd0 : ~q_im_n;
-  assign q_re_use = issue_fresh ? q_re_next : q_re_now;
-  assign q_im_use = issue_fresh ? q_im_next : q_im_now;
   assign q_re_negated = -q_re_now;
   assign q_im_negated = -q_im_now;
 
@@ -178,8 +173,8 @@ module qr_row #(
     base_valid = 1'b0;
     base = selected_re;
     if (issue_project && !issue_part) begin
-      y1 = 18'(q_re_use);
-      y2 = 18'(q_im_use);
+      y1 = 18'(q_re_now);
+      y2 = 18'(q_im_now);
     end else if (issue_project) begin
       x1 = selected_im;
       y1 = 18'(q_re_now);
