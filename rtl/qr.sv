@@ -244,7 +244,6 @@ module qr (
     next_first = next_norm && !next_extra && (next_direct ? ahead == 7'd1 : next_position == 2'd0);
   end
 
-
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_norm <= 1'b0;
@@ -378,6 +377,8 @@ module qr (
   logic [1:0] row_write [ROWS];
   logic [1:0] first_by_position [3];
   logic       second_by_position [3];
+  logic [1:0] first_issue;
+  logic       second_issue;
 
   // The indices are formed ahead of the program's select, which is the late input.
   always_comb begin
@@ -390,17 +391,17 @@ module qr (
   always_ff @(posedge clk) begin
     issue_slot <= slot_ahead;
     if (next_direct) begin
-      row_issue[ROWS-2] <= 2'd0;
-      row_issue[ROWS-1] <= 2'd0;
+      first_issue <= 2'd0;
+      second_issue <= 1'b0;
     end else if (next_norm || next_project || next_update) begin
-      row_issue[ROWS-2] <= first_by_position[next_position];
-      row_issue[ROWS-1] <= {1'b0, second_by_position[next_position]};
+      first_issue <= first_by_position[next_position];
+      second_issue <= second_by_position[next_position];
     end else if (compare_now) begin
-      row_issue[ROWS-2] <= first_index(winner_slot);
-      row_issue[ROWS-1] <= {1'b0, second_index(winner_slot)};
+      first_issue <= first_index(winner_slot);
+      second_issue <= second_index(winner_slot);
     end else begin
-      row_issue[ROWS-2] <= first_index(pivot_slot);
-      row_issue[ROWS-1] <= {1'b0, second_index(pivot_slot)};
+      first_issue <= first_index(pivot_slot);
+      second_issue <= second_index(pivot_slot);
     end
   end
 
@@ -409,6 +410,8 @@ module qr (
       row_issue[i] = issue_slot;
       row_write[i] = write_slot;
     end
+    row_issue[ROWS-2] = first_issue;
+    row_issue[ROWS-1] = {1'b0, second_issue};
     row_write[ROWS-2] = first_index(write_slot);
     row_write[ROWS-1] = {1'b0, second_index(write_slot)};
   end
