@@ -113,6 +113,7 @@ module qr (
   logic       horner_load_ahead;
   logic       horner_round_ahead;
   logic       q_capture_ahead;
+  logic       root_capture_ahead;
   logic       word_capture_ahead;
   logic [1:0] word_layer_ahead;
   logic       compare_now;
@@ -120,6 +121,7 @@ module qr (
   logic       horner_load;
   logic       horner_round;
   logic       q_capture;
+  logic       root_capture;
   logic       word_capture;
   logic [1:0] word_layer;
 
@@ -133,6 +135,8 @@ module qr (
                                         || at(ahead, COMPARE_2 + 4) || at(ahead, COMPARE_3 + 4));
     q_capture_ahead = ahead_busy && (at(ahead, PIVOT_0) || at(ahead, PIVOT_1) || at(ahead, PIVOT_2)
                                      || at(ahead, PIVOT_3));
+    root_capture_ahead = ahead_busy && (at(ahead, COMPARE_0 + 8) || at(ahead, COMPARE_1 + 8)
+                                        || at(ahead, COMPARE_2 + 8) || at(ahead, COMPARE_3 + 8));
     word_capture_ahead = ahead_busy && (at(ahead, PIVOT_0) || at(ahead, PIVOT_1) || at(ahead, PIVOT_2));
     word_layer_ahead = at(ahead, PIVOT_2) ? 2'd2 : at(ahead, PIVOT_1) ? 2'd1 : 2'd0;
   end
@@ -143,12 +147,14 @@ module qr (
       horner_load <= 1'b0;
       horner_round <= 1'b0;
       q_capture <= 1'b0;
+      root_capture <= 1'b0;
       word_capture <= 1'b0;
     end else begin
       compare_now <= compare_now_ahead;
       horner_load <= horner_load_ahead;
       horner_round <= horner_round_ahead;
       q_capture <= q_capture_ahead;
+      root_capture <= root_capture_ahead;
       word_capture <= word_capture_ahead;
     end
     compare_layer <= compare_layer_ahead;
@@ -347,15 +353,17 @@ module qr (
   );
 
   qr_sqrt u_sqrt (
-    .clk       (clk),
-    .load      (compare_now),
-    .load_norm (winner_norm),
-    .value     (diagonal)
+    .clk   (clk),
+    .load  (compare_now),
+    .norm  (winner_norm),
+    .value (diagonal)
   );
 
   always_ff @(posedge clk) begin
     if (q_capture) begin
       inverse[layer] <= reciprocal;
+    end
+    if (root_capture) begin
       diag_n[layer] <= ~diagonal;
     end
   end
