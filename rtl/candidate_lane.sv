@@ -315,8 +315,9 @@ module candidate_lane
   logic [2:0]         index_im;
 
   assign r11_wide = 22'(signed'({1'b0, ~r11_2_n}));
-  assign e1_re = rest_re2 + (rest_re2[21] ? r11_wide : -r11_wide) + 22'sd16;
-  assign e1_im = rest_im2 + (rest_im2[21] ? r11_wide : -r11_wide) + 22'sd16;
+  // The last step is added as a conditional complement and a carry, as the first.
+  assign e1_re = rest_re2 + (rest_re2[21] ? r11_wide : ~r11_wide) + 22'(!rest_re2[21]) + 22'sd16;
+  assign e1_im = rest_im2 + (rest_im2[21] ? r11_wide : ~r11_wide) + 22'(!rest_im2[21]) + 22'sd16;
   assign index_re = mod2 ? {signs_re2, !rest_re2[21]} : {signs_re2[0], !signs_re2[0], !rest_re2[21]};
   assign index_im = mod2 ? {signs_im2, !rest_im2[21]} : {signs_im2[0], !signs_im2[0], !rest_im2[21]};
 
