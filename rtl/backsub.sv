@@ -175,7 +175,7 @@ module backsub
   // The remainder follows the multiplier in every cycle, so it is t3 in cycle 4
   // and t2 in cycle 8, when the late unit takes it.
   logic [2*REMAINDER-1:0]    remainder;
-  logic [23:0]               late_inv;   // inv3, then inv2
+  logic [23:0]               late_inv_n; // complement of inv3, then of inv2
   logic                      late_mod;
   logic [2*SCALE_SUM-1:0]    late_parts_re;
   logic [2*SCALE_SUM-1:0]    late_parts_im;
@@ -183,37 +183,38 @@ module backsub
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      late_inv <= in_inv[48 +: 24];
+      late_inv_n <= ~in_inv[48 +: 24];
     end
     if (stage_valid[3]) begin
-      late_inv <= in_inv[24 +: 24];
+      late_inv_n <= ~in_inv[24 +: 24];
       late_mod <= in_mod;
     end
   end
 
   always_ff @(posedge clk) begin
-    late_parts_re <= scale_rows(value_digits(remainder[0 +: REMAINDER]), late_inv);
-    late_parts_im <= scale_rows(value_digits(remainder[REMAINDER +: REMAINDER]), late_inv);
+    late_parts_re <= scale_rows(value_digits(remainder[0 +: REMAINDER]), ~late_inv_n);
+    late_parts_im <= scale_rows(value_digits(remainder[REMAINDER +: REMAINDER]), ~late_inv_n);
   end
 
   assign late_result = {scale_finish(late_parts_im, late_mod), scale_finish(late_parts_re, late_mod)};
 
   // ESTIMATES
-  logic [25:0] x3;
-  logic [25:0] late_x4;
+  // x3 and x4 wait for the output as complements, so their copies need no inverters.
+  logic [25:0] x3_n;
+  logic [25:0] late_x4_n;
   logic [25:0] operand_x;     // x4, then x3
 
   always_ff @(posedge clk) begin
     if (stage_valid[3]) begin
-      late_x4 <= operand_x;
+      late_x4_n <= ~operand_x;
     end
     if (stage_valid[4]) begin
-      x3 <= late_result;
+      x3_n <= ~late_result;
     end
   end
 
   // COMPLEX MULTIPLIER OPERANDS
-  logic [31:0]                  operand_r;
+  logic [31:0]                  operand_r_n;   // complement of r34, r24, then r23
   logic [2*REMAINDER-1:0]       operand_base;  // y~3, y~2, then y~2 - rhu(r24 x4)
   logic signed [COMBINE-1:0]    combined_re;
   logic signed [COMBINE-1:0]    combined_im;
@@ -221,17 +222,17 @@ module backsub
 
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
-      operand_r <= in_r[224 +: 32];
+      operand_r_n <= ~in_r[224 +: 32];
       operand_base <= {REMAINDER'(signed'(in_ytilde[100 +: 20])), REMAINDER'(signed'(in_ytilde[80 +: 20]))};
       operand_x <= early_result;
     end
     if (stage_valid[1]) begin
-      operand_r <= in_r[192 +: 32];
+      operand_r_n <= ~in_r[192 +: 32];
       operand_base <= {REMAINDER'(signed'(in_ytilde[60 +: 20])), REMAINDER'(signed'(in_ytilde[40 +: 20]))};
     end
-    // r23 waits in operand_r from cycle 4, so that the inputs are read within five cycles.
+    // r23 waits in operand_r_n from cycle 4, so that the inputs are read within five cycles.
     if (stage_valid[3]) begin
-      operand_r <= in_r[160 +: 32];
+      operand_r_n <= ~in_r[160 +: 32];
       operand_base <= difference;
     end
     if (stage_valid[4]) begin
@@ -296,8 +297,8 @@ module backsub
   // re: base * 256 + 127 - r_re x_re + r_im x_im
   // im: base * 256 + 127 - r_re x_im - r_im x_re
   always_ff @(posedge clk) begin
-    rows_re <= combine_rows(operand_base[0 +: REMAINDER], operand_r, {x_im_digits, x_re_digits}, 2'b01);
-    rows_im <= combine_rows(operand_base[REMAINDER +: REMAINDER], operand_r, {x_re_digits, x_im_digits}, 2'b11);
+    rows_re <= combine_rows(operand_base[0 +: REMAINDER], ~operand_r_n, {x_im_digits, x_re_digits}, 2'b01);
+    rows_im <= combine_rows(operand_base[REMAINDER +: REMAINDER], ~operand_r_n, {x_re_digits, x_im_digits}, 2'b11);
   end
 
   always_comb begin
@@ -313,7 +314,7 @@ module backsub
   // OUTPUT
   always_ff @(posedge clk) begin
     if (stage_valid[8]) begin
-      out_estimate <= {late_x4, x3, late_result};
+      out_estimate <= {~late_x4_n, ~x3_n, late_result};
     end
   end
 
