@@ -241,10 +241,10 @@ module backsub
   end
 
   // COMPLEX MULTIPLIER
-  // Stage 1 reduces base * 256 + 127 - r x to three rows per part, with the
+  // Stage 1 reduces base * 256 + 127 - r x to two rows per part, with the
   // digits of x negated where a product is subtracted. Stage 2 adds the rows
   // and drops 8 bits, which gives base - rhu(r x, 8).
-  function automatic logic [3*COMBINE-1:0] combine_rows(logic [REMAINDER-1:0] base,
+  function automatic logic [2*COMBINE-1:0] combine_rows(logic [REMAINDER-1:0] base,
                                                         logic [31:0] weights,
                                                         logic [6*ESTIMATE_DIGITS-1:0] digits,
                                                         logic [1:0] negate);
@@ -282,12 +282,12 @@ module backsub
     rows[2*ESTIMATE_DIGITS] = SCALE_SUM'(shifted_base | COMBINE'(127));
     rows[2*ESTIMATE_DIGITS+1] = SCALE_SUM'(negative[0]);
     rows[2*ESTIMATE_DIGITS+2] = SCALE_SUM'(negative[1] | spare);
-    reduced = reduce(rows, MAX_ROWS, 3);
-    return {reduced[2*SCALE_SUM +: COMBINE], reduced[SCALE_SUM +: COMBINE], reduced[0 +: COMBINE]};
+    reduced = reduce(rows, MAX_ROWS, 2);
+    return {reduced[SCALE_SUM +: COMBINE], reduced[0 +: COMBINE]};
   endfunction
 
-  logic [3*COMBINE-1:0]         rows_re;
-  logic [3*COMBINE-1:0]         rows_im;
+  logic [2*COMBINE-1:0]         rows_re;
+  logic [2*COMBINE-1:0]         rows_im;
   logic [3*ESTIMATE_DIGITS-1:0] x_re_digits;
   logic [3*ESTIMATE_DIGITS-1:0] x_im_digits;
 
@@ -302,8 +302,8 @@ module backsub
   end
 
   always_comb begin
-    combined_re = rows_re[0 +: COMBINE] + rows_re[COMBINE +: COMBINE] + rows_re[2*COMBINE +: COMBINE];
-    combined_im = rows_im[0 +: COMBINE] + rows_im[COMBINE +: COMBINE] + rows_im[2*COMBINE +: COMBINE];
+    combined_re = rows_re[0 +: COMBINE] + rows_re[COMBINE +: COMBINE];
+    combined_im = rows_im[0 +: COMBINE] + rows_im[COMBINE +: COMBINE];
     difference = {REMAINDER'(combined_im >>> 8), REMAINDER'(combined_re >>> 8)};
   end
 
