@@ -122,20 +122,27 @@ module bank #(
   // and the bank that detection reads is never written. Each read register therefore copies the
   // selected macro in every cycle, which changes it only in the cycle after a read, and needs no
   // hold multiplexer. The bank left at a swap is written no earlier than qr's latency after it.
+  // Word 4 goes only to expand's input register, so it is held as a complement.
+  logic [127:0] q_words    [4];
+  logic [127:0] word4_n;
+  logic [127:0] late_words [2];
+
   for (genvar word = 0; word < 4; word++) begin : g_word
     always_ff @(posedge clk) begin
-      read_data[128*word +: 128] <= read_from_b ? b_data[word] : a_data[word];
+      q_words[word] <= read_from_b ? b_data[word] : a_data[word];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_data[128*4 +: 128] <= expand_from_b ? b_data[4] : a_data[4];
+    word4_n <= ~(expand_from_b ? b_data[4] : a_data[4]);
   end
 
-  for (genvar word = 5; word < 7; word++) begin : g_late_word
+  for (genvar word = 0; word < 2; word++) begin : g_late_word
     always_ff @(posedge clk) begin
-      read_data[128*word +: 128] <= late_from_b ? b_data[word] : a_data[word];
+      late_words[word] <= late_from_b ? b_data[5+word] : a_data[5+word];
     end
   end
+
+  assign read_data = {late_words[1], late_words[0], ~word4_n, q_words[3], q_words[2], q_words[1], q_words[0]};
 
 endmodule
