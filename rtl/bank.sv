@@ -122,10 +122,11 @@ module bank #(
   // and the bank that detection reads is never written. Each read register therefore copies the
   // selected macro in every cycle, which changes it only in the cycle after a read, and needs no
   // hold multiplexer. The bank left at a swap is written no earlier than qr's latency after it.
-  // Word 4 goes only to expand's input register, so it is held as a complement.
-  logic [127:0] q_words    [4];
+  // Words 4 to 6 are held as complements behind inverting selects. Word 4 goes only to expand's
+  // input register, and words 5 and 6 to registers that hold complements.
+  logic [127:0] q_words      [4];
   logic [127:0] word4_n;
-  logic [127:0] late_words [2];
+  logic [127:0] late_words_n [2];
 
   for (genvar word = 0; word < 4; word++) begin : g_word
     always_ff @(posedge clk) begin
@@ -139,10 +140,10 @@ module bank #(
 
   for (genvar word = 0; word < 2; word++) begin : g_late_word
     always_ff @(posedge clk) begin
-      late_words[word] <= late_from_b ? b_data[5+word] : a_data[5+word];
+      late_words_n[word] <= ~(late_from_b ? b_data[5+word] : a_data[5+word]);
     end
   end
 
-  assign read_data = {late_words[1], late_words[0], ~word4_n, q_words[3], q_words[2], q_words[1], q_words[0]};
+  assign read_data = {~late_words_n[1], ~late_words_n[0], ~word4_n, q_words[3], q_words[2], q_words[1], q_words[0]};
 
 endmodule

@@ -122,22 +122,29 @@ module rotate
 
   // LAYERS 0 TO 2 WAIT FOR LAYER 3
   // The staging shifts in every cycle, so it holds the three layers before
-  // the last when the output loads. The middle stage holds the complement, so
-  // neither copy needs an inverter.
-  logic [39:0] staged_2;
-  logic [39:0] staged_1_n;
-  logic [39:0] staged_0;
+  // the last when the output loads.
+  // Polarity: a plain copy into a register costs no inverter if the two hold
+  // opposite polarities, and a register that holds its value costs none if it
+  // keeps its source's. The output holds the complement, so the side queue
+  // behind it can keep one and expand's plain copy gets the true value; the
+  // staging alternates to match, which leaves only layer 1 with an inverter.
+  logic [39:0] staged_2_n;
+  logic [39:0] staged_1;
+  logic [39:0] staged_0_n;
+  logic [159:0] ytilde_n;
 
   always_ff @(posedge clk) begin
-    staged_2 <= layer;
-    staged_1_n <= ~staged_2;
-    staged_0 <= ~staged_1_n;
+    staged_2_n <= ~layer;
+    staged_1 <= ~staged_2_n;
+    staged_0_n <= ~staged_1;
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
-      out_ytilde <= {layer, staged_2, ~staged_1_n, staged_0};
+      ytilde_n <= {~layer, staged_2_n, ~staged_1, staged_0_n};
     end
   end
+
+  assign out_ytilde = ~ytilde_n;
 
 endmodule

@@ -39,17 +39,23 @@ module side_queue #(
   end
 
   // STORAGE
+  // The entries hold the complement. The queues take held complements and feed plain copies, and
+  // a register that holds its value costs no inverter when it keeps its source's polarity.
   if (DEPTH == 1) begin : g_single
+    logic [WIDTH-1:0] entry_n;
+
     always_ff @(posedge clk) begin
       if (write) begin
-        out_data <= in_data;
+        entry_n <= ~in_data;
       end
     end
+
+    assign out_data = ~entry_n;
   end else begin : g_ring
     localparam int POINTER_WIDTH = $clog2(DEPTH);
     localparam logic [POINTER_WIDTH-1:0] LAST_SLOT = POINTER_WIDTH'(DEPTH - 1);
 
-    logic [WIDTH-1:0]         entry [DEPTH];
+    logic [WIDTH-1:0]         entry_n [DEPTH];
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [RELEASE_DELAY-1:0] waiting;
@@ -82,16 +88,16 @@ module side_queue #(
 
     always_ff @(posedge clk) begin
       if (write) begin
-        entry[write_pointer] <= in_data;
+        entry_n[write_pointer] <= ~in_data;
       end
     end
 
     // The depth need not be a power of two, so the head is picked without reading past the last entry.
     always_comb begin
-      out_data = entry[0];
+      out_data = ~entry_n[0];
       for (int k = 1; k < DEPTH; k++) begin
         if (read_pointer == POINTER_WIDTH'(k)) begin
-          out_data = entry[k];
+          out_data = ~entry_n[k];
         end
       end
     end
