@@ -11,17 +11,20 @@ module qr (
 
   // SCHEDULE
   // Each layer starts with a pivot compare (COMPARE_k), followed by twelve digit cycles.
-  // Its first projection issues in the cycle after the last digit (PIVOT_k), when the
-  // scaled pivot column is still on its way into the q registers.
+  // The scaled pivot column enters the q registers in the cycle after the last digit
+  // (PIVOT_k), and the first projection issues in the next (ISSUE_k).
   localparam int COMPARE_0 = 9;
-  localparam int COMPARE_1 = 42;
-  localparam int COMPARE_2 = 72;
-  localparam int COMPARE_3 = 101;
+  localparam int COMPARE_1 = 43;
+  localparam int COMPARE_2 = 74;
+  localparam int COMPARE_3 = 104;
   localparam int DIGITS = 12;
   localparam int PIVOT_0 = COMPARE_0 + DIGITS + 1;
   localparam int PIVOT_1 = COMPARE_1 + DIGITS + 1;
   localparam int PIVOT_2 = COMPARE_2 + DIGITS + 1;
   localparam int PIVOT_3 = COMPARE_3 + DIGITS + 1;
+  localparam int ISSUE_0 = PIVOT_0 + 1;
+  localparam int ISSUE_1 = PIVOT_1 + 1;
+  localparam int ISSUE_2 = PIVOT_2 + 1;
   localparam int LATENCY = PIVOT_3 + 1;
 
   // SEQUENCE
@@ -75,27 +78,6 @@ module qr (
     return int'(now) >= first && int'(now) <= last;
   endfunction
 
-  logic       compare_now;
-  logic [1:0] compare_layer;
-  logic       horner_load;
-  logic       horner_round;
-  logic       q_capture;
-  logic       word_capture;
-  logic [1:0] word_layer;
-
-  always_comb begin
-    compare_now = busy && (at(cycle, COMPARE_0) || at(cycle, COMPARE_1) || at(cycle, COMPARE_2)
-                           || at(cycle, COMPARE_3));
-    compare_layer = at(cycle, COMPARE_3) ? 2'd3 : at(cycle, COMPARE_2) ? 2'd2 : at(cycle, COMPARE_1) ? 2'd1 : 2'd0;
-    horner_load = busy && (at(cycle, COMPARE_0 + 1) || at(cycle, COMPARE_1 + 1)
-                           || at(cycle, COMPARE_2 + 1) || at(cycle, COMPARE_3 + 1));
-    horner_round = busy && (at(cycle, COMPARE_0 + 4) || at(cycle, COMPARE_1 + 4)
-                            || at(cycle, COMPARE_2 + 4) || at(cycle, COMPARE_3 + 4));
-    q_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2) || at(cycle, PIVOT_3));
-    word_capture = busy && (at(cycle, PIVOT_0) || at(cycle, PIVOT_1) || at(cycle, PIVOT_2));
-    word_layer = at(cycle, PIVOT_2) ? 2'd2 : at(cycle, PIVOT_1) ? 2'd1 : 2'd0;
-  end
-
   // ISSUE PROGRAM
   // A result is ready for the issue four cycles after its own. Three, two and one columns
   // remain after the pivots of layers 1, 2 and 3. In layer 3 the extra issues run on the
@@ -108,7 +90,6 @@ module qr (
   logic       next_project;
   logic       next_update;
   logic       next_part;
-  logic       next_fresh;
   logic       next_first;
   logic       next_direct;
   logic       next_extra;
@@ -118,7 +99,6 @@ module qr (
   logic       issue_project;
   logic       issue_update;
   logic       issue_part;
-  logic       issue_fresh;
   logic       issue_first;
   logic       issue_extra;
   logic [1:0] issue_position;
@@ -126,12 +106,66 @@ module qr (
   assign ahead = in_start ? 7'd1 : cycle + 7'd1;
   assign ahead_busy = in_start || busy;
 
+  // EVENTS
+  // The events are decoded a cycle ahead and registered as well.
+  logic       compare_now_ahead;
+  logic [1:0] compare_layer_ahead;
+  logic       horner_load_ahead;
+  logic       horner_round_ahead;
+  logic       q_capture_ahead;
+  logic       root_capture_ahead;
+  logic       word_capture_ahead;
+  logic [1:0] word_layer_ahead;
+  logic       compare_now;
+  logic [1:0] compare_layer;
+  logic       horner_load;
+  logic       horner_round;
+  logic       q_capture;
+  logic       root_capture;
+  logic       word_capture;
+  logic [1:0] word_layer;
+
+  always_comb begin
+    compare_now_ahead = ahead_busy && (at(ahead, COMPARE_0) || at(ahead, COMPARE_1) || at(ahead, COMPARE_2)
+                                       || at(ahead, COMPARE_3));
+    compare_layer_ahead = at(ahead, COMPARE_3) ? 2'd3 : at(ahead, COMPARE_2) ? 2'd2 : at(ahead, COMPARE_1) ? 2'd1 : 2'd0;
+    horner_load_ahead = ahead_busy && (at(ahead, COMPARE_0 + 1) || at(ahead, COMPARE_1 + 1)
+                                       || at(ahead, COMPARE_2 + 1) || at(ahead, COMPARE_3 + 1));
+    horner_round_ahead = ahead_busy && (at(ahead, COMPARE_0 + 4) || at(ahead, COMPARE_1 + 4)
+                                        || at(ahead, COMPARE_2 + 4) || at(ahead, COMPARE_3 + 4));
+    q_capture_ahead = ahead_busy && (at(ahead, PIVOT_0) || at(ahead, PIVOT_1) || at(ahead, PIVOT_2)
+                                     || at(ahead, PIVOT_3));
+    root_capture_ahead = ahead_busy && (at(ahead, COMPARE_0 + 8) || at(ahead, COMPARE_1 + 8)
+                                        || at(ahead, COMPARE_2 + 8) || at(ahead, COMPARE_3 + 8));
+    word_capture_ahead = ahead_busy && (at(ahead, PIVOT_0) || at(ahead, PIVOT_1) || at(ahead, PIVOT_2));
+    word_layer_ahead = at(ahead, PIVOT_2) ? 2'd2 : at(ahead, PIVOT_1) ? 2'd1 : 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_now <= 1'b0;
+      horner_load <= 1'b0;
+      horner_round <= 1'b0;
+      q_capture <= 1'b0;
+      root_capture <= 1'b0;
+      word_capture <= 1'b0;
+    end else begin
+      compare_now <= compare_now_ahead;
+      horner_load <= horner_load_ahead;
+      horner_round <= horner_round_ahead;
+      q_capture <= q_capture_ahead;
+      root_capture <= root_capture_ahead;
+      word_capture <= word_capture_ahead;
+    end
+    compare_layer <= compare_layer_ahead;
+    word_layer <= word_layer_ahead;
+  end
+
   always_comb begin
     next_norm = 1'b0;
     next_project = 1'b0;
     next_update = 1'b0;
     next_part = 1'b0;
-    next_fresh = 1'b0;
     next_direct = 1'b0;
     next_extra = 1'b0;
     next_position = 2'd0;
@@ -139,8 +173,8 @@ module qr (
     if (ahead_busy && between(ahead, 1, 4)) begin
       next_norm = 1'b1;
       next_direct = 1'b1;
-    end else if (ahead_busy && between(ahead, PIVOT_0, COMPARE_1 - 1)) begin
-      offset = 5'(ahead - 7'(PIVOT_0));
+    end else if (ahead_busy && between(ahead, ISSUE_0, COMPARE_1 - 1)) begin
+      offset = 5'(ahead - 7'(ISSUE_0));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
           next_project = 1'b1;
@@ -166,8 +200,8 @@ module qr (
         end
         default: ;
       endcase
-    end else if (ahead_busy && between(ahead, PIVOT_1, COMPARE_2 - 1)) begin
-      offset = 5'(ahead - 7'(PIVOT_1));
+    end else if (ahead_busy && between(ahead, ISSUE_1, COMPARE_2 - 1)) begin
+      offset = 5'(ahead - 7'(ISSUE_1));
       case (offset)
         5'd0, 5'd1, 5'd2, 5'd3: begin
           next_project = 1'b1;
@@ -189,8 +223,8 @@ module qr (
         end
         default: ;
       endcase
-    end else if (ahead_busy && between(ahead, PIVOT_2, COMPARE_3 - 1)) begin
-      offset = 5'(ahead - 7'(PIVOT_2));
+    end else if (ahead_busy && between(ahead, ISSUE_2, COMPARE_3 - 1)) begin
+      offset = 5'(ahead - 7'(ISSUE_2));
       case (offset)
         5'd0, 5'd1: begin
           next_project = 1'b1;
@@ -213,10 +247,8 @@ module qr (
         default: ;
       endcase
     end
-    next_fresh = next_project && offset == 5'd0;
     next_first = next_norm && !next_extra && (next_direct ? ahead == 7'd1 : next_position == 2'd0);
   end
-
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +261,6 @@ module qr (
       issue_update <= next_update;
     end
     issue_part <= next_part;
-    issue_fresh <= next_fresh;
     issue_first <= next_first;
     issue_extra <= next_extra;
     issue_position <= next_position;
@@ -322,15 +353,17 @@ module qr (
   );
 
   qr_sqrt u_sqrt (
-    .clk       (clk),
-    .load      (compare_now),
-    .load_norm (winner_norm),
-    .value     (diagonal)
+    .clk   (clk),
+    .load  (compare_now),
+    .norm  (winner_norm),
+    .value (diagonal)
   );
 
   always_ff @(posedge clk) begin
     if (q_capture) begin
       inverse[layer] <= reciprocal;
+    end
+    if (root_capture) begin
       diag_n[layer] <= ~diagonal;
     end
   end
@@ -352,6 +385,8 @@ module qr (
   logic [1:0] row_write [ROWS];
   logic [1:0] first_by_position [3];
   logic       second_by_position [3];
+  logic [1:0] first_issue;
+  logic       second_issue;
 
   // The indices are formed ahead of the program's select, which is the late input.
   always_comb begin
@@ -364,17 +399,17 @@ module qr (
   always_ff @(posedge clk) begin
     issue_slot <= slot_ahead;
     if (next_direct) begin
-      row_issue[ROWS-2] <= 2'd0;
-      row_issue[ROWS-1] <= 2'd0;
+      first_issue <= 2'd0;
+      second_issue <= 1'b0;
     end else if (next_norm || next_project || next_update) begin
-      row_issue[ROWS-2] <= first_by_position[next_position];
-      row_issue[ROWS-1] <= {1'b0, second_by_position[next_position]};
+      first_issue <= first_by_position[next_position];
+      second_issue <= second_by_position[next_position];
     end else if (compare_now) begin
-      row_issue[ROWS-2] <= first_index(winner_slot);
-      row_issue[ROWS-1] <= {1'b0, second_index(winner_slot)};
+      first_issue <= first_index(winner_slot);
+      second_issue <= second_index(winner_slot);
     end else begin
-      row_issue[ROWS-2] <= first_index(pivot_slot);
-      row_issue[ROWS-1] <= {1'b0, second_index(pivot_slot)};
+      first_issue <= first_index(pivot_slot);
+      second_issue <= second_index(pivot_slot);
     end
   end
 
@@ -383,6 +418,8 @@ module qr (
       row_issue[i] = issue_slot;
       row_write[i] = write_slot;
     end
+    row_issue[ROWS-2] = first_issue;
+    row_issue[ROWS-1] = {1'b0, second_issue};
     row_write[ROWS-2] = first_index(write_slot);
     row_write[ROWS-1] = {1'b0, second_index(write_slot)};
   end
@@ -436,11 +473,10 @@ module qr (
       .issue_project  (issue_project),
       .issue_update   (issue_update),
       .issue_part     (issue_part),
-      .issue_fresh    (issue_fresh),
       .issue_slot     (row_issue[i][INDEX-1:0]),
       .issue_extra    (issue_extra),
-      .proj_re        (proj_re[issue_position]),
-      .proj_im        (proj_im[issue_position]),
+      .proj_first     (issue_part ? proj_im[issue_position] : proj_re[issue_position]),
+      .proj_second    (issue_part ? proj_re[issue_position] : proj_im[issue_position]),
       .write_valid    (write_valid),
       .write_part     (write_part),
       .write_slot     (row_write[i][INDEX-1:0]),
