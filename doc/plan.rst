@@ -199,7 +199,7 @@ u_ctrl            ctrl            chain registers, lock-up latches u_lockup_0 to
                                   issue, bank swap
 u_ingest          ingest          channel stream, configuration, sigma, matrix assembly
 u_chanbuf         chanbuf         channel buffer, u_ram_0 to u_ram_2
-u_qr              qr              sorted QR in 112 cycles a matrix, behind its own clock gate
+u_qr              qr              sorted QR in 118 cycles a matrix, behind its own clock gate
 u_bank            bank            u_ram_a0 to a6 (bank A), u_ram_b0 to b6 (bank B), bank select,
                                   read registers
 u_vecfifo         vecfifo         vector FIFO, u_ram and its write stage
@@ -213,6 +213,10 @@ u_decout          decout          antenna order, output queue, status beats
 
 Every detection unit is a fixed-latency pipeline that takes at most one input every P cycles and
 holds its outputs until its next result. It exposes its latency as the localparam ``LATENCY``.
+Because inputs are at least P cycles apart, a unit may read an input over several cycles instead
+of copying it: rotate reads each layer's Q column from the bank's read register, which holds for
+the vector's P cycles, and backsub reads y~, R and the reciprocals from the held outputs of rotate
+and the bank in its cycles 0 to 4.
 The wrappers are ``sram_256x128`` (macro instance ``u_macro``, clock gated by its access enable),
 ``clock_gate`` (ICGx1_ASAP7_75t_L, with SE tied to scan_en) and ``reset_sync``.
 
@@ -228,7 +232,8 @@ All 18 memories are ``fakeram_256x128`` (256 words of 128 bits, 16.72 x 84.0 um,
 edge on M4, typical-only Liberty with 218 ps clock to output and 50 ps setup and hold). Timing
 figures that rest on this view are estimates. Every SRAM output is registered directly, and every
 SRAM clock is gated by its access enable, because the kit's view charges clock energy on every
-edge.
+edge. A macro whose clock is gated keeps its output, so the bank's read registers copy the read
+bank's macros in every cycle without a hold multiplexer. The read bank is never written.
 
 ===============  ======  ===========================  ============================================
 Memory           Macros  Word                         Access
@@ -295,9 +300,13 @@ Detection issues a vector when all of these hold:
 - the output queue has more free entries than vectors in flight plus one,
 - the registered stall is low.
 
-The FIFO read and the bank read of matrix n/2 happen in the issue cycle, and both arrive
-registered at rotate two cycles later. R, the reciprocals, the permutation, the modulation and the
-chunk-end marks travel beside the vector in small in-order queues. Detection counts the vectors of
+The FIFO read and the bank read of words 0 to 3 of matrix n/2 happen in the issue cycle, and
+both arrive registered at rotate two cycles later. Words 5 and 6 (R entries, reciprocals and the
+permutation) are read 6 cycles later and word 4 (the diagonal and r12, r13) 16 - P + 1 cycles
+later, so that each arrives as backsub and expand take it and no queue has to carry it. The
+modulation and the chunk-end marks travel beside the vector in small in-order queues. A late read
+must find its bank unwritten. It does, because qr starts the first matrix of a chunk only after the
+swap that releases the bank, and writes its words 118 cycles later. Detection counts the vectors of
 the chunk and adds the vec_tlast flag to its descriptor.
 
 Output queue and status beats
