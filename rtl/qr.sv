@@ -381,6 +381,10 @@ module qr (
     return 1'(slot - 2'(perm[0] < slot) - 2'(perm[1] < slot));
   endfunction
 
+  logic       write_valid;
+  logic       write_part;
+  logic       write_extra;
+  logic [1:0] write_slot;
   logic [1:0] row_issue [ROWS];
   logic [1:0] row_write [ROWS];
   logic [1:0] first_by_position [3];
@@ -434,10 +438,6 @@ module qr (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] proj_re [3];     // by position among the remaining columns
   logic signed [17:0] proj_im [3];
-  logic               write_valid;
-  logic               write_part;
-  logic               write_extra;
-  logic [1:0]         write_slot;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
