@@ -16,14 +16,40 @@ def main():
     parser.add_argument("--top", default="mimodet")
     parser.add_argument("--reset", action="append", required=True, help="internal reset net (active high)")
     parser.add_argument("--gate-cell", default="ICG", help="start of the clock gate cell name")
+    parser.add_argument("--hierarchy", required=True, help="the design read with its hierarchy, as JSON")
     args = parser.parse_args()
 
     module = json.load(open(args.netlist_json))["modules"][args.top]
     cells = module["cells"]
 
+    # SCOPES
+    # The design read with its hierarchy names each module by its instance (qr_row$mimodet.u_qr...),
+    # which gives the module of every scope and its input ports. Every module has a file of its own
+    # name, so a register's source file names the module that declares it.
+    inputs = set()
+    scope_module = {"": args.top}
+    for module_name, entry in json.load(open(args.hierarchy))["modules"].items():
+        if "$" not in module_name:
+            continue
+        module_type, instance = module_name.split("$", 1)
+        if not instance.startswith(args.top + "."):
+            continue
+        scope = instance[len(args.top) + 1:]
+        scope_module[scope] = module_type
+        for port, properties in entry.get("ports", {}).items():
+            if properties["direction"] == "input":
+                inputs.add(scope + "." + port)
+    if len(scope_module) < 2:
+        print(f"reset registers: no instance found in {args.hierarchy}", file=sys.stderr)
+        return 1
+
+    def module_of(name):
+        return scope_module.get(name.rsplit(".", 1)[0] if "." in name else "")
+
     # NAMES OF EACH BIT
-    # A register bit can carry several names, its own and those of the ports it reaches. The
-    # deepest name that is not a module input (in_*) is taken as the variable, which can be forced.
+    # A register bit can carry several names, its own and those of the ports and wires it reaches.
+    # The variable is a name in a scope of the module that declares the register and not an input
+    # port there, then the deepest, then the shortest. It can be forced.
     names = defaultdict(list)
     for name, net in module["netnames"].items():
         if net.get("hide_name"):
@@ -33,11 +59,11 @@ def main():
             shift = width - 1 - position if net.get("upto") else position
             names[bit].append((name, shift, width))
 
-    def variable(bit):
+    def variable(bit, register_module):
         candidates = names.get(bit)
         if not candidates:
             return None
-        return max(candidates, key=lambda entry: (not entry[0].rsplit(".", 1)[-1].startswith("in_"),
+        return max(candidates, key=lambda entry: (module_of(entry[0]) == register_module, entry[0] not in inputs,
                                                   entry[0].count("."), -len(entry[0])))
 
     reset_bits = set()
@@ -80,8 +106,10 @@ def main():
             continue
         if int(cell["parameters"]["SRST_POLARITY"], 2) != 1 or not is_reset(cell["connections"]["SRST"][0]):
             continue
+        source = cell.get("attributes", {}).get("src", "")
+        register_module = source.split(":", 1)[0].rsplit("/", 1)[-1].removesuffix(".sv")
         for bit in cell["connections"]["Q"]:
-            found = variable(bit)
+            found = variable(bit, register_module)
             if found is None:
                 unnamed += 1
                 continue
