@@ -98,3 +98,25 @@ and the pins of the 1.1 floorplan saves 6,700 cells by its own estimate of the w
 11.3 ps more to the repair than it can close at this stage. Neither is taken. The period is set
 by the deepest paths of the lanes, rotate and qr, so the cells have to come from the RTL.
 
+
+Scan links inside one clock gate
+--------------------------------
+
+The chains were stitched by place alone, and 4,730 of their 18,351 links joined flops behind
+different clock gates. At FF those links carried 4,470 hold buffers, the links inside one gate
+219. The stitch now takes the flops of each 10 um window of a sweep gate by gate (commit
+``77130dd``). On the RTL of release 1.1 a model of the stitch over the placed flops of release 1.1
+cut the links between gates from 5,294 to 1,833 for 9.3 mm more scan wire (31.5 mm before), and the
+flow gave:
+
+===========================  ===========  =============  =========  ==========  ==========
+Stitch                       Routed       Hold buffers   Repair     Setup       Hold
+                             cells                       buffers    after ECO   after ECO
+===========================  ===========  =============  =========  ==========  ==========
+by place (release 1.1)       153,590      9,869          14,371     +5.8 ps     +9.9 ps
+by gate inside each window   151,646      7,416          14,481     +5.5 ps     +9.0 ps
+===========================  ===========  =============  =========  ==========  ==========
+
+Slack is the flow's own at SS and FF after the ECO. The SRAM inputs keep their hold buffers. An
+earlier SRAM clock would save most of them but takes time from the write paths, whose worst setup
+slack is 20.8 ps at SS (vecfifo's write data), so the SRAM clocks stay as they are.
