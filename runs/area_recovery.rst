@@ -119,4 +119,5 @@ by gate inside each window   151,646      7,416          14,481     +5.5 ps     
 
 Slack is the flow's own at SS and FF after the ECO. The SRAM inputs keep their hold buffers. An
 earlier SRAM clock would save most of them but takes time from the write paths, whose worst setup
-slack is 20.8 ps at SS (vecfifo's write data), so the SRAM clocks stay as they are.
+slack is 20.8 ps at SS on the 1.1 layout before derates (vecfifo's write data, timed by the
+router's timer with the flow's SPEF), so the SRAM clocks stay as they are.
