@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import glob
+import re
 import sys
 
 import klayout.db as db
@@ -7,10 +8,21 @@ import klayout.db as db
 # Each window's clip keeps its gate and via shapes inside it, while rails and straps run across the
 # die: the window is the grid tile under the centre of the first of those layers that it holds.
 COLUMNS, ROWS = 38, 19
-WIDTH, HEIGHT = 371.52, 185.76  # the release 1.1 outline (release 1.0: 373.464 x 186.84)
+
+# The outline comes from the DEF given first: drc_windows.py FINAL.def FOLDER...
+if len(sys.argv) < 3 or not sys.argv[1].endswith('.def'):
+    sys.exit('usage: drc_windows.py FINAL.def WINDOW_FOLDER...')
+with open(sys.argv[1]) as definition:
+    text = definition.read(200000)
+units = re.search(r'UNITS DISTANCE MICRONS (\d+)', text)
+die = re.search(r'DIEAREA \( 0 0 \) \( (\d+) (\d+) \)', text)
+if not units or not die:
+    sys.exit(f'no units or die area in {sys.argv[1]}')
+WIDTH = int(die.group(1)) / int(units.group(1))
+HEIGHT = int(die.group(2)) / int(units.group(1))
 LAYERS = [(7, 0), (18, 0), (21, 0), (25, 0), (35, 0), (45, 0)]
 union = set()
-for folder in sys.argv[1:]:
+for folder in sys.argv[2:]:
     tiles = set()
     files = sorted(glob.glob(folder + '/window*.gds'))
     if not files:
