@@ -5,7 +5,9 @@ Design review
 The plan was reviewed twice, each time by reviewers who had only the requirements and the plan and
 worked concrete cases through it. The first review gave DR-1 to DR-13 and the second SR-1 to SR-3.
 The hand-off of release 1.0 was then read as the chip that places four copies in a row reads it,
-which gave HR-1 to HR-5, fixed for release 1.1. Each row keeps the failing case, its severity, the
+which gave HR-1 to HR-5, fixed for release 1.1. The RTL changes of the area recovery for release
+1.2 were read and run against the RTL of release 1.1 by a reviewer who had no part in them, which
+gave AR-1 to AR-4. Each row keeps the failing case, its severity, the
 fix that the plan and the specification now carry, and what covers it. Runs are those of the
 top-level testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model tests are
 in ``model/test_model.py``.
@@ -184,3 +186,38 @@ in ``model/test_model.py``.
      - minor
      - Every LEF pin and supply shape is compared with the GDS's shapes and labels.
      - LEF read-back check and its mutant target
+   * - AR-1
+     - qr took 115 cycles a matrix after its norms were compared a cycle after their sums (118
+       after its first projection moved a cycle later), against 112. With a configuration beat, a
+       chunk of two matrices and a second configuration beat, chan_tready came back 3 cycles later
+       and the first decision left 3 cycles later than at release 1.1 (6 at 118). Every data beat
+       was equal.
+     - minor
+     - None in the RTL. The requirements give qr 120 cycles a matrix, and the throughput and
+       latency derivations use 120. The specification now gives 118 cycles, and the interface
+       specification gives no cycle count for chan_tready after a chunk.
+     - top-level testbench (latency 38, throughput 6,000), comparison of the decision and status
+       beats with the RTL of release 1.1 (all equal), qr testbench
+   * - AR-2
+     - qr read its write tags in the row index logic above their declaration. The simulator and
+       Verilator accepted it, but the reset-X check's SystemVerilog reader stopped on it, so that
+       check could not run.
+     - moderate
+     - The declarations stand ahead of their first use (commit ``ab31ee4``).
+     - reset-X check
+   * - AR-3
+     - With qr's issue flags now registers, the reset-X check named them by the input ports of the
+       row units that they feed, forced those ports and found 60 registers unknown, although both
+       registers clear in reset.
+     - minor (the check, not the design)
+     - The check reads the design a second time with its hierarchy and names each reset register
+       in the module that declares it, never by an input port (commit ``50d79d8``). It passes on
+       the RTL of release 1.1 (122 registers) and of 1.2 (129).
+     - reset-X check
+   * - AR-4
+     - One qr row index array was written by both a clocked and a combinational process, which the
+       SystemVerilog standard forbids for a variable of an always_comb.
+     - minor
+     - The noise units' indices are registers of their own (commit ``2f3aa3a``).
+     - reset-X check (reads the RTL with a strict reader)
+
