@@ -21,6 +21,8 @@
     "rtl/level_order.sv",
     "rtl/nearest_points.sv",
     "rtl/expand.sv",
+    "rtl/pattern_select.sv",
+    "rtl/lane_select.sv",
     "rtl/candidate_lane.sv",
     "rtl/minsearch.sv",
     "rtl/output_queue.sv",

@@ -8,18 +8,18 @@ module candidate_lane
   input  logic         clk,
   input  logic         rst,
   input  logic         in_start,
-  input  logic [17:0]  in_points2,
-  input  logic [23:0]  in_points3,
-  input  logic [29:0]  in_points4,
-  input  logic [209:0] in_b14,
-  input  logic [209:0] in_b24,
-  input  logic [209:0] in_b34,
-  input  logic [159:0] in_a13,
-  input  logic [159:0] in_a23,
-  input  logic [159:0] in_a33,
-  input  logic [99:0]  in_e4sq,
-  input  logic [119:0] in_p12,
-  input  logic [119:0] in_p22,
+  input  logic [5:0]   in_point2,
+  input  logic [5:0]   in_point3,
+  input  logic [5:0]   in_point4,
+  input  logic [41:0]  in_b14,
+  input  logic [41:0]  in_b24,
+  input  logic [41:0]  in_b34,
+  input  logic [39:0]  in_a13,
+  input  logic [39:0]  in_a23,
+  input  logic [39:0]  in_a33,
+  input  logic [19:0]  in_e4sq,
+  input  logic [39:0]  in_p12,
+  input  logic [39:0]  in_p22,
   input  logic [15:0]  in_r11,
   input  logic         in_mod,
   output logic         out_valid,
@@ -36,18 +36,9 @@ module candidate_lane
   localparam logic [5:0] FIRST_INDEX = 6'(FIRST);
   localparam logic [5:0] LAST_INDEX = 6'(FIRST + P - 1);
 
-  // Steps j of this lane whose candidate FIRST + j has (c / divisor) % count equal to entry.
-  function automatic logic [P-1:0] steps_with(int divisor, int count, int entry);
-    logic [P-1:0] steps;
-    for (int j = 0; j < P; j++) begin
-      steps[j] = ((FIRST + j) / divisor) % count == entry;
-    end
-    return steps;
-  endfunction
-
   // STEP
-  // take[j] is set in the cycle of step j, so every choice below is a fixed
-  // set of steps for each bundle entry.
+  // take[j] is set in the cycle of step j. The bundle words of each step come
+  // registered from the selection ahead of the lanes.
   logic [P-1:0] take;
 
   assign take[0] = in_start;
@@ -57,113 +48,6 @@ module candidate_lane
       take[P-1:1] <= '0;
     end else begin
       take[P-1:1] <= take[P-2:0];
-    end
-  end
-
-  // ENTRY CHOICE
-  // The choice of each bundle entry is registered a cycle ahead, from the
-  // step that comes next. After the last step or while idle it holds the
-  // entries of step 0, so in_start does not steer the choice. An entry that
-  // every step of the lane takes needs no choice at all.
-  function automatic logic [P-1:0] next_steps(logic [P-1:0] steps);
-    return {steps[0], steps[P-1:1]};
-  endfunction
-
-  logic [4:0] pick4;
-  logic [3:0] pick3;
-  logic [2:0] pick2;
-  logic       restart;  // step 0 comes next or the lane is idle
-
-  assign restart = !(|take[P-2:0]);
-
-  for (genvar n = 0; n < 5; n++) begin : g_pick4
-    localparam logic [P-1:0] STEPS = next_steps(steps_with(12, 5, n));
-    if (STEPS == '1) begin : g_every
-      assign pick4[n] = 1'b1;
-    end else if (STEPS != '0) begin : g_used
-      always_ff @(posedge clk) begin
-        pick4[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
-      end
-    end else begin : g_unused
-      assign pick4[n] = 1'b0;
-    end
-  end
-
-  for (genvar n = 0; n < 4; n++) begin : g_pick3
-    localparam logic [P-1:0] STEPS = next_steps(steps_with(3, 4, n));
-    if (STEPS == '1) begin : g_every
-      assign pick3[n] = 1'b1;
-    end else if (STEPS != '0) begin : g_used
-      always_ff @(posedge clk) begin
-        pick3[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
-      end
-    end else begin : g_unused
-      assign pick3[n] = 1'b0;
-    end
-  end
-
-  for (genvar n = 0; n < 3; n++) begin : g_pick2
-    localparam logic [P-1:0] STEPS = next_steps(steps_with(1, 3, n));
-    if (STEPS == '1) begin : g_every
-      assign pick2[n] = 1'b1;
-    end else if (STEPS != '0) begin : g_used
-      always_ff @(posedge clk) begin
-        pick2[n] <= |(take[P-2:0] & STEPS[P-2:0]) || (restart && STEPS[P-1]);
-      end
-    end else begin : g_unused
-      assign pick2[n] = 1'b0;
-    end
-  end
-
-  logic [41:0] b14;
-  logic [41:0] b24;
-  logic [41:0] b34;
-  logic [19:0] e4sq;
-  logic [5:0]  point4;
-  logic [39:0] a13;
-  logic [39:0] a23;
-  logic [39:0] a33;
-  logic [5:0]  point3;
-  logic [39:0] p12;
-  logic [39:0] p22;
-  logic [5:0]  point2;
-
-  always_comb begin
-    b14 = '0;
-    b24 = '0;
-    b34 = '0;
-    e4sq = '0;
-    point4 = '0;
-    for (int n = 0; n < 5; n++) begin
-      if (pick4[n]) begin
-        b14 |= in_b14[42*n +: 42];
-        b24 |= in_b24[42*n +: 42];
-        b34 |= in_b34[42*n +: 42];
-        e4sq |= in_e4sq[20*n +: 20];
-        point4 |= in_points4[6*n +: 6];
-      end
-    end
-    a13 = '0;
-    a23 = '0;
-    a33 = '0;
-    point3 = '0;
-    for (int n = 0; n < 4; n++) begin
-      if (pick3[n]) begin
-        a13 |= in_a13[40*n +: 40];
-        a23 |= in_a23[40*n +: 40];
-        a33 |= in_a33[40*n +: 40];
-        point3 |= in_points3[6*n +: 6];
-      end
-    end
-    p12 = '0;
-    p22 = '0;
-    point2 = '0;
-    for (int n = 0; n < 3; n++) begin
-      if (pick2[n]) begin
-        p12 |= in_p12[40*n +: 40];
-        p22 |= in_p22[40*n +: 40];
-        point2 |= in_points2[6*n +: 6];
-      end
     end
   end
 
@@ -207,12 +91,12 @@ module candidate_lane
   logic signed [21:0] e3_re;
   logic signed [21:0] e3_im;
 
-  assign z_re = 22'(signed'(b14[20:0])) - 22'(signed'(a13[19:0])) - 22'(signed'(p12[19:0]));
-  assign z_im = 22'(signed'(b14[41:21])) - 22'(signed'(a13[39:20])) - 22'(signed'(p12[39:20]));
-  assign e2_re = 22'(signed'(b24[20:0])) - 22'(signed'(a23[19:0])) - 22'(signed'(p22[19:0])) + 22'sd16;
-  assign e2_im = 22'(signed'(b24[41:21])) - 22'(signed'(a23[39:20])) - 22'(signed'(p22[39:20])) + 22'sd16;
-  assign e3_re = 22'(signed'(b34[20:0])) - 22'(signed'(a33[19:0])) + 22'sd16;
-  assign e3_im = 22'(signed'(b34[41:21])) - 22'(signed'(a33[39:20])) + 22'sd16;
+  assign z_re = 22'(signed'(in_b14[20:0])) - 22'(signed'(in_a13[19:0])) - 22'(signed'(in_p12[19:0]));
+  assign z_im = 22'(signed'(in_b14[41:21])) - 22'(signed'(in_a13[39:20])) - 22'(signed'(in_p12[39:20]));
+  assign e2_re = 22'(signed'(in_b24[20:0])) - 22'(signed'(in_a23[19:0])) - 22'(signed'(in_p22[19:0])) + 22'sd16;
+  assign e2_im = 22'(signed'(in_b24[41:21])) - 22'(signed'(in_a23[39:20])) - 22'(signed'(in_p22[39:20])) + 22'sd16;
+  assign e3_re = 22'(signed'(in_b34[20:0])) - 22'(signed'(in_a33[19:0])) + 22'sd16;
+  assign e3_im = 22'(signed'(in_b34[41:21])) - 22'(signed'(in_a33[39:20])) + 22'sd16;
 
   logic               valid1;
   logic signed [21:0] z_re1;
@@ -241,8 +125,8 @@ module candidate_lane
     e2_im1 <= rounded(e2_im);
     e3_re1 <= rounded(e3_re);
     e3_im1 <= rounded(e3_im);
-    e4sq1 <= e4sq;
-    upper1 <= {point4, point3, point2};
+    e4sq1 <= in_e4sq;
+    upper1 <= {in_point4, in_point3, in_point2};
     r11_1 <= in_r11;
     mod1 <= in_mod;
   end

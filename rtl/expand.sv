@@ -11,6 +11,19 @@ module expand
   input  logic [77:0]                  in_estimate,
   input  logic                         in_mod,
   output logic                         out_valid,
+  output logic                         out_early,
+  output logic [17:0]                  out_next_points2,
+  output logic [23:0]                  out_next_points3,
+  output logic [29:0]                  out_next_points4,
+  output logic [5*42-1:0]              out_next_b14,
+  output logic [5*42-1:0]              out_next_b24,
+  output logic [5*42-1:0]              out_next_b34,
+  output logic [4*40-1:0]              out_next_a13,
+  output logic [4*40-1:0]              out_next_a23,
+  output logic [4*40-1:0]              out_next_a33,
+  output logic [5*DISTANCE_WIDTH-1:0]  out_next_e4sq,
+  output logic [3*40-1:0]              out_next_p12,
+  output logic [3*40-1:0]              out_next_p22,
   output logic [17:0]                  out_points2,
   output logic [23:0]                  out_points3,
   output logic [29:0]                  out_points4,
@@ -49,6 +62,7 @@ module expand
   end
 
   assign out_valid = step[LATENCY];
+  assign out_early = step[LATENCY-2];
 
   // CLOCK GATES
   logic capture_clk;
@@ -305,6 +319,35 @@ module expand
     assign slot2[k-3] = term;
   end
 
+  // NEXT BUNDLE
+  // The bank's input leaves as well, so that the lane selection can load the
+  // words of step 0 in the edge that loads the bank. Entry 4 of e4sq comes
+  // straight from the squarer, but a lane that starts on the last layer-4
+  // entry stays on it and reads the bank, so no choice follows the squarer.
+  assign out_next_points2 = points2;
+  assign out_next_points3 = points3;
+  assign out_next_points4 = points4;
+
+  for (genvar n = 0; n < 5; n++) begin : g_next4
+    assign out_next_b14[42*n +: 42] = slot4[n][41:0];
+    assign out_next_b24[42*n +: 42] = slot4[n][83:42];
+    assign out_next_b34[42*n +: 42] = slot4[n][125:84];
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_next3
+    assign out_next_e4sq[20*n +: 20] = slot_square[n];
+    assign out_next_a13[40*n +: 40] = slot3[n][39:0];
+    assign out_next_a23[40*n +: 40] = slot3[n][79:40];
+    assign out_next_a33[40*n +: 40] = slot3[n][119:80];
+  end
+
+  assign out_next_e4sq[80 +: 20] = e4_square;
+
+  for (genvar n = 0; n < 3; n++) begin : g_next2
+    assign out_next_p12[40*n +: 40] = slot2[n][39:0];
+    assign out_next_p22[40*n +: 40] = slot2[n][79:40];
+  end
+
   // BROADCAST BANK
   // The bank holds the complement of every field. The kit's flops have only an
   // inverted output and synthesis keeps the stored polarity, so a plain copy
@@ -325,25 +368,18 @@ module expand
   logic         bank_mod;
 
   always_ff @(posedge bank_clk) begin
-    bank_points2 <= ~points2;
-    bank_points3 <= ~points3;
-    bank_points4 <= ~points4;
-    for (int n = 0; n < 5; n++) begin
-      bank_b14[42*n +: 42] <= ~slot4[n][41:0];
-      bank_b24[42*n +: 42] <= ~slot4[n][83:42];
-      bank_b34[42*n +: 42] <= ~slot4[n][125:84];
-    end
-    for (int n = 0; n < 4; n++) begin
-      bank_e4sq[20*n +: 20] <= ~slot_square[n];
-      bank_a13[40*n +: 40] <= ~slot3[n][39:0];
-      bank_a23[40*n +: 40] <= ~slot3[n][79:40];
-      bank_a33[40*n +: 40] <= ~slot3[n][119:80];
-    end
-    bank_e4sq[80 +: 20] <= ~e4_square;
-    for (int n = 0; n < 3; n++) begin
-      bank_p12[40*n +: 40] <= ~slot2[n][39:0];
-      bank_p22[40*n +: 40] <= ~slot2[n][79:40];
-    end
+    bank_points2 <= ~out_next_points2;
+    bank_points3 <= ~out_next_points3;
+    bank_points4 <= ~out_next_points4;
+    bank_b14 <= ~out_next_b14;
+    bank_b24 <= ~out_next_b24;
+    bank_b34 <= ~out_next_b34;
+    bank_a13 <= ~out_next_a13;
+    bank_a23 <= ~out_next_a23;
+    bank_a33 <= ~out_next_a33;
+    bank_e4sq <= ~out_next_e4sq;
+    bank_p12 <= ~out_next_p12;
+    bank_p22 <= ~out_next_p22;
     bank_r11 <= ~r11;
     bank_mod <= ~last_mod;
   end

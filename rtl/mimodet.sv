@@ -275,6 +275,7 @@ module mimodet
 
   // EXPANSION
   logic         lanes_start;
+  logic         lanes_early;
   logic [17:0]  points2;
   logic [23:0]  points3;
   logic [29:0]  points4;
@@ -287,6 +288,18 @@ module mimodet
   logic [99:0]  e4sq;
   logic [119:0] p12;
   logic [119:0] p22;
+  logic [17:0]  next_points2;
+  logic [23:0]  next_points3;
+  logic [29:0]  next_points4;
+  logic [209:0] next_b14;
+  logic [209:0] next_b24;
+  logic [209:0] next_b34;
+  logic [159:0] next_a13;
+  logic [159:0] next_a23;
+  logic [159:0] next_a33;
+  logic [99:0]  next_e4sq;
+  logic [119:0] next_p12;
+  logic [119:0] next_p22;
   logic [15:0]  r11;
   logic         expand_mod;
 
@@ -300,6 +313,19 @@ module mimodet
     .in_estimate(estimate),
     .in_mod(result_marks[8]),
     .out_valid(lanes_start),
+    .out_early(lanes_early),
+    .out_next_points2(next_points2),
+    .out_next_points3(next_points3),
+    .out_next_points4(next_points4),
+    .out_next_b14(next_b14),
+    .out_next_b24(next_b24),
+    .out_next_b34(next_b34),
+    .out_next_a13(next_a13),
+    .out_next_a23(next_a23),
+    .out_next_a33(next_a33),
+    .out_next_e4sq(next_e4sq),
+    .out_next_p12(next_p12),
+    .out_next_p22(next_p22),
     .out_points2(points2),
     .out_points3(points3),
     .out_points4(points4),
@@ -314,6 +340,64 @@ module mimodet
     .out_p22(p22),
     .out_r11(r11),
     .out_mod(expand_mod)
+  );
+
+  // LANE WORDS
+  logic [LANES*6-1:0]  lane_point2;
+  logic [LANES*6-1:0]  lane_point3;
+  logic [LANES*6-1:0]  lane_point4;
+  logic [LANES*42-1:0] lane_b14;
+  logic [LANES*42-1:0] lane_b24;
+  logic [LANES*42-1:0] lane_b34;
+  logic [LANES*40-1:0] lane_a13;
+  logic [LANES*40-1:0] lane_a23;
+  logic [LANES*40-1:0] lane_a33;
+  logic [LANES*20-1:0] lane_e4sq;
+  logic [LANES*40-1:0] lane_p12;
+  logic [LANES*40-1:0] lane_p22;
+
+  lane_select #(
+    .LANES(LANES)
+  ) u_select (
+    .clk(clk),
+    .rst(rst),
+    .in_early(lanes_early),
+    .in_next_points2(next_points2),
+    .in_next_points3(next_points3),
+    .in_next_points4(next_points4),
+    .in_next_b14(next_b14),
+    .in_next_b24(next_b24),
+    .in_next_b34(next_b34),
+    .in_next_a13(next_a13),
+    .in_next_a23(next_a23),
+    .in_next_a33(next_a33),
+    .in_next_e4sq(next_e4sq),
+    .in_next_p12(next_p12),
+    .in_next_p22(next_p22),
+    .in_points2(points2),
+    .in_points3(points3),
+    .in_points4(points4),
+    .in_b14(b14),
+    .in_b24(b24),
+    .in_b34(b34),
+    .in_a13(a13),
+    .in_a23(a23),
+    .in_a33(a33),
+    .in_e4sq(e4sq),
+    .in_p12(p12),
+    .in_p22(p22),
+    .out_point2(lane_point2),
+    .out_point3(lane_point3),
+    .out_point4(lane_point4),
+    .out_b14(lane_b14),
+    .out_b24(lane_b24),
+    .out_b34(lane_b34),
+    .out_a13(lane_a13),
+    .out_a23(lane_a23),
+    .out_a33(lane_a33),
+    .out_e4sq(lane_e4sq),
+    .out_p12(lane_p12),
+    .out_p22(lane_p22)
   );
 
   // LANES
@@ -339,18 +423,18 @@ module mimodet
       .clk(lane_clk),
       .rst(rst),
       .in_start(lanes_start),
-      .in_points2(points2),
-      .in_points3(points3),
-      .in_points4(points4),
-      .in_b14(b14),
-      .in_b24(b24),
-      .in_b34(b34),
-      .in_a13(a13),
-      .in_a23(a23),
-      .in_a33(a33),
-      .in_e4sq(e4sq),
-      .in_p12(p12),
-      .in_p22(p22),
+      .in_point2(lane_point2[6*i +: 6]),
+      .in_point3(lane_point3[6*i +: 6]),
+      .in_point4(lane_point4[6*i +: 6]),
+      .in_b14(lane_b14[42*i +: 42]),
+      .in_b24(lane_b24[42*i +: 42]),
+      .in_b34(lane_b34[42*i +: 42]),
+      .in_a13(lane_a13[40*i +: 40]),
+      .in_a23(lane_a23[40*i +: 40]),
+      .in_a33(lane_a33[40*i +: 40]),
+      .in_e4sq(lane_e4sq[20*i +: 20]),
+      .in_p12(lane_p12[40*i +: 40]),
+      .in_p22(lane_p22[40*i +: 40]),
       .in_r11(r11),
       .in_mod(expand_mod),
       .out_valid(lane_valid[i]),

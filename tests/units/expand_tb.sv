@@ -13,6 +13,19 @@ module expand_tb;
   logic [77:0]  in_estimate = '0;
   logic         in_mod = 1'b0;
   logic         out_valid;
+  logic         out_early;
+  logic [17:0]  out_next_points2;
+  logic [23:0]  out_next_points3;
+  logic [29:0]  out_next_points4;
+  logic [209:0] out_next_b14;
+  logic [209:0] out_next_b24;
+  logic [209:0] out_next_b34;
+  logic [159:0] out_next_a13;
+  logic [159:0] out_next_a23;
+  logic [159:0] out_next_a33;
+  logic [99:0]  out_next_e4sq;
+  logic [119:0] out_next_p12;
+  logic [119:0] out_next_p22;
   logic [17:0]  out_points2;
   logic [23:0]  out_points3;
   logic [29:0]  out_points4;
@@ -38,6 +51,19 @@ module expand_tb;
     .in_estimate (in_estimate),
     .in_mod      (in_mod),
     .out_valid   (out_valid),
+    .out_early   (out_early),
+    .out_next_points2 (out_next_points2),
+    .out_next_points3 (out_next_points3),
+    .out_next_points4 (out_next_points4),
+    .out_next_b14 (out_next_b14),
+    .out_next_b24 (out_next_b24),
+    .out_next_b34 (out_next_b34),
+    .out_next_a13 (out_next_a13),
+    .out_next_a23 (out_next_a23),
+    .out_next_a33 (out_next_a33),
+    .out_next_e4sq (out_next_e4sq),
+    .out_next_p12 (out_next_p12),
+    .out_next_p22 (out_next_p22),
     .out_points2 (out_points2),
     .out_points3 (out_points3),
     .out_points4 (out_points4),
@@ -60,6 +86,16 @@ module expand_tb;
 
   assign bundle = {out_points2, out_points3, out_points4, out_b14, out_b24, out_b34,
                    out_a13, out_a23, out_a33, out_e4sq, out_p12, out_p22, out_r11, out_mod};
+
+  // The next bundle has every field but r11 and mod, and must show the bundle
+  // in the cycle before out_valid.
+  localparam int NEXT = BUNDLE - 17;
+
+  logic [NEXT-1:0] next_bundle;
+
+  assign next_bundle = {out_next_points2, out_next_points3, out_next_points4, out_next_b14, out_next_b24,
+                        out_next_b34, out_next_a13, out_next_a23, out_next_a33, out_next_e4sq, out_next_p12,
+                        out_next_p22};
 
   // VECTORS
   logic [159:0]      vector_ytilde[$];
@@ -177,11 +213,17 @@ module expand_tb;
   logic [BUNDLE-1:0]  shown = '0;
   logic               shown_valid = 1'b0;
   logic [LATENCY-1:0] valid_history = '0;
+  logic [NEXT-1:0]    next_before = '0;
 
   always @(posedge clk) begin
     valid_history <= {valid_history[LATENCY-2:0], in_valid};
+    next_before <= next_bundle;
     if (!rst && out_valid !== valid_history[LATENCY-1]) begin
       $display("out_valid %b at cycle %0d, expected %b", out_valid, cycle, valid_history[LATENCY-1]);
+      errors++;
+    end
+    if (!rst && out_early !== valid_history[LATENCY-3]) begin
+      $display("out_early %b at cycle %0d, expected %b", out_early, cycle, valid_history[LATENCY-3]);
       errors++;
     end
     if (out_valid) begin
@@ -189,6 +231,18 @@ module expand_tb;
         $display("output with no vector pending at cycle %0d", cycle);
         errors++;
       end else begin
+        if (next_before !== expected[0][BUNDLE-1:17]) begin
+          if (errors < 10) begin
+            for (int b = 0; b < NEXT; b++) begin
+              if (next_before[b] !== expected[0][b+17]) begin
+                $display("vector %0d: next %s differs from bit %0d of the bundle", checked, field_name(b + 17),
+                         b + 17);
+                break;
+              end
+            end
+          end
+          errors++;
+        end
         if (bundle !== expected[0]) begin
           if (errors < 10) begin
             for (int b = 0; b < BUNDLE; b++) begin
