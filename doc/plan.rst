@@ -206,6 +206,8 @@ u_vecfifo         vecfifo         vector FIFO, u_ram and its write stage
 u_rotate          rotate          y~ = Q1^H y
 u_backsub         backsub         x4, then x3, then x2
 u_expand          expand          nearest points, per-point terms, broadcast register
+u_select          lane_select     the bundle words of each step, chosen once for every group of
+                                  lanes that takes the same entries (pattern_select)
 g_lane[i].u_lane  candidate_lane  one candidate a cycle, each lane behind its own clock gate
 u_minsearch       minsearch       compare-select tree across the lanes, running minimum
 u_decout          decout          antenna order, output queue, status beats

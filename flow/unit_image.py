@@ -30,7 +30,7 @@ units = [
     ("rotate", 0xff7f0e, ("u_rotate", "u_rotate_side")),
     ("backsub", 0xbcbd22, ("u_backsub", "u_backsub_side")),
     ("expand", 0x2ca02c, ("u_expand",)),
-    ("lanes", 0x1f77b4, ("g_lane",)),
+    ("lanes", 0x1f77b4, ("g_lane", "u_select")),
     ("minsearch", 0x9467bd, ("u_minsearch",)),
     ("decout", 0xe377c2, ("u_decout", "u_result_side")),
     ("bank and buffers", 0x17becf, ("u_bank", "u_chanbuf", "u_vecfifo")),
