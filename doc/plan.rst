@@ -425,18 +425,18 @@ step, and stops if the outline exceeds the die-area goal of the specification (7
 Item                                    Planned                         From synthesis
 ======================================  ==============================  ===============
 SRAM area (18 x 16.72 x 84.0)           25,281 um2                      same
-standard-cell area A                    12,000 um2                      18,176 um2
-outline W x H                           344 x 172 um                    371.52 x 185.76 um
-                                                                        (43 steps, 688 rows)
-die area                                59,168 um2                      69,014 um2
+standard-cell area A                    12,000 um2                      14,756 um2
+outline W x H                           344 x 172 um                    354.24 x 177.12 um
+                                                                        (41 steps, 656 rows)
+die area                                59,168 um2                      62,743 um2
 macro band width                        300.96 um of macros + 9 pin     same
                                         channels, 84.0 um tall
-pin channel (W - 300.96) / 9            4.78 um                         7.84 um
-south band below the band and halo      86 um                           99.7 um
+pin channel (W - 300.96) / 9            4.78 um                         5.92 um
+south band below the band and halo      86 um                           91.1 um
 ======================================  ==============================  ===============
 
-The figures from synthesis are those of the head, whose netlist equals that of release 1.0
-(371.52 um is the step nearest the 371.4 um that the area asks for).
+The figures from synthesis are those of release 1.2 (354.24 um is the step nearest the 356.5 um
+that the area asks for). Release 1.1 had A = 18,176 um2 and a 371.52 x 185.76 um outline.
 
 Macro band
 ----------

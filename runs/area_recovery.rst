@@ -86,9 +86,9 @@ Trial                              Synthesized  Cells after  Setup after the    
                                                 the tree     tree's repair (ps)   (ps)
 =================================  ===========  ===========  ===================  ==========
 release 1.1 (trade-off 3)          127,596      149,413      +2.2                 +9.6
-time priced at 1                   116,470      145,766      -63.4                +0.9
-time priced at 0.3                 107,302      145,085      -136.4               +0.9
-wire loads from the 1.1 floorplan  120,909      146,869      -11.3                +6.0
+time priced at 1                   116,452      145,766      -63.4                +0.9
+time priced at 0.3                 107,284      145,085      -136.4               +0.9
+wire loads from the 1.1 floorplan  120,891      146,869      -11.3                +6.0
 =================================  ===========  ===========  ===================  ==========
 
 Synthesis prices 1% of the period at 3% of the area and aims at 740.7 ps. A lower price builds
@@ -121,3 +121,126 @@ Slack is the flow's own at SS and FF after the ECO. The SRAM inputs keep their h
 earlier SRAM clock would save most of them but takes time from the write paths, whose worst setup
 slack is 20.8 ps at SS on the 1.1 layout before derates (vecfifo's write data, timed by the
 router's timer with the flow's SPEF), so the SRAM clocks stay as they are.
+
+RTL
+---
+
+Each unit was changed without changing its function: every result stays bit-exact to the model,
+and every port of the block behaves cycle for cycle as before, with the decision latency at 38
+cycles. After each change the unit's testbench and the top-level testbench passed. Whole-block
+synthesis settles on a period of its own between about 740 and 810 ps, and a large unit moves by
+up to 1,500 cells from one build to the next with its RTL unchanged, so the changes below were
+judged on the unit synthesized alone (several targets or several builds) where the block figure
+could not separate them.
+
+qr (38,497 to 26,497 cells in the block, 37,075 to 26,064 alone):
+
+- The row operands, the Horner accumulators and the reciprocal recurrence load in every cycle,
+  since only tagged results and the digits of the window are read. Their hold multiplexers go.
+- The words take the widths that the ranges of the arithmetic allow: entries and projections 18
+  bits, q 16, norms 34, with 18 x 18 row products. An extended column's norm stays below about
+  113,500 LSB, so every entry and projection stays below 2^17 and the 20-bit saturation never
+  acted. q stays within 2^14 + 1/2 and norms below 2^34, and the reciprocal is sized for that.
+  The model, instrumented, reached 92,688 in an entry and 1.288e10 in a norm.
+- A running largest norm, compared a cycle after its row sum, replaces four norms and six
+  comparators, and each Horner step adds the digit's two bit multiples of the pivot entry in place
+  of a held triple and a four-way choice.
+- The projections are held by position (three, not four), the noise units hold three and two
+  entries, and the first stage of each row's multiplier sums its two lower and two upper partial
+  products (two adders and 52 registers fewer a row).
+- qr now takes 118 of its 120 cycles a matrix (112 before).
+
+Lanes (38,585 to 30,299 cells for ten, and 1,381 in u_select), expand and minsearch:
+
+- Each lane uses one fixed layer-4 entry at every step, so that entry needs no choice register or
+  multiplexer (2,928 cells over ten lanes).
+- The residual sums take 22 bits in place of 23, and 17 rounded bits of e2 and e3 stay. z is at
+  most 2^21 - 1 in size and the slicer steps only move it toward zero. e1 and e2 can pass
+  2^21 - 1 by at most 15 and then wrap to about -2^21, which saturates the distance as the true
+  value would.
+- The last slicer step is a conditional complement and a carry, as the first. The layer-2
+  residuals of stage 2 hold their complement.
+- expand's pairwise order of the nearest-point window keeps the 22 pairs that need a compare, once
+  each (100 bits before, 56 of them constant).
+- minsearch settles a tie in the tree for the left node, since every index on the left is below
+  every index on the right, and padding nodes get no register (1,966 to 1,737).
+- The lanes no longer choose their bundle entries themselves. At 10 lanes every lane takes the
+  same layer-2 entry in a given cycle and the layer-3 entries come in two patterns (even and odd
+  lanes), so u_select (lane_select) chooses each pattern's words once, a cycle ahead, and the lanes
+  read them without multiplexers. Ten lanes and the selection synthesized alone went from 33,023 to
+  28,755 plus 1,137 cells. At 6 and 12 lanes nearly every lane has a pattern of its own, and the
+  shared registers cost 2,490 and 1,286 cells more than the multiplexers they replace.
+
+Rotate, backsub, the bank and the queues (32,634 to 26,314 cells alone, 6,326 to 4,338 registers):
+
+- Units read inputs that hold for P cycles instead of copying them. rotate takes each layer's Q
+  column from the bank's read register (384 registers fewer), and backsub reads y~, R, the
+  reciprocals and the modulation from held outputs in its cycles 0 to 4 (225 fewer).
+- The bank reads words 5 and 6 six cycles after words 0 to 3 and word 4 11 cycles after, so that
+  each arrives as backsub or expand takes it. The side queue beside rotate carries 14 bits in place
+  of 374 (766 to 51 cells), and the one beside backsub one entry of 310 bits in place of two of 438
+  and an output register (3,264 to 712).
+- The bank's read registers copy the read bank's macros in every cycle. A macro keeps its output
+  while its clock is gated, so the hold multiplexers go (2,592 to 1,897).
+- Registers along the copy chains into expand, the FIFO's write slots, ingest's held half beat and
+  the output queue hold their complement, so no inverter stands behind them.
+- backsub's complex multiplier reduces its first stage to two rows a part.
+
+The unit testbenches gained cases and lost none: mid-matrix resets and clamp-edge norms for qr,
+words at both ends of the 22-bit range for the lanes, and a new side queue testbench over 28
+parameter sets, with random gaps and a reset in mid-stream. rotate and backsub now hold their inputs
+for as many cycles as the block does. Versions with a planted fault were seen to fail the unit
+testbenches for the side queue (one entry too few, a write a cycle late), minsearch (the right node winning a
+tie, against its 2,666 tied minima), expand (one mirror bit of the pairwise order wrong), rotate (in_q held 3 cycles instead of 4)
+and backsub (inputs held 4 cycles instead of 5). The qr and lane cases were not run against a
+planted fault.
+
+Result
+------
+
+Synthesized cells of release 1.2 against release 1.1 (``make area-account``):
+
+==================  ========  =======  =========  =========
+Unit                1.1       1.2      Registers  Registers
+                                       1.1        1.2
+==================  ========  =======  =========  =========
+lanes (10)          38,585    30,299   4,370      4,230
+lane selection      -         1,381    -          353
+qr                  38,497    26,497   5,151      3,837
+expand              13,825    12,484   3,907      3,829
+backsub             10,878    10,047   1,156      807
+rotate              10,751    9,860    1,366      982
+backsub side queue  3,264     687      1,325      315
+bank                2,592     1,895    850        961
+minsearch           1,966     1,726    334        283
+decout              1,822     1,521    470        470
+ingest              1,282     1,222    373        373
+qr_feed             1,190     890      417        417
+vecfifo             994       825      321        321
+rotate side queue   766       51       355        19
+others              1,184     1,334    262        242
+block               127,596   100,719  20,657     17,439
+==================  ========  =======  =========  =========
+
+The block is 21% smaller and still 23% above the planned 82,000 cells. Three different attempts
+were made: a cheaper synthesis (time priced lower, wire loads from the floorplan), fewer cells
+added by the layout (the scan stitch), and the RTL above. The first gave nothing that closes, the
+second acts on the layout only, and the third gives the figure of release 1.2. What limits each
+unit now:
+
+- lanes (3,030 a lane): six three-operand 22-bit sums, the slicer's 22-bit steps and three sums of
+  two squares of 11 bits a candidate a cycle, and 423 registers. About a quarter of a lane repeats
+  work for each pair of layer-3 and layer-4 points (e3, its squares and the b - a part of z and
+  e2 are formed three times), which a pair sum in expand would save at the cost of wider words to
+  every lane.
+- qr (26,500): 12 row multipliers of 18 x 18 bits (about 10,800 cells), a reciprocal recurrence
+  of three 55-bit trials a digit (about 2,400) and about 2,400 stored bits. The serial chain of
+  norm, compare, digits, q, projections and updates takes 118 of the 120 cycles, so the
+  multipliers cannot be shared further.
+- expand (12,500): 28 level multipliers, 84% used, and 3,829 registers, of which the bank of
+  per-point terms (1,539) must hold for P cycles and the slots (1,430) serve the previous vector
+  while the next arrives.
+- rotate (9,900) and backsub (10,000): 12 multipliers for four layers in four of six cycles, and
+  three arithmetic units each used once or twice a vector. Nine multipliers over six cycles would
+  save about 1,500 cells of multipliers for about 1,300 of multiplexers.
+- The queues and the bank hold what the port timing and two vectors in flight require.
