@@ -43,9 +43,13 @@ It is 10 until the first synthesis and is then set to the value whose netlist co
 Sizing                        planned    built
 ============================  =========  ========
 LANES                         10         10
-standard cells                82,000     127,614
-standard-cell area (um2)      12,000     18,184
+standard cells                82,000     100,719
+standard-cell area (um2)      12,000     14,756
 ============================  =========  ========
+
+The planned 82,000 cells were an estimate. Release 1.2 has 100,719 standard cells after the area
+recovery (run record Area recovery, which gives what limits each unit), and the block's size is
+taken as that from release 1.2 on. The sign-off ceiling stays at 164,000.
 
 The modem places four copies in a row. Eight 100 MHz carriers at 30 kHz spacing have 8 x 3276
 subcarriers, and a 0.5 ms slot carries 13 data symbols, so the row must detect 681 M vectors/s, or
