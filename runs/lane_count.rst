@@ -23,3 +23,11 @@ are already within one or two cycles of their multipliers' depth at 740.7 ps. Th
 has 10 lanes, the smallest count that meets the latency limit, and is recorded as 42% over
 the planned cell count. The sign-off command's size bar (1.5 times the locked 164,000-cell
 ceiling) is not at risk.
+
+Release 1.2 recovered area in every unit (run record Area recovery) and added a shared choice of
+the lanes' bundle words. At 10 lanes every lane takes the same layer-2 entry in a cycle and the
+layer-3 entries come in two patterns, so the shared choice saves about 3,100 cells. At 6 and 12
+lanes nearly every lane has a pattern of its own, and the same choice costs 2,490 and 1,286 cells
+more than a multiplexer in each lane would. The top-level testbench passes at 4, 6, 10 and 12
+lanes with the RTL of release 1.2, with latencies of 47, 42, 38 and 37 cycles. The table above
+was not synthesized again.
