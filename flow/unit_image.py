@@ -244,7 +244,10 @@ for position, (layer, caption) in enumerate(entries):
     write(caption, x + 10000, y - 3000, 5)
 
 # VIEW
-frame = pya.Box(die[0] - 16000, legend_top - rows * row_pitch, die[2] + 16000, die[3] + 4000)
+# The frame reaches past the east edge far enough for the last legend column, whose longest caption
+# is about 150 um long at this text size.
+legend_right = die[0] + (len(entries) - 1) // rows * column_pitch + 160000
+frame = pya.Box(die[0] - 16000, legend_top - rows * row_pitch, max(die[2] + 16000, legend_right), die[3] + 4000)
 view = pya.LayoutView()
 for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("cell-box-visible", "false"),
                    ("text-visible", "true"), ("text-color", "#000000"), ("text-font", "2"),
