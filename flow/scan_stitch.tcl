@@ -114,12 +114,32 @@ foreach entry $chains {
     set members [lrange $flops $first $last]
     incr band
 
+    # The flop nearest west_scan goes first, so the pin's register lies at the pin. The first flop
+    # of the first sweep lay 20 to 22 um from west_scan[1] and west_scan[3] on the first layout of
+    # release 1.2, over the 15 um that the port-register rule allows.
+    set scan_in [$block findBTerm "west_scan\[$chain\]"]
+    set pin_box [$scan_in getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest 0
+    set nearest_distance -1
+    for {set index 0} {$index < [llength $members]} {incr index} {
+        lassign [lindex $members $index] inst x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+    }
+    set head [lindex $members $nearest]
+    set members [lreplace $members $nearest $nearest]
+
     set y_low [lindex $members 0 2]
     set y_high [lindex $members end 2]
     set sweeps [expr {max(1, ($y_high - $y_low) / $sweep_height)}]
     if {$sweeps % 2 == 0} { incr sweeps }
     set strip [expr {double($y_high - $y_low + 1) / $sweeps}]
-    set order {}
+    set order [list $head]
     for {set sweep 0} {$sweep < $sweeps} {incr sweep} {
         set row {}
         foreach member $members {
@@ -130,7 +150,6 @@ foreach entry $chains {
         lappend order {*}[group_by_domain $row $window_width]
     }
 
-    set scan_in [$block findBTerm "west_scan\[$chain\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "west_scan\[$chain\]"]
