@@ -131,8 +131,22 @@ proc lockup_clock::arrival {pin scene} {
     expr {($early + $late) / 2.0}
 }
 
-# Tries every tap and chain on all latches at once, one option a round, and gives each latch the
-# option whose arrival lies nearest the target gap from the registers' mean at the slow corner.
+# Gives each latch the tap and chain whose arrival lies nearest the target gap from the registers'
+# mean at the slow corner. A first round tries every option on all latches at once. On the first
+# layout of release 1.2 that misled: with all eight latches on one tap, u_lockup_5 read -18.2 ps,
+# and alone on it -45.7 ps, because the shared tap then carried a single chain. So each latch is
+# then tried again alone, option by option, with the others on their choice and the mean taken
+# again, in two passes.
+proc lockup_clock::hang_option {latch nets level chain} {
+    unhang $latch
+    hang $latch [lindex $nets [expr {min($level, [llength $nets] - 1)}]] $chain
+}
+
+proc lockup_clock::slow_mean {} {
+    estimate_parasitics -placement
+    ::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]
+}
+
 proc lockup_clock::choose {taps mean target limit} {
     variable chains
     set latches [dict keys $taps]
@@ -140,11 +154,7 @@ proc lockup_clock::choose {taps mean target limit} {
     set depth [tcl::mathfunc::max {*}[lmap latch $latches { llength [dict get $taps $latch] }]]
     for {set level 0} {$level < $depth} {incr level} {
         foreach chain $chains {
-            foreach latch $latches {
-                unhang $latch
-                set nets [dict get $taps $latch]
-                hang $latch [lindex $nets [expr {min($level, [llength $nets] - 1)}]] $chain
-            }
+            foreach latch $latches { hang_option $latch [dict get $taps $latch] $level $chain }
             estimate_parasitics -placement
             foreach latch $latches {
                 set nets [dict get $taps $latch]
@@ -159,9 +169,34 @@ proc lockup_clock::choose {taps mean target limit} {
     }
     foreach latch $latches {
         lassign [dict get $best $latch] miss gap level chain
-        unhang $latch
+        hang_option $latch [dict get $taps $latch] $level $chain
+    }
+
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set mean [slow_mean]
+        foreach latch $latches {
+            set nets [dict get $taps $latch]
+            set choice {}
+            for {set level 0} {$level < [llength $nets]} {incr level} {
+                foreach chain $chains {
+                    hang_option $latch $nets $level $chain
+                    estimate_parasitics -placement
+                    set gap [expr {[arrival [get_pins [$latch getName]/CLK] slow] - $mean}]
+                    set miss [expr {abs($gap - $target)}]
+                    if {$choice eq {} || $miss < [lindex $choice 0]} { set choice [list $miss $gap $level $chain] }
+                }
+            }
+            dict set best $latch $choice
+            lassign $choice miss gap level chain
+            hang_option $latch $nets $level $chain
+        }
+    }
+
+    set mean [slow_mean]
+    foreach latch $latches {
+        lassign [dict get $best $latch] miss gap level chain
         set tap [lindex [dict get $taps $latch] $level]
-        hang $latch $tap $chain
+        set gap [expr {[arrival [get_pins [$latch getName]/CLK] slow] - $mean}]
         # Timing repair times the latch against the flow's constraints, which credit the common
         # clock path, and would size it and its port buffer down; the standalone budget, which
         # credits none, needs them as they are.
