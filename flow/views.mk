@@ -11,9 +11,9 @@ VIEWS_MODES   := func shift
 VIEWS_STA      = sta -no_init -exit
 VIEWS_TIMER    = sta -no_init -exit -threads $(FLOW_THREADS)
 
-# Signals route on M1 to M7, and the grid's straps on M8 and M9 are the supply pins.
+# Signals route on M1 to M7, and the grid's M9 straps are the supply pins.
 VIEWS_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7
-VIEWS_STRAPS   := M8 M9
+VIEWS_STRAPS   := M9
 
 # Ports that the functional mode gives no arc: scan_en and test_mode are held at 0, and rst_n
 # has a one-period bound but no hold requirement.
