@@ -45,6 +45,15 @@ reason = "lock-up latches on east_scan keep hold margin against the neighbouring
 registers = ["u_expand.u_points.second_order*"]
 reason = "synthesis names the two-dimensional order array by both indices; the equivalence proof covers the whole final netlist"
 
+# qr's stored projections are two unpacked arrays of 16-bit words. Synthesis names their bits by
+# both indices (u_qr.stored_re[5][15]), the rtl check's reader by one flattened index, or by the
+# top's net where a bit drives qr's output directly (qr_words[751]). On the first layout of release
+# 1.2 the check paired all but two of them by function and failed 3,076 registers and six bank
+# inputs behind those two. The equivalence proof (make equivalence) covers the whole final netlist.
+[[retimed]]
+registers = ["u_qr.stored_re*", "u_qr.stored_im*", "qr_words*"]
+reason = "synthesis names qr's two-dimensional stored projection arrays by both indices; the equivalence proof covers the whole final netlist"
+
 # RESET
 
 [[crossing]]
