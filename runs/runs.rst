@@ -43,6 +43,21 @@ Run                        Commit     Stage        Cells      WNS (ps)    TNS (n
 `Release 1.1`_ latch tap   f1c3bf8    clock tree   127,614    +2.2        0.0        +9.6      n/a    21,814
 `Release 1.1`_ latch tap   f1c3bf8    routed       127,614    +2.2        0.0        +7.9      0      22,135
 `Release 1.1`_ latch tap   f1c3bf8    ECO          127,614    +5.8        0.0        +9.9      0      22,154
+`Area recovery`_ price 1   4be5812    clock tree   116,470    -63.4       -38.748    +0.9      n/a    21,439
+`Area recovery`_ price .3  4be5812    clock tree   107,302    -136.4      -156.057   +0.9      n/a    21,405
+`Area recovery`_ wires     4be5812    clock tree   120,909    -11.3       -0.187     +6.0      n/a    21,438
+`Area recovery`_ hold 4    4be5812    clock tree   127,614    +2.2        0.0        +4.7      n/a    21,795
+`Area recovery`_ scan      77130dd    clock tree   127,614    -3.6        -0.012     +10.0     n/a    21,630
+`Area recovery`_ scan      77130dd    routed       127,614    +0.1        0.0        +6.6      0      21,880
+`Area recovery`_ scan      77130dd    ECO          127,614    +5.5        0.0        +9.0      0      n/a
+`Layout 1.2`_ first        34beb7c    placement    100,737    -204.6      -883.8     -0.1      n/a    16,730
+`Layout 1.2`_ first        34beb7c    clock tree   100,737    +2.3        0.0        +9.9      n/a    17,778
+`Layout 1.2`_ first        34beb7c    routed       100,737    +6.2        0.0        +8.0      0      18,102
+`Layout 1.2`_ first        34beb7c    ECO          100,737    +5.9        0.0        +8.0      0      n/a
+`Layout 1.2`_ fixed        8f365c5    placement    100,737    -210.3      -908.0     -0.3      n/a    16,730
+`Layout 1.2`_ fixed        8f365c5    clock tree   100,737    +2.2        0.0        +10.0     n/a    17,857
+`Layout 1.2`_ fixed        8f365c5    routed       100,737    +3.0        0.0        +8.8      0      18,239
+`Layout 1.2`_ fixed        8f365c5    ECO          100,737    +7.0        0.0        +8.8      0      n/a
 =========================  =========  ===========  =========  ==========  =========  ========  =====  ===========
 
 The first row was timed with the functional constraints (scan_en held at 0), the others with the
@@ -53,7 +68,11 @@ first sign-off run (96 in run 13, 52 in the second sign-off run, 41 in release 1
 first release 1.1 runs, 64 with the latch taps), which detailed routing cleared with no violation.
 The latch tap rows share the strip rows' placement and choose each lock-up latch's clock tap by its
 arrival after the tree (standalone_sdc.rst); the release run of 1.1 rebuilt that final DEF. The closure rows with a price are runs of the same commit with the router's repair
-price set as in tools/repair_settings.tcl, which the release adopted. Records:
+price set as in tools/repair_settings.tcl, which the release adopted. The area recovery rows run the
+RTL of release 1.1 with a cheaper synthesis (time priced at 1 and 0.3 against 3, or wire loads
+from the 1.1 floorplan), a hold margin of 4 ps, and the scan stitch by clock gate. The rows of
+layout 1.2 run the recovered RTL on its 354.24 x 177.12 um outline (27 and 46 tracks of overflow);
+the fixed rows add the three flow fixes of that record. Records:
 
 - `First synthesis`_ (trial_synthesis.rst)
 - `Area reduction`_ (area_reduction.rst)
@@ -85,6 +104,10 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
   one copy, and the lock-up latch paths to east_scan
 - `DRC across the abutment`_ (row_drc.rst), the kit's deck on a strip across the shared edge of
   two copies
+- `Area recovery`_ (area_recovery.rst), the account of release 1.1's cells and the recovery
+  toward release 1.2
+- `Layout 1.2`_ (layout_1_2.rst), the first layout of the recovered RTL and the flow fixes it asked
+  for
 
 .. _First synthesis: trial_synthesis.rst
 .. _Area reduction: area_reduction.rst
@@ -110,3 +133,5 @@ price set as in tools/repair_settings.tcl, which the release adopted. Records:
 .. _Row grid: row_grid.rst
 .. _Delivered constraints: standalone_sdc.rst
 .. _DRC across the abutment: row_drc.rst
+.. _Area recovery: area_recovery.rst
+.. _Layout 1.2: layout_1_2.rst
