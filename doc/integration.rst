@@ -14,7 +14,10 @@ PASS under the release bars, with every project check passing in the same run. P
 grid and the placement are read from that run's final DEF, the views and their figures come from
 ``make views`` in the same run, and sign-off figures from its sign-off run (runs/release.rst).
 Release 1.0, whose outline (373.464 um wide) does not tile the row, is superseded. Each table names
-its source, and a later layout must be measured again.
+its source, and a later layout must be measured again. The head of the repository carries the area
+recovery toward release 1.2, whose outline is 354.24 x 177.12 um (41 steps of 8.64 um, so a row of
+four copies is 1,416.96 um long) with the same pin order, pin rules and grid pattern. These notes
+move to that layout with its release run.
 
 The rtl check pairs two bits of u_expand.u_points.second_order between the RTL and the final
 netlist by function only. Those bits are listed under retimed in the sign-off configuration, and
