@@ -69,7 +69,7 @@ ci: model-test-quick
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
-	$(MAKE) check-lane-gates check-lane-gates-mutant
+	$(MAKE) check-lane-gates check-lane-gates-mutant check-unit-tests check-unit-tests-mutant
 
 ci-layout:
 	$(MAKE) place

@@ -29,12 +29,12 @@ CLOCK_TREE_BUILT ?= 1
 # Highest share of the outline taken by cells and SRAMs; the floorplan starts at 63%.
 UTILISATION_LIMIT ?= 0.75
 
-.PHONY: area-account checks checks-routed check-dont-use check-scan-shift check-reset-x check-lane-gates check-lane-gates-mutant \
+.PHONY: area-account check-unit-tests check-unit-tests-mutant checks checks-routed check-dont-use check-scan-shift check-reset-x check-lane-gates check-lane-gates-mutant \
         check-vt-share check-utilisation check-insertion-delay check-port-skew check-flat-two-copy check-liberty-match \
         check-liberty-match-mutant check-port-registers check-lef-gds check-lef-gds-mutant check-row-grid \
         check-row-grid-cases check-row-drc check-row-drc-shifted check-standalone-sdc
 
-checks: check-reset-x check-lane-gates check-utilisation check-row-grid-cases
+checks: check-reset-x check-lane-gates check-unit-tests check-utilisation check-row-grid-cases
 # Every routed check but the two copies, which read sign-off's own extraction.
 CHECKS_ROUTED_LAYOUT := check-dont-use check-port-registers check-row-grid check-scan-shift check-vt-share \
                         check-insertion-delay check-port-skew check-liberty-match check-lef-gds check-standalone-sdc \
@@ -86,6 +86,20 @@ check-vt-share:
 
 check-utilisation:
 	DEF=$(CHECK_LAYOUT) UTILISATION_LIMIT=$(UTILISATION_LIMIT) $(CHECK_OPENROAD) $(CHECKS)/utilisation.tcl
+
+# UNIT TESTBENCHES
+# Every testbench of tests/units in the simulator, on vectors that the model writes. The mutant
+# target spoils one expected result of rotate and passes only if the run fails.
+check-unit-tests:
+	$(CHECKS)/unit_tests $(CHECK_DIR)/unit_tests
+
+check-unit-tests-mutant:
+	if CORRUPT=rotate $(CHECKS)/unit_tests $(CHECK_DIR)/unit_tests_mutant > $(CHECK_DIR)/unit_tests_mutant.log 2>&1; then \
+	    echo "check-unit-tests-mutant: FAIL, the spoiled rotate result passed"; exit 1; \
+	fi; \
+	grep "rotate: FAIL" $(CHECK_DIR)/unit_tests_mutant.log > /dev/null \
+	    || { echo "check-unit-tests-mutant: FAIL, the run failed elsewhere (see $(CHECK_DIR)/unit_tests_mutant.log)"; exit 1; }; \
+	echo "check-unit-tests-mutant: PASS, the spoiled rotate result failed"
 
 # AREA ACCOUNT
 # Cells of the synthesized and the final netlist by unit and kind, and what the layout added by cause

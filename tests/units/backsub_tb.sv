@@ -121,7 +121,9 @@ module backsub_tb;
 
   always @(posedge clk) begin
     valid_history <= {valid_history[LATENCY-2:0], in_valid};
-    if (out_valid !== valid_history[LATENCY-1]) begin
+    // The first edge of reset is where the valid flops first take a value, so four-state
+    // simulation checks from the cycle after it.
+    if (cycle > 0 && out_valid !== valid_history[LATENCY-1]) begin
       $display("out_valid %b at cycle %0d, expected %b", out_valid, cycle, valid_history[LATENCY-1]);
       errors++;
     end
