@@ -81,5 +81,6 @@ row grid                        passed                                   passed
 flow setup and hold after ECO   +5.9 ps, +8.0 ps                         +7.0 ps, +8.8 ps
 ==============================  =======================================  ===========================
 
-The first run's sign-off went on to its end on the first layout, and its figures are not a record,
-because the layout changed.
+The first run's sign-off went on to its end on the first layout and failed the rtl check alone
+(SIGNOFF FAIL, 27 passed), with setup +10.6 ps at SS, hold +7.9 ps at FF and 110.3 mW. Its figures
+are not a record, because the layout changed.
