@@ -76,3 +76,12 @@ machine that ran the release, while nothing else ran. Every step passed, among t
 (595 s), the lane gates and their mutant, the layout gate with the port registers and the row grid,
 and the equivalence proof of the final netlist. This machine runs the flow in about 9 minutes, so
 the figure is not comparable with the 22.3 minutes above.
+
+Release 1.2 candidate
+---------------------
+
+``.ci/run`` on a clean clone of commit ``2736f40`` (the recovered RTL, the flow fixes of the first
+1.2 layout and the unit testbench target), with an empty HOME, took 634 s (10.6 minutes), exit 0,
+beside a whole sign-off run of the same commit. Every step passed, among them the mutants (424 s),
+the lane gates and their mutant, the unit testbenches and their mutant, the layout gate with the
+port registers and the row grid, and the equivalence proof of the final netlist.
