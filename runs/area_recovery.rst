@@ -222,6 +222,21 @@ others              1,184     1,334    262        242
 block               127,596   100,719  20,657     17,439
 ==================  ========  =======  =========  =========
 
+The layout of release 1.2 (commit ``2736f40``, ``make signoff``) has 123,497 cells against 153,590:
+
+==================  =======  ===========  ========  =====  =====  =====  =====
+Layout              Routed   Synthesized  Repair    Hold   Remap  Clock  Scan,
+                             and kept     buffers                        ports
+==================  =======  ===========  ========  =====  =====  =====  =====
+release 1.1         153,590  118,826      14,371    9,869  8,519  877    1,128
+release 1.2         123,497  94,363       12,211    6,921  8,232  827    943
+==================  =======  ===========  ========  =====  =====  =====  =====
+
+The layout adds 22.6% to the synthesized cells, against 20.4% at 1.1. The scan stitch by clock
+gate took 2,453 hold buffers off the RTL of 1.1, and the hold buffers of 1.2 are 2,948 fewer. The
+words that qr writes into the banks still carry 1,463 of them (q_words 857, inverse 420, diag 186),
+and expand's per-point terms 1,857.
+
 The block is 21% smaller and still 23% above the planned 82,000 cells. Three different attempts
 were made: a cheaper synthesis (time priced lower, wire loads from the floorplan), fewer cells
 added by the layout (the scan stitch), and the RTL above. The first gave nothing that closes, the
