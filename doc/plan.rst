@@ -517,8 +517,8 @@ South band
   and the east output crosses the width from it. Either side of the register has the 480 ps that
   the 260 ps budget leaves, and the crossing takes well under half of that. Registering at the
   input keeps the input's own path to a few microns, which suits a budget that the neighbouring
-  copy sets. west_scan[i] enters the first flop of chain i, which the scan stitch takes from the
-  west end of its band.
+  copy sets. west_scan[i] enters the first flop of chain i, which the scan stitch takes as the
+  band's flop nearest the pin.
 
 Pins are on the south edge (M5) and on the west and east edges (M4), in the order and at the
 positions that the interface specification gives.
@@ -552,10 +552,13 @@ of the hand-off views gives that output no common-path credit, so the earlier la
 there, and the port-register skew limit bounds it at 30 ps. Each latch is an SLVT DLLx1 into an
 SLVT BUFx6f at its pin. After the tree, its clock pin moves to one of the three nets above its leaf
 behind one or two BUFx2 of its own, chosen by the latch's arrival at SS: the option nearest 22 ps
-ahead of the registers' mean in the tree's estimate. On the release layout routing put the latches
-22.6 to 27.6 ps ahead, and east_scan meets the standalone file by 0.39 ps or more. The window is
-some 8 ps wide, and routing can move a latch several ps against the tree's estimate, so a new tree
-can miss it; the standalone SDC check in ``make signoff`` catches that (Timing with the delivered
+ahead of the registers' mean in the tree's estimate. Each latch's options are timed with the other
+latches on their own choices and the mean taken again, because a tap that several latches share
+is slower with all their chains on it (run record Layout 1.2). On the release 1.1 layout routing put
+the latches 22.6 to 27.6 ps ahead, and east_scan met the standalone file by 0.39 ps. On the 1.2
+layout the widest lies 27.6 ps ahead, and east_scan meets it by 8.08 ps. The window is some 8 ps
+wide, and routing can move a latch several ps against the tree's estimate, so a new tree can miss
+it. The standalone SDC check in ``make signoff`` catches that (Timing with the delivered
 constraints, ``runs/standalone_sdc.rst``).
 
 
@@ -566,7 +569,8 @@ Full scan in 8 chains. Chain i runs from west_scan[i] to east_scan[i] through th
 u_ctrl/u_lockup_i (open while clk is low), which keeps the hold margin between abutted copies.
 Flops are swapped to scan flops after the floorplan and stitched by location after the first
 global placement. Each chain covers one band of rows in the order of the scan pins on the west
-edge, and sweeps it west to east and back in strips about 3 um high. Inside each 10 um window of a
+edge. It starts at the band's flop nearest its west_scan pin, which is that pin's register, and
+sweeps the band west to east and back in strips about 3 um high. Inside each 10 um window of a
 strip the chain takes the flops clock gate by clock gate, because a link between flops behind
 different gates joins two branches of the tree and needs hold buffers at FF. The synchroniser
 flops stay out of the chains. In test_mode the synchroniser is bypassed.
@@ -574,8 +578,12 @@ flops stay out of the chains. In test_mode the synchroniser is bypassed.
 =====  ==========
 Chain  Flops
 =====  ==========
-0      2,580
-1-7    2,581
+0      2,178
+1      2,179
+2      2,178
+3-4    2,179
+5      2,178
+6-7    2,179
 =====  ==========
 
 The chain lengths are those of the second sign-off run (layout of commit ``c4883f1``).

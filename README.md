@@ -6,30 +6,30 @@ of the noise-extended channel, and decides every received vector from 60 candida
 5, 4 and 3 points on the three weaker layers and a sliced strongest layer. Eighteen 256x128 SRAMs
 hold the channel buffer, two ping-pong banks of Q, R and reciprocals, and the vector FIFO.
 
-![Standard cells of the release 1.1 layout coloured by unit, the 18 SRAMs along the north edge (C channel buffer, F vector FIFO, A and B banks) and the pins](runs/units.png)
+![Standard cells of the release 1.2 candidate layout coloured by unit, the 18 SRAMs along the north edge (C channel buffer, F vector FIFO, A and B banks) and the pins](runs/units.png)
 
 **Release 1.1 is commit ba29f09, and it is signed off.** A clean checkout of ba29f09 with an empty
-build folder ran `make release` once: every stage to the ECO'd GDS, the whole sign-off run under
-the release bars (**SIGNOFF PASS**, 29 checks pass; frozen, antenna, rebuilt, levels and faults not
-applicable), and in the same run the model tests, the equivalence proof of the final netlist, the
-views and every project check, among them the row grid, the row's DRC, the port registers, the
-standalone SDC in all six files, the LEF read-back and the 10 ps match of the timing models at SS,
-TT and FF (runs/release.rst). The commits after ba29f09 change only the records, the figures
-table and the window count of checks/drc_windows.py, which the release run does not use; the
-design, the flow and every check that the release ran are those of ba29f09.
+build folder ran `make release` once and ended SIGNOFF PASS under the release bars, with every
+project check passing in the same run (runs/release.rst).
 
-Release 1.1 makes the outline tile the row of four copies (371.52 um wide, a whole number of the
-site and of every vertical routing pitch, with the M9 straps repeating every 4.32 um), puts every
-port register at its pin, clocks each lock-up latch from a tap chosen by its arrival after the
-tree, and fixes what a read of the 1.0 hand-off found: the views' shift SDC left half the registers
-unclocked, east_scan missed the standalone functional SDC, the lane clock gates went unchecked, and
-the abstract was never read back against the GDS (doc/design_review.rst, HR-1 to HR-5). The RTL is
-unchanged since commit c170708.
+**The head carries the area recovery of release 1.2, which is not yet released.** Every unit's RTL
+was reworked without changing the function: results stay bit-exact to the model, the decision
+latency stays 38 cycles, and every port behaves as before but for the timing that follows from qr,
+which now takes 118 of the 120 cycles it may take a matrix (112 at 1.1). The block synthesizes to 100,719 cells against 127,596 (21% fewer, and
+still 23% above the planned 82,000 after three attempts, runs/area_recovery.rst) and routes to
+123,497 on a 354.24 x 177.12 um outline (62,743 um2 against 69,014). The scan chains are stitched
+clock gate by clock gate, which took 2,453 hold buffers off the RTL of 1.1, and the first layout of
+the new RTL asked for three flow fixes (runs/layout_1_2.rst). The 1.2 column below is the whole
+sign-off run of commit @REC@ (`make signoff` with the figures recorded, not under the release
+bars), @VERDICT@ The release run of 1.2 from a clean checkout has not run yet.
 
-Release 1.0 (the layout and sign-off of commit c98eacf, with the views of commit 43d5f0f) stays
-buildable from its commits: check out c98eacf into an empty build folder and run `make release`,
-then check out 43d5f0f over the same build folder and run `make views checks-routed`. The stage
-stamps leave the layout as it is and write only the views anew.
+Release 1.1 made the outline tile the row of four copies (a whole number of the site and of every
+vertical routing pitch, with the M9 straps repeating every 4.32 um), put every port register at its
+pin, clocked each lock-up latch from a tap chosen by its arrival after the tree, and fixed what a
+read of the 1.0 hand-off found (doc/design_review.rst, HR-1 to HR-5). Release 1.1 stays buildable
+from its commit: check out ba29f09 into an empty build folder and run `make release`. Release 1.0
+stays buildable from its commits: check out c98eacf into an empty build folder and run `make
+release`, then check out 43d5f0f over the same build folder and run `make views checks-routed`.
 
 ## Targets
 
