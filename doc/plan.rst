@@ -526,8 +526,10 @@ positions that the interface specification gives.
 Power grid
 ----------
 
-M1 and M2 carry the rails. Straps run on M8 and M9 only, with via stacks down to the rails and onto
-the SRAMs' M4 power pins. The M9 straps of each net repeat every 4.32 um, half the outline's step, so the
+M1 and M2 carry the rails. Straps run on M9 only, with via stacks down to the rails and onto the
+SRAMs' M4 power pins, and M8 holds only the stacks' landings. The M9 straps are the supply pins.
+Up to release 1.1 M8 straps over the macro band left pieces in the pin channels, between the SRAM
+grid's halos. In the 5.92 um channels of release 1.2 no piece is left, so the grid has none. The M9 straps of each net repeat every 4.32 um, half the outline's step, so the
 pattern runs on unbroken through the row. Signals use M1 to M7. Static IR drop is at most 3% per rail, with 2 mW
 added for every SRAM (all 18 are accessed in steady state) on top of the workload's power.
 
