@@ -84,3 +84,43 @@ flow setup and hold after ECO   +5.9 ps, +8.0 ps                         +7.0 ps
 The first run's sign-off went on to its end on the first layout and failed the rtl check alone
 (SIGNOFF FAIL, 27 passed), with setup +10.6 ps at SS, hold +7.9 ps at FF and 110.3 mW. Its figures
 are not a record, because the layout changed.
+
+Sign-off of the candidate
+-------------------------
+
+A clean clone of commit ``2736f40`` (the fixes above and the unit testbench target) with an
+empty build folder ran ``make signoff`` with the figures recorded (``SIGNOFF_FLAGS=--record``, not
+under the release bars). The layout equals the fixed trial's final DEF byte for byte.
+
+::
+
+    SIGNOFF PASS mimodet: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ===============================================================
+Check                       Result
+==========================  ===============================================================
+setup                       +11.2 ps at SS (g_lane[0] e2_2_n into partial3), shift +2,175.4
+hold                        +8.4 ps at FF, +15.2 at TT, +25.9 at SS
+power                       111.1 mW at TT on the workload, 44.2 mW of it in the SRAMs,
+                            2.7 mW leakage
+static IR drop              VSS 0.46% (3.24 mV), VDD 0.36% (2.51 mV)
+DRC                         0 violations on 130 windows (124 of 722 tiles)
+mutants                     90% of all (27 of 30), 85% of control (17 of 20)
+rtl                         passed, 3,075 of 54,849 points on 20,000 random cycles
+equivalence                 proved (make equivalence)
+port registers              every port within 7.3 um, stream ports within 2.1 um
+port-register skew          27.6 ps at SS, 17.3 ps at FF (u_lockup_3), sign-off clocks 23.0 ps
+insertion delay             300.5 ps at SS (u_bank.u_ram_a6)
+SLVT share                  28.0%
+standalone SDC              all six pass, func setup +8.08 ps at SS (east_scan[4])
+timing models               worst +1.78, +1.66 and +1.89 ps at SS, TT and FF
+LEF read-back               523 pin rects equal the GDS's pin shapes
+row grid, row DRC           passed, the abutment adds no marker
+scan shift, reset-X         passed
+unit tests, lane gates      passed
+two abutted copies          chain setup 17.5 ps and scan setup 55.1 ps at SS, chain hold
+                            186.5 ps and scan hold 409.7 ps at FF
+==========================  ===============================================================
+
+``make signoff`` ended with exit 0 after 64.4 minutes. Beside the run, ``.ci/run`` on another clean
+clone of the same commit passed in 10.6 minutes (runs/ci_time.rst).

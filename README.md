@@ -15,13 +15,15 @@ project check passing in the same run (runs/release.rst).
 **The head carries the area recovery of release 1.2, which is not yet released.** Every unit's RTL
 was reworked without changing the function: results stay bit-exact to the model, the decision
 latency stays 38 cycles, and every port behaves as before but for the timing that follows from qr,
-which now takes 118 of the 120 cycles it may take a matrix (112 at 1.1). The block synthesizes to 100,719 cells against 127,596 (21% fewer, and
-still 23% above the planned 82,000 after three attempts, runs/area_recovery.rst) and routes to
-123,497 on a 354.24 x 177.12 um outline (62,743 um2 against 69,014). The scan chains are stitched
+which now takes 118 of the 120 cycles it may take a matrix (112 at 1.1). The block synthesizes to
+100,719 cells against 127,596 (21% fewer, and still 23% above the planned 82,000 after three
+attempts, runs/area_recovery.rst) and routes to 123,497 on a 354.24 x 177.12 um outline (62,743
+um2 against 69,014). The scan chains are stitched
 clock gate by clock gate, which took 2,453 hold buffers off the RTL of 1.1, and the first layout of
 the new RTL asked for three flow fixes (runs/layout_1_2.rst). The 1.2 column below is the whole
-sign-off run of commit @REC@ (`make signoff` with the figures recorded, not under the release
-bars), @VERDICT@ The release run of 1.2 from a clean checkout has not run yet.
+sign-off run of commit 2736f40 (`make signoff` with the figures recorded, not under the release
+bars), which ended SIGNOFF PASS with 28 checks passing and every project check passing beside it
+(runs/layout_1_2.rst). The release run of 1.2 from a clean checkout has not run yet.
 
 Release 1.1 made the outline tile the row of four copies (a whole number of the site and of every
 vertical routing pitch, with the M9 straps repeating every 4.32 um), put every port register at its
@@ -33,35 +35,36 @@ release`, then check out 43d5f0f over the same build folder and run `make views 
 
 ## Targets
 
-The release 1.1 column is the release run of ba29f09, the release 1.0 column that of c98eacf
-(runs/release.rst).
+The 1.2 column is the whole sign-off run of the head's design (commit 2736f40, `make signoff` with
+the figures recorded, not under the release bars), the release 1.1 column the release run of ba29f09
+(runs/release.rst, which also keeps release 1.0's figures).
 
-| Target | Limit | Release 1.1 (ba29f09) | Release 1.0 | Source |
+| Target | Limit | 1.2 candidate (2736f40) | Release 1.1 (ba29f09) | Source |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 740.7 ps, setup slack >= 0 | +12.4 ps at SS, +125.0 at TT, +179.9 at FF; shift +2,270.8 | +9.3 ps at SS, +44.1 at TT, +49.9 at FF | sign-off slack |
-| Hold at FF | slack >= 0 | +9.4 ps at FF, +15.6 at TT, +25.6 at SS, both modes | +9.1 ps at FF, +15.3 at TT, +23.3 at SS | sign-off slack |
+| Core clock at SS (0.63 V, 100 C) | 740.7 ps, setup slack >= 0 | +11.2 ps at SS, +53.3 at TT, +56.3 at FF (east_scan at TT and FF); shift +2,175.4 | +12.4 ps at SS, +125.0 at TT, +179.9 at FF; shift +2,270.8 | sign-off slack |
+| Hold at FF | slack >= 0 | +8.4 ps at FF, +15.2 at TT, +25.9 at SS, both modes | +9.4 ps at FF, +15.6 at TT, +25.6 at SS, both modes | sign-off slack |
 | Decision latency, FIFO read to output register | at most 40 cycles | 38 | 38 | sign-off goals (testbench) |
 | Throughput, cycles per 1000 vectors x lanes | at most 60,600 | 60,000 | 60,000 | sign-off goals (testbench) |
-| Outline | die area at most 70,000 um2, 2:1 | 69,014 um2 (371.52 x 185.76 um) | 69,778 um2 (373.464 x 186.84 um) | floorplan, sign-off goals |
-| Row grid | width a whole number of the site and every vertical pitch, straps continued, pins on track | 371.52 um = 43 x 8.64 um, 931 straps continued, 359 pins and 16 twins on their tracks | fails: 24 nm over on M5 to M9, M9 pattern broken | checks/row_grid.py |
-| DRC across the abutment | no marker added | no marker added (24,232 in the pair's strip, 24,970 in the copies' strips alone) | 1 marker added (M9.S.8) | checks/row_drc.py |
-| Port registers | within about 15 um of their pins | all 356 ports within 8.7 um (west_scan[1]), stream ports within 3.8 um (vec_tready) | 308 of 356 ports beyond 15 um, up to 272 um | checks/port_registers.tcl |
-| Standard cells | about 82,000 | 127,596 synthesized, 153,590 placed | 127,596 synthesized, 152,809 placed | sign-off size, runs/lane_count.rst |
+| Outline | die area at most 70,000 um2, 2:1 | 62,743 um2 (354.24 x 177.12 um) | 69,014 um2 (371.52 x 185.76 um) | floorplan, sign-off goals |
+| Row grid | width a whole number of the site and every vertical pitch, straps continued, pins on track | 354.24 um = 41 x 8.64 um, 838 straps continued, 359 pins and 16 twins on their tracks | 371.52 um = 43 x 8.64 um, 931 straps continued, 359 pins and 16 twins on their tracks | checks/row_grid.py |
+| DRC across the abutment | no marker added | no marker added (20,460 in the pair's strip, 21,134 in the copies' strips alone) | no marker added (24,232 in the pair's strip, 24,970 in the copies' strips alone) | checks/row_drc.py |
+| Port registers | within about 15 um of their pins | all 356 ports within 7.3 um (west_scan[7]), stream ports within 2.1 um (dec_tdata[7], vec_tvalid) | all 356 ports within 8.7 um (west_scan[1]), stream ports within 3.8 um (vec_tready) | checks/port_registers.tcl |
+| Standard cells | about 82,000 | 100,719 synthesized, 123,497 placed | 127,596 synthesized, 153,590 placed | sign-off size, runs/area_recovery.rst |
 | Don't-use cells | none in the final layout | none | none | checks/dont_use.py |
-| Clock insertion delay at SS | at most 380 ps | 312.1 ps (u_chanbuf.u_ram_2) | 304.5 ps | checks/insertion_delay.tcl |
-| Port-register skew | within 30 ps of the mean | 27.6 ps at SS (lock-up latch 3, ahead on purpose), 15.3 ps at FF; sign-off clocks 19.8 ps | 16.0 ps at SS, 8.3 ps at FF | checks/port_skew.tcl, sign-off clocks |
-| SLVT share | at most 32% of instances | 28.0% | 27.9% | checks/vt_share.tcl |
-| Static IR drop per rail | at most 3% | VSS 0.41% (2.87 mV), VDD 0.40% (2.80 mV) at 117.0 mW, 44.1 mW of it in the SRAMs | VSS 0.64%, VDD 0.48% at 116.9 mW | sign-off ir and power |
-| Signal layers, router DRC | M1 to M7, none | M2 to M7, 0 violations, 0 opens or shorts | M2 to M7, 0 violations | flow log, sign-off routing |
-| Layout DRC | none beyond a stock block's | 0 violations on 145 windows and four more draws (352 of 722 windows) | 0 on 145 windows and four more draws | sign-off drc |
+| Clock insertion delay at SS | at most 380 ps | 300.5 ps (u_bank.u_ram_a6) | 312.1 ps (u_chanbuf.u_ram_2) | checks/insertion_delay.tcl |
+| Port-register skew | within 30 ps of the mean | 27.6 ps at SS (lock-up latch 3, ahead on purpose), 17.3 ps at FF; sign-off clocks 23.0 ps | 27.6 ps at SS (lock-up latch 3, ahead on purpose), 15.3 ps at FF; sign-off clocks 19.8 ps | checks/port_skew.tcl, sign-off clocks |
+| SLVT share | at most 32% of instances | 28.0% | 28.0% | checks/vt_share.tcl |
+| Static IR drop per rail | at most 3% | VSS 0.46% (3.24 mV), VDD 0.36% (2.51 mV) at 111.1 mW, 44.2 mW of it in the SRAMs | VSS 0.41% (2.87 mV), VDD 0.40% (2.80 mV) at 117.0 mW, 44.1 mW of it in the SRAMs | sign-off ir and power |
+| Signal layers, router DRC | M1 to M7, none | M2 to M7, 0 violations, 0 opens or shorts | M2 to M7, 0 violations, 0 opens or shorts | flow log, sign-off routing |
+| Layout DRC | none beyond a stock block's | 0 violations on 130 windows (124 of 722 tiles) | 0 violations on 145 windows and four more draws (352 of 722 windows) | sign-off drc |
 | Equivalence, final netlist to RTL | proved | proved | proved | make equivalence, sign-off equiv and rtl |
-| Standalone hand-off SDC on the block | slack >= 0 in func and shift at SS, TT and FF | all six pass: func setup +0.39 ps at SS (east_scan[0]), +20.57 at TT, +31.87 at FF; no endpoint unclocked | east_scan -4.9 ps at func SS, 24,999 endpoints unclocked in shift | checks/standalone_sdc |
-| Abstract against GDS | every pin, supply and label equal | equal, 646 pin shapes | equal (checked afterwards) | checks/lef_gds.py |
-| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 45.8 ps, scan setup 83.5 ps at SS; chain hold 169.9 ps, scan hold 412.8 ps at FF | chain setup 110.6 ps, scan setup 56.8 ps at SS; chain hold 140.5 ps, scan hold 419.2 ps at FF | checks/flat_two_copy |
-| Timing models against the flat pair | within 10 ps at SS, TT and FF | worst -3.15 ps at SS, -3.46 ps at TT, -2.74 ps at FF, 1,389 figures each | +6.71, +5.32, +3.61 ps (views of 43d5f0f) | checks/liberty_match |
-| Lane clock gates | closed as the specification says | all 11 testbench runs follow the gating rule; the stuck-open mutant fails all 11 (CI) | not checked | checks/lane_gates |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 29 pass | SIGNOFF PASS under --release, 29 pass | runs/release.rst |
-| CI time | about 30 minutes | 13.7 minutes (`.ci/run` on a clean clone of 8fa9a3a, empty HOME, a faster machine) | 22.3 minutes | runs/ci_time.rst |
+| Standalone hand-off SDC on the block | slack >= 0 in func and shift at SS, TT and FF | all six pass: func setup +8.08 ps at SS (east_scan[4]), +24.48 at TT, +34.20 at FF; no endpoint unconstrained | all six pass: func setup +0.39 ps at SS (east_scan[0]), +20.57 at TT, +31.87 at FF; no endpoint unclocked | checks/standalone_sdc |
+| Abstract against GDS | every pin, supply and label equal | equal, 523 pin shapes | equal, 646 pin shapes | checks/lef_gds.py |
+| Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 17.5 ps, scan setup 55.1 ps at SS; chain hold 186.5 ps, scan hold 409.7 ps at FF | chain setup 45.8 ps, scan setup 83.5 ps at SS; chain hold 169.9 ps, scan hold 412.8 ps at FF | checks/flat_two_copy |
+| Timing models against the flat pair | within 10 ps at SS, TT and FF | worst +1.78 ps at SS, +1.66 ps at TT, +1.89 ps at FF, 1,389 figures each | worst -3.15 ps at SS, -3.46 ps at TT, -2.74 ps at FF, 1,389 figures each | checks/liberty_match |
+| Lane clock gates | closed as the specification says | all 11 testbench runs follow the gating rule; the stuck-open mutant fails all 11 (CI) | all 11 testbench runs follow the gating rule; the stuck-open mutant fails all 11 (CI) | checks/lane_gates |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 pass (not under --release; record not applicable); mutants 90% of all and 85% of control caught | SIGNOFF PASS under --release, 29 pass | runs/release.rst, runs/layout_1_2.rst |
+| CI time | about 30 minutes | 10.6 minutes (`.ci/run` on a clean clone of 2736f40, empty HOME) | 13.7 minutes (`.ci/run` on a clean clone of 8fa9a3a, empty HOME, a faster machine) | runs/ci_time.rst |
 
 ## Layout
 
@@ -103,6 +106,8 @@ Verilator, OpenSTA (`sta`) and Python 3 with NumPy and PyYAML.
     make eco             # synthesis, floorplan, placement, clock tree, routing, GDS and the ECO into build/mimodet
     make checks checks-routed   # the project's own checks, among them check-row-grid, check-row-drc,
                                 # check-port-registers, check-standalone-sdc, check-lef-gds and check-liberty-match
+    make check-unit-tests   # every unit testbench of tests/units in the simulator (also in CI)
+    make area-account    # cells of the synthesized and final netlists by unit, kind and origin
     make unit-picture    # the picture above, from the final DEF
     make model-test      # the full model tests (about 5 minutes)
     make cases           # regenerate tests/cases from the model
@@ -115,42 +120,50 @@ a finished layout.
 CI runs the early sign-off beside the clock tree and routing, and proves the ECO'd final netlist
 beside the layout gate. The gate holds the router's violation count to zero, fails on any
 don't-use cell, a port register away from its pin or a break of the row grid, and runs sign-off's
-placement and grid checks. The function checks add the lane gate check and its mutant. Slack,
+placement and grid checks. The function checks add the lane gate check, the unit testbenches and
+their mutants. Slack,
 constraints and the routing check on the routed layout are left to make signoff
 (runs/ci_time.rst), which runs the sign-off run beside the views and the layout checks.
 
 ## Open items
 
-- east_scan meets the standalone functional SDC at SS by only 0.39 ps (east_scan[0], release run
-  of ba29f09). Each lock-up latch takes its clock from a tap chosen by its arrival after the tree,
-  aimed 22 ps ahead of the registers' mean; the window that meets both this budget and the 30 ps
-  limit on port-register skew is some 8 ps wide, and routing moved the latches 1.2 to 4.7 ps
-  against the tree's estimate on this layout (11.2 ps on a trial). A new tree can miss, and the
-  standalone SDC check in `make signoff` is what catches it (runs/standalone_sdc.rst).
-- Five mutants survive sign-off's testbench runs (runs/function_checks.rst). Four change no
-  specified behaviour by the reasoning given there. The fifth, ctrl's lane-activity count stuck
-  at 1, keeps every lane clock gate open, which no port shows. The project's lane gate check
-  (`make check-lane-gates-mutant`, in CI, and run at ba29f09) fails all 11 runs on it, but it reads
-  internal nets, which sign-off's benches do not include, so sign-off's mutants check still lists it
-  as a control survivor (95% caught, limit 70%).
-- The chain's setup margin across an abutment fell from 110.6 ps at release 1.0 to 45.8 ps at 1.1
-  at SS, because the whole crossing now lies in the sending copy, whose repair stops once the
-  260 ps output budget is met (41.7 ps left in the standalone SDC). The stream inputs keep 11.7 ps
-  or more in the standalone SDC at SS, down from 42.9 ps (runs/port_registers.rst).
+- Release 1.2 is not made yet. The head's design passed a whole sign-off run (commit 2736f40,
+  SIGNOFF PASS, not under the release bars) with every project check beside it, and its figures
+  stand in runs/signoff.csv; `make release` from a clean checkout of the head is the next step.
+  The integration notes still describe release 1.1 and move to 1.2 with that run.
+- The block has 100,719 standard cells, 23% over the planned 82,000, after three attempts: a
+  cheaper synthesis (which the layout could not close), the scan stitch by clock gate (layout
+  only) and the RTL recovery of every unit (runs/area_recovery.rst, which gives what limits each
+  unit). The lanes' shared bundle choice pays at 10 lanes and costs cells at 6 and 12.
+- Five mutants survive sign-off's testbench runs on the 1.2 candidate (90% of all and 85% of
+  control caught). ctrl's lane-activity count stuck at 1 keeps every lane clock gate open, which
+  no port shows, and the project's lane gate check (`make check-lane-gates-mutant`, in CI) fails
+  all 11 runs on it. The output queue's full term of in_ready and one select bit of backsub's late
+  scaling survived at 1.1 as well and change no output by the reasoning of
+  runs/function_checks.rst. Two came with the recovered RTL and have neither a better test nor a
+  written reason yet: bit 96 of bank A's word 6 (perm[0] bit 0) stuck at 0, and qr's reciprocal
+  root loading its norm in every cycle, whose source is held through the recurrence.
+- east_scan meets the standalone functional SDC at SS by 8.08 ps on the 1.2 candidate (0.39 ps at
+  1.1). Each lock-up latch takes its clock from a tap chosen by its arrival after the tree, aimed
+  22 ps ahead of the registers' mean and now timed latch by latch; the window between this budget
+  and the 30 ps limit on port-register skew is narrow, so a new tree can miss, and the standalone
+  SDC check in `make signoff` is what catches it (runs/layout_1_2.rst, runs/standalone_sdc.rst).
+- The chain's setup margin across an abutment is 17.5 ps at SS on the 1.2 candidate, against
+  45.8 ps at 1.1 and 110.6 ps at 1.0. The whole crossing lies in the sending copy, whose repair
+  stops once the 260 ps output budget is met.
 - The timing models hold their stream inputs' setup and hold arcs for the BUFx4 driver of the
   block's constraints, corrected from flat timing of the port nets (runs/liberty_match.rst). A top
   that drives those pins through another cell must time them again.
-- The standard-cell count is 55% over the planned 82,000 (runs/lane_count.rst).
-- The setup margin is 12.4 ps at SS at 1.1 (9.3 ps at 1.0). In the project's constraints the five
-  worst paths are chan_tvalid into the enables of ingest's beat registers, which now stand at their
-  pins (11.5 ps), then rotate, lanes and qr, 18 to 32 cells deep; 145 endpoints lie under 20 ps
-  (runs/margin.rst). A deeper pipeline would need an RTL change, and the RTL is frozen.
-- The layout DRC deck samples 145 of the die's 722 windows in a run; five draws on the 1.1 layout
-  covered 352 of them. The row's DRC covers a 20 um strip across one shared edge, and no LVS has run
-  across an abutment.
-- The rtl check pairs the bits of nearest_points' order array by function only; two of them are
-  listed under retimed in the sign-off configuration, with the equivalence proof of the whole final
-  netlist behind them (runs/release.rst).
+- The setup margin is 11.2 ps at SS on the 1.2 candidate (12.4 ps at 1.1), worst in the lanes'
+  stage 3 (e2_2_n into partial3).
+- qr takes 118 of the 120 cycles a matrix that the requirements allow (112 at 1.1).
+- The layout DRC deck samples windows of the die: 130 windows (124 of 722 tiles) on the 1.2
+  candidate, 352 tiles in five draws on the 1.1 layout. The row's DRC covers a 20 um strip across
+  one shared edge, and no LVS has run across an abutment.
+- The rtl check pairs the bits of nearest_points' order array and qr's stored projection arrays
+  by function, and lists them under retimed in the sign-off configuration. 3,075 of its 54,849
+  compare points rest on 20,000 random cycles; the equivalence proof of the whole final netlist
+  stands behind them (make equivalence).
 
-RTL freeze: the RTL is frozen at commit c170708. A later RTL change needs a report, a review finding
-or a failing test that asks for it.
+RTL: the area recovery reopened the RTL after its freeze at c170708; the changes were read and run
+against release 1.1's RTL (doc/design_review.rst, AR-1 to AR-4).
