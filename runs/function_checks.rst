@@ -177,3 +177,26 @@ Not checked:
   cycles after reset. The report of an enable that is low where the rule needs it high was seen
   only with a scratch copy of the checker that held the window open for a million cycles.
 - Coverage and the gate-level runs were not part of these sign-off runs.
+
+Release 1.2 candidate
+---------------------
+
+The whole sign-off run of commit ``2736f40`` drew its mutants from the recovered RTL (runs/
+layout_1_2.rst): 90% of all (27 of 30) and 85% of control (17 of 20) were caught, against bars of
+85% and 70%. Five survive:
+
+- ctrl: bit 0 of the lane-activity count stuck at 1 (control), as before. The lane gate check
+  fails all 11 runs on it.
+- output_queue: the full-queue term of ``in_ready`` stuck at 0, as before, and by the reasoning
+  above.
+- backsub: bit 24 of the late scaling unit's Booth row stuck at 0, as before. The unit was
+  reworked, and the reasoning above was not read again against the new RTL.
+- qr_rsqrt (control): the recurrence's norm register loads in every cycle. It loads
+  ``winner_norm``, which qr changes only when it folds a row sum for the next compare or adds the
+  last unit's square, after the Horner steps have read the twelve digits of the current layer.
+  The recurrence runs on after its last digit, and its reader ignores every later value, so by
+  this reading no output changes. It was not run against a copy of the RTL with the mutant.
+- bank: bit 96 of bank A's word 6 stuck at 0 at the read multiplexer, which is bit 0 of perm[0],
+  the antenna of layer 1. decout places layer 1's symbol by it, so an odd perm[0] in a chunk read
+  from bank A would change decisions, so its survival means that no run reads such a chunk from bank A. The
+  testbench is locked, and no other test covers it yet: this is a gap, listed as open.
