@@ -6,7 +6,7 @@ The plan was reviewed twice, each time by reviewers who had only the requirement
 worked concrete cases through it. The first review gave DR-1 to DR-13 and the second SR-1 to SR-3.
 The hand-off of release 1.0 was then read as the chip that places four copies in a row reads it,
 which gave HR-1 to HR-5, fixed for release 1.1. The RTL changes of the area recovery for release
-1.2 were read and run against the RTL of release 1.1 by a reviewer who had no part in them, which
+1.2 were read and run against the RTL of release 1.1 in a review apart from their writing, which
 gave AR-1 to AR-4. Each row keeps the failing case, its severity, the
 fix that the plan and the specification now carry, and what covers it. Runs are those of the
 top-level testbench (``+test=NAME``), unit testbenches are in ``tests/units/``, and model tests are

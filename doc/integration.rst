@@ -9,10 +9,10 @@ vector and decision streams on its south edge, and the copies pass a chain of sl
 and scan signals from west to east through their side edges.
 
 These notes describe release 1.2, the area recovery: the layout of commit ``2736f40``, which the
-release run of commit @REL@ rebuilt byte for byte. Pin positions, the grid and the placement are
+release run of commit ``dd2c953`` rebuilt byte for byte. Pin positions, the grid and the placement are
 read from the final DEF, the views and their figures come from ``make views``, and sign-off
-figures from the whole sign-off run of 2736f40 and the release run (runs/layout_1_2.rst,
-runs/release.rst). Release 1.1 (commit ``ba29f09``, 371.52 x 185.76 um) has the same pin order,
+figures from the release run, which equal those of the whole sign-off run of 2736f40
+(runs/release.rst, runs/layout_1_2.rst). Release 1.1 (commit ``ba29f09``, 371.52 x 185.76 um) has the same pin order,
 pin rules and grid pattern on a wider outline, and its notes stand at that commit. Release 1.0,
 whose outline (373.464 um wide) does not tile the row, is superseded. Each table names its source,
 and a later layout must be measured again.

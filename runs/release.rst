@@ -1,6 +1,129 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``dd2c953``: the recovered RTL of every unit (run record Area recovery),
+built by the flow with the scan stitch by clock gate and the three fixes of the first 1.2 layout
+(run record Layout 1.2). The block has 100,719 synthesized cells (127,596 at 1.1) on a 354.24 x
+177.12 um outline (62,743 um2, 41 steps of 8.64 um), with the same pin order, pin rules and grid
+pattern as 1.1. The commits after ``2736f40`` change only the records, the figures table, the
+README and the pictures.
+
+Release run of commit dd2c953
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of ``dd2c953`` with an empty build folder ran ``make release`` once, from 22:12 to
+23:17 UTC on 2026-12-21 (3,885 s, exit 0). The flow wrote the same final DEF, byte for byte, as the
+whole sign-off run of ``2736f40`` on which the figures table was recorded. The sign-off run under
+``--release`` with ``-j 4`` (its longest check, mutants, took 48 minutes) ran beside the model
+tests, the equivalence proof, the views and the project's checks, and every figure equals that of
+the record run:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, placement, crossings, coverage, equiv, lvs, grid, electrical,
+         parasitics, slack, corners, macros, rtl, power, exceptions, constrained, clocks, sdc,
+         routing, bench, ir, gatesim, drc, mutants, goals
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mimodet: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ===============================================================
+Figure                      Release run of dd2c953
+==========================  ===============================================================
+setup, func                 +11.2 ps at SS (the lanes' stage 3), +53.3 ps at TT, +56.3 ps at
+                            FF (east_scan at TT and FF)
+setup, shift                +2,175.4 ps at SS
+hold                        +25.9 ps at SS, +15.2 ps at TT, +8.4 ps at FF, both modes
+goals                       latency 38 cycles (40), 60,000 lane cycles per 1000 vectors
+                            (60,600), die area 62,743 um2 (70,000)
+clock                       latency 244.8 ps, skew 34.9 ps, port skew 23.0 ps, slew 24.7 ps
+power                       111.1 mW at the workload, 44.2 mW of it in the SRAMs, 2.7 mW
+                            leakage
+static IR drop              VSS 0.46% (3.24 mV), VDD 0.36% (2.51 mV)
+cells                       100,719 synthesized, 123,497 placed, 18,171 um2
+wire                        944,107 um, 1,180,782 vias, 0 opens or shorts
+DRC                         0 violations on 130 windows, 100,431 markers in stock rules
+mutants                     90.0% of all, 85.0% of control; coverage 100% lines, 100%
+                            branches
+record                      21 figures within their bars of runs/signoff.csv of dd2c953, recorded
+                            on 2736f40
+==========================  ===============================================================
+
+Project checks
+~~~~~~~~~~~~~~
+
+Every project check in the same ``make release`` passed:
+
+=======================  ============================================================  ======
+Check                    Figure                                                        Result
+=======================  ============================================================  ======
+model tests              the full model tests                                          pass
+equivalence              the ECO'd final netlist proved equal to the RTL               pass
+four-state reset         130 control registers (67 gated) known after both resets      pass
+lane gates               all 11 testbench runs keep the gating rule                    pass
+unit testbenches         qr, rotate, backsub, expand, lanes, minsearch, decout and     pass
+                         the three side queues
+row-grid cases           each bad case fails on its rules                              pass
+port registers           all 356 ports within 7.3 um (west_scan[7]), stream ports      pass
+                         within 2.1 um; limit 15 um
+row grid                 354.24 um: 0 of 11 pitches miss the width, 838 straps         pass
+                         continued, 359 pins and 16 twins on track, clk 0.012 um
+                         from the south centre
+scan shift               8 chains on the final netlist                                 pass
+SLVT share               28.0% (34,579 cells)                                          pass
+insertion delay (SS)     300.5 ps at u_bank.u_ram_a6 (limit 380)                       pass
+port-register skew       27.6 ps at SS (u_ctrl.u_lockup_3), 17.3 ps at FF (limit 30)   pass
+timing models, 10 ps     worst +1.78 ps at SS, +1.66 ps at TT, +1.89 ps at FF, 1,389   pass
+                         figures a corner
+LEF against GDS          523 pin shapes equal, 361 labels, 0 antenna statements        pass
+standalone SDC           func: setup +8.08 ps at SS (east_scan[4]), +24.48 ps at TT,   pass
+                         +34.20 ps at FF; hold +25.87, +15.20, +8.39 ps; shift: setup
+                         +2,137.73 ps at SS; no endpoint unconstrained in any file
+row DRC                  no marker added: 20,460 in the pair's strip, 21,134 in the    pass
+                         copies' strips alone
+two abutted copies       across the abutment at SS: chain setup 17.5 ps, scan setup    pass
+                         55.1 ps; at FF: chain hold 186.5 ps, scan hold 409.7 ps
+inside a copy            setup 11.2 ps at SS, hold 8.4 ps at FF, as sign-off reads     pass
+                         the block
+=======================  ============================================================  ======
+
+The two-copy check also timed the shift mode at SS and FF (chain setup 4,276.8 ps and scan setup
+2,184.8 ps at SS). The lane gate and unit testbench mutant checks are not part of ``make release``;
+they passed in CI on ``2736f40`` (ci_time.rst). runs/units.png and runs/layout.png were drawn from
+the record run's build, whose final DEF the release run wrote again.
+
+Layout DRC
+~~~~~~~~~~
+
+The drc check was run again with two other seeds (``signoff run signoff/mimodet.toml -j 3 --only
+drc --seed N``, each with its own ``--out``) on the build of ``2736f40``, whose final DEF the release
+run wrote again byte for byte, beside the release run. The first row is the release run's own
+draw.
+
+======  ========  =============  =============================  ===========
+Seed    Windows   Violations     Markers in the stock rules     Time (s)
+======  ========  =============  =============================  ===========
+run     130       0              100,431                        2,776
+1       130       0              103,875 (13 rules)             1,664
+2       130       0              100,601 (13 rules)             1,621
+======  ========  =============  =============================  ===========
+
+The three draws cover 236 distinct tiles of the 722 (checks/drc_windows.py on the 1.2 outline).
+The other windows were not checked.
+
+Open
+~~~~
+
+- 100,719 cells, 23% over the planned 82,000 after three attempts (run record Area recovery).
+- Two mutants that came with the recovered RTL have no better test or written reason yet
+  (function_checks.rst, Release 1.2 candidate).
+- The chain's setup margin across the abutment is 17.5 ps at SS (45.8 ps at 1.1).
+- The DRC deck ran on 236 of the 722 tiles in three draws.
+- The models hold the stream inputs' arcs for the BUFx4 driver of the block's constraints
+  (liberty_match.rst).
+
 Release 1.1
 -----------
 

@@ -6,40 +6,41 @@ of the noise-extended channel, and decides every received vector from 60 candida
 5, 4 and 3 points on the three weaker layers and a sliced strongest layer. Eighteen 256x128 SRAMs
 hold the channel buffer, two ping-pong banks of Q, R and reciprocals, and the vector FIFO.
 
-![Standard cells of the release 1.2 candidate layout coloured by unit, the 18 SRAMs along the north edge (C channel buffer, F vector FIFO, A and B banks) and the pins](runs/units.png)
+![Standard cells of the release 1.2 layout coloured by unit, the 18 SRAMs along the north edge (C channel buffer, F vector FIFO, A and B banks) and the pins](runs/units.png)
 
-**Release 1.1 is commit ba29f09, and it is signed off.** A clean checkout of ba29f09 with an empty
-build folder ran `make release` once and ended SIGNOFF PASS under the release bars, with every
-project check passing in the same run (runs/release.rst).
+**Release 1.2 is commit dd2c953, and it is signed off.** A clean checkout of dd2c953 with an empty
+build folder ran `make release` once (65 minutes): every stage to the ECO'd GDS, the whole sign-off
+run under the release bars (**SIGNOFF PASS**, 29 checks pass, record 21 of 21; frozen, antenna,
+rebuilt, levels and faults not applicable), and in the same run the model tests, the equivalence
+proof of the final netlist, the views and every project check (runs/release.rst). The commits after
+dd2c953 change only the records.
 
-**The head carries the area recovery of release 1.2, which is not yet released.** Every unit's RTL
-was reworked without changing the function: results stay bit-exact to the model, the decision
-latency stays 38 cycles, and every port behaves as before but for the timing that follows from qr,
-which now takes 118 of the 120 cycles it may take a matrix (112 at 1.1). The block synthesizes to
-100,719 cells against 127,596 (21% fewer, and still 23% above the planned 82,000 after three
-attempts, runs/area_recovery.rst) and routes to 123,497 on a 354.24 x 177.12 um outline (62,743
-um2 against 69,014). The scan chains are stitched
+Release 1.2 is the area recovery. Every unit's RTL was reworked without changing the function:
+results stay bit-exact to the model, the decision latency stays 38 cycles, and every port behaves
+as before but for the timing that follows from qr, which now takes 118 of the 120 cycles it may
+take a matrix (112 at 1.1). The block synthesizes to 100,719 cells against 127,596 (21% fewer, and
+still 23% above the planned 82,000 after three attempts, runs/area_recovery.rst) and routes to
+123,497 on a 354.24 x 177.12 um outline (62,743 um2 against 69,014). The scan chains are stitched
 clock gate by clock gate, which took 2,453 hold buffers off the RTL of 1.1, and the first layout of
-the new RTL asked for three flow fixes (runs/layout_1_2.rst). The 1.2 column below is the whole
-sign-off run of commit 2736f40 (`make signoff` with the figures recorded, not under the release
-bars), which ended SIGNOFF PASS with 28 checks passing and every project check passing beside it
-(runs/layout_1_2.rst). The release run of 1.2 from a clean checkout has not run yet.
+the new RTL asked for three flow fixes (runs/layout_1_2.rst). The RTL changes were read and run
+against release 1.1's RTL before layout (doc/design_review.rst, AR-1 to AR-4).
 
 Release 1.1 made the outline tile the row of four copies (a whole number of the site and of every
 vertical routing pitch, with the M9 straps repeating every 4.32 um), put every port register at its
 pin, clocked each lock-up latch from a tap chosen by its arrival after the tree, and fixed what a
-read of the 1.0 hand-off found (doc/design_review.rst, HR-1 to HR-5). Release 1.1 stays buildable
-from its commit: check out ba29f09 into an empty build folder and run `make release`. Release 1.0
-stays buildable from its commits: check out c98eacf into an empty build folder and run `make
-release`, then check out 43d5f0f over the same build folder and run `make views checks-routed`.
+read of the 1.0 hand-off found (doc/design_review.rst, HR-1 to HR-5). Release 1.1 is commit
+ba29f09 and stays buildable from it: check out ba29f09 into an empty build folder and run `make
+release`. Release 1.0 stays buildable from its commits: check out c98eacf into an empty build
+folder and run `make release`, then check out 43d5f0f over the same build folder and run `make
+views checks-routed`.
 
 ## Targets
 
-The 1.2 column is the whole sign-off run of the head's design (commit 2736f40, `make signoff` with
-the figures recorded, not under the release bars), the release 1.1 column the release run of ba29f09
+The release 1.2 column is the release run of dd2c953, whose figures equal those of the record run
+of 2736f40 (the same final DEF), and the release 1.1 column the release run of ba29f09
 (runs/release.rst, which also keeps release 1.0's figures).
 
-| Target | Limit | 1.2 candidate (2736f40) | Release 1.1 (ba29f09) | Source |
+| Target | Limit | Release 1.2 (dd2c953) | Release 1.1 (ba29f09) | Source |
 |---|---|---|---|---|
 | Core clock at SS (0.63 V, 100 C) | 740.7 ps, setup slack >= 0 | +11.2 ps at SS, +53.3 at TT, +56.3 at FF (east_scan at TT and FF); shift +2,175.4 | +12.4 ps at SS, +125.0 at TT, +179.9 at FF; shift +2,270.8 | sign-off slack |
 | Hold at FF | slack >= 0 | +8.4 ps at FF, +15.2 at TT, +25.9 at SS, both modes | +9.4 ps at FF, +15.6 at TT, +25.6 at SS, both modes | sign-off slack |
@@ -56,14 +57,14 @@ the figures recorded, not under the release bars), the release 1.1 column the re
 | SLVT share | at most 32% of instances | 28.0% | 28.0% | checks/vt_share.tcl |
 | Static IR drop per rail | at most 3% | VSS 0.46% (3.24 mV), VDD 0.36% (2.51 mV) at 111.1 mW, 44.2 mW of it in the SRAMs | VSS 0.41% (2.87 mV), VDD 0.40% (2.80 mV) at 117.0 mW, 44.1 mW of it in the SRAMs | sign-off ir and power |
 | Signal layers, router DRC | M1 to M7, none | M2 to M7, 0 violations, 0 opens or shorts | M2 to M7, 0 violations, 0 opens or shorts | flow log, sign-off routing |
-| Layout DRC | none beyond a stock block's | 0 violations on 130 windows (124 of 722 tiles) | 0 violations on 145 windows and four more draws (352 of 722 windows) | sign-off drc |
+| Layout DRC | none beyond a stock block's | 0 violations on 130 windows and two more draws (236 of 722 tiles) | 0 violations on 145 windows and four more draws (352 of 722 windows) | sign-off drc |
 | Equivalence, final netlist to RTL | proved | proved | proved | make equivalence, sign-off equiv and rtl |
 | Standalone hand-off SDC on the block | slack >= 0 in func and shift at SS, TT and FF | all six pass: func setup +8.08 ps at SS (east_scan[4]), +24.48 at TT, +34.20 at FF; no endpoint unconstrained | all six pass: func setup +0.39 ps at SS (east_scan[0]), +20.57 at TT, +31.87 at FF; no endpoint unclocked | checks/standalone_sdc |
 | Abstract against GDS | every pin, supply and label equal | equal, 523 pin shapes | equal, 646 pin shapes | checks/lef_gds.py |
 | Flat timing of two abutted copies | slack >= 0 across the abutment | chain setup 17.5 ps, scan setup 55.1 ps at SS; chain hold 186.5 ps, scan hold 409.7 ps at FF | chain setup 45.8 ps, scan setup 83.5 ps at SS; chain hold 169.9 ps, scan hold 412.8 ps at FF | checks/flat_two_copy |
 | Timing models against the flat pair | within 10 ps at SS, TT and FF | worst +1.78 ps at SS, +1.66 ps at TT, +1.89 ps at FF, 1,389 figures each | worst -3.15 ps at SS, -3.46 ps at TT, -2.74 ps at FF, 1,389 figures each | checks/liberty_match |
 | Lane clock gates | closed as the specification says | all 11 testbench runs follow the gating rule; the stuck-open mutant fails all 11 (CI) | all 11 testbench runs follow the gating rule; the stuck-open mutant fails all 11 (CI) | checks/lane_gates |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 pass (not under --release; record not applicable); mutants 90% of all and 85% of control caught | SIGNOFF PASS under --release, 29 pass | runs/release.rst, runs/layout_1_2.rst |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under --release, 29 pass; mutants 90% of all and 85% of control caught | SIGNOFF PASS under --release, 29 pass | runs/release.rst, runs/layout_1_2.rst |
 | CI time | about 30 minutes | 10.6 minutes (`.ci/run` on a clean clone of 2736f40, empty HOME) | 13.7 minutes (`.ci/run` on a clean clone of 8fa9a3a, empty HOME, a faster machine) | runs/ci_time.rst |
 
 ## Layout
@@ -127,15 +128,11 @@ constraints and the routing check on the routed layout are left to make signoff
 
 ## Open items
 
-- Release 1.2 is not made yet. The head's design passed a whole sign-off run (commit 2736f40,
-  SIGNOFF PASS, not under the release bars) with every project check beside it, and its figures
-  stand in runs/signoff.csv; `make release` from a clean checkout of the head is the next step.
-  The integration notes still describe release 1.1 and move to 1.2 with that run.
 - The block has 100,719 standard cells, 23% over the planned 82,000, after three attempts: a
   cheaper synthesis (which the layout could not close), the scan stitch by clock gate (layout
   only) and the RTL recovery of every unit (runs/area_recovery.rst, which gives what limits each
   unit). The lanes' shared bundle choice pays at 10 lanes and costs cells at 6 and 12.
-- Five mutants survive sign-off's testbench runs on the 1.2 candidate (90% of all and 85% of
+- Five mutants survive sign-off's testbench runs at release 1.2 (90% of all and 85% of
   control caught). ctrl's lane-activity count stuck at 1 keeps every lane clock gate open, which
   no port shows, and the project's lane gate check (`make check-lane-gates-mutant`, in CI) fails
   all 11 runs on it. The output queue's full term of in_ready and one select bit of backsub's late
@@ -143,22 +140,22 @@ constraints and the routing check on the routed layout are left to make signoff
   runs/function_checks.rst. Two came with the recovered RTL and have neither a better test nor a
   written reason yet: bit 96 of bank A's word 6 (perm[0] bit 0) stuck at 0, and qr's reciprocal
   root loading its norm in every cycle, whose source is held through the recurrence.
-- east_scan meets the standalone functional SDC at SS by 8.08 ps on the 1.2 candidate (0.39 ps at
+- east_scan meets the standalone functional SDC at SS by 8.08 ps at release 1.2 (0.39 ps at
   1.1). Each lock-up latch takes its clock from a tap chosen by its arrival after the tree, aimed
   22 ps ahead of the registers' mean and now timed latch by latch; the window between this budget
   and the 30 ps limit on port-register skew is narrow, so a new tree can miss, and the standalone
   SDC check in `make signoff` is what catches it (runs/layout_1_2.rst, runs/standalone_sdc.rst).
-- The chain's setup margin across an abutment is 17.5 ps at SS on the 1.2 candidate, against
+- The chain's setup margin across an abutment is 17.5 ps at SS at release 1.2, against
   45.8 ps at 1.1 and 110.6 ps at 1.0. The whole crossing lies in the sending copy, whose repair
   stops once the 260 ps output budget is met.
 - The timing models hold their stream inputs' setup and hold arcs for the BUFx4 driver of the
   block's constraints, corrected from flat timing of the port nets (runs/liberty_match.rst). A top
   that drives those pins through another cell must time them again.
-- The setup margin is 11.2 ps at SS on the 1.2 candidate (12.4 ps at 1.1), worst in the lanes'
+- The setup margin is 11.2 ps at SS at release 1.2 (12.4 ps at 1.1), worst in the lanes'
   stage 3 (e2_2_n into partial3).
 - qr takes 118 of the 120 cycles a matrix that the requirements allow (112 at 1.1).
-- The layout DRC deck samples windows of the die: 130 windows (124 of 722 tiles) on the 1.2
-  candidate, 352 tiles in five draws on the 1.1 layout. The row's DRC covers a 20 um strip across
+- The layout DRC deck samples windows of the die: three draws on the 1.2 layout covered 236 of
+  the 722 tiles, five on the 1.1 layout 352. The row's DRC covers a 20 um strip across
   one shared edge, and no LVS has run across an abutment.
 - The rtl check pairs the bits of nearest_points' order array and qr's stored projection arrays
   by function, and lists them under retimed in the sign-off configuration. 3,075 of its 54,849
