@@ -90,7 +90,7 @@ west of a track. clk lies on that track, at x = W/2 + 12 nm, and its 24 nm wide 
 to W/2. Pin k < 198 lies at x = W/2 - (198 - k)(W/2 - 2 um)/198 and pin k > 198 at
 x = W/2 + (k - 198)(W/2 - 2 um)/128, each on the nearest M5 track. At the 354.24 um outline of
 release 1.2 the pitch is 0.864 or 0.912 um west of clk and 1.344 or 1.392 um east of it, and the
-end pins lie 1.98 um from the corners.
+end pins lie about 2 um from the corners.
 
 The west and east pins lie on M4, 16 on each edge, numbered 0 to 15 from the south. Pin k of both
 edges lies at y = 5 um + k (H - 84 um - 10 um)/15 on the nearest M4 track, so every east pin is on
