@@ -55,7 +55,7 @@ of 2736f40 (the same final DEF), and the release 1.1 column the release run of b
 | Clock insertion delay at SS | at most 380 ps | 300.5 ps (u_bank.u_ram_a6) | 312.1 ps (u_chanbuf.u_ram_2) | checks/insertion_delay.tcl |
 | Port-register skew | within 30 ps of the mean | 27.6 ps at SS (lock-up latch 3, ahead on purpose), 17.3 ps at FF; sign-off clocks 23.0 ps | 27.6 ps at SS (lock-up latch 3, ahead on purpose), 15.3 ps at FF; sign-off clocks 19.8 ps | checks/port_skew.tcl, sign-off clocks |
 | SLVT share | at most 32% of instances | 28.0% | 28.0% | checks/vt_share.tcl |
-| Static IR drop per rail | at most 3% | VSS 0.46% (3.24 mV), VDD 0.36% (2.51 mV) at 111.1 mW, 44.2 mW of it in the SRAMs | VSS 0.41% (2.87 mV), VDD 0.40% (2.80 mV) at 117.0 mW, 44.1 mW of it in the SRAMs | sign-off ir and power |
+| Static IR drop per rail | at most 3% | VSS 0.46% (3.24 mV), VDD 0.36% (2.51 mV) at 111.1 mW, 44.2 mW of it in the SRAMs, 2.7 mW leakage | VSS 0.41% (2.87 mV), VDD 0.40% (2.80 mV) at 117.0 mW, 44.1 mW of it in the SRAMs, 2.8 mW leakage | sign-off ir and power |
 | Signal layers, router DRC | M1 to M7, none | M2 to M7, 0 violations, 0 opens or shorts | M2 to M7, 0 violations, 0 opens or shorts | flow log, sign-off routing |
 | Layout DRC | none beyond a stock block's | 0 violations on 130 windows and two more draws (236 of 722 tiles) | 0 violations on 145 windows and four more draws (352 of 722 windows) | sign-off drc |
 | Equivalence, final netlist to RTL | proved | proved | proved | make equivalence, sign-off equiv and rtl |
