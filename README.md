@@ -89,7 +89,7 @@ registers, and the integration notes give the row of four copies.
 | flow/ | floorplan, pins, power grid, scan, clock tree, routing, ECO, view and picture scripts, and the one don't-use list |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | checks/ | the project's own checks beyond the sign-off command |
-| signoff/ | sign-off configuration and the locked limits; nothing is pending at release 1.1, and a miss not yet met would stand in signoff/pending |
+| signoff/ | sign-off configuration and the locked limits; nothing is pending at release 1.2, and a miss not yet met would stand in signoff/pending |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Use
