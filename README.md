@@ -13,7 +13,7 @@ build folder ran `make release` once (65 minutes): every stage to the ECO'd GDS,
 run under the release bars (**SIGNOFF PASS**, 29 checks pass, record 21 of 21; frozen, antenna,
 rebuilt, levels and faults not applicable), and in the same run the model tests, the equivalence
 proof of the final netlist, the views and every project check (runs/release.rst). The commits after
-dd2c953 change only the records.
+dd2c953 change only the records and the documents (README, specifications, integration notes).
 
 Release 1.2 is the area recovery. Every unit's RTL was reworked without changing the function:
 results stay bit-exact to the model, the decision latency stays 38 cycles, and every port behaves
