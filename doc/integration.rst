@@ -323,8 +323,9 @@ the logic behind it uses a synchronous reset. The chip must hold rst_n low for a
 rising edges of a running clk. The constraints bound the paths from rst_n to one period and check
 no hold on them. The copies may therefore leave reset one cycle apart. Nothing in the row depends
 on their leaving it together, because they share only the chain, whose registers take no reset.
-With test_mode at 1 the synchroniser is bypassed and the reset follows rst_n without delay. The
-interface specification (Reset) gives the ports' behaviour in and after reset.
+With test_mode at 1 the synchroniser is bypassed, and the reset acts at the next rising edge. The
+interface specification (Reset, and Test mode and scan) gives the ports' behaviour in and after
+reset.
 
 
 Keep-outs and layers

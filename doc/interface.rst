@@ -125,9 +125,9 @@ chan_tready is high except in reset, in the cycle after a cycle in which east_st
 the cycle after a configuration beat transfers, and while ingest waits for qr after a configuration
 beat that opened a chunk. vec_tready is high except in reset, in the cycle after a cycle in which
 east_stall is high, and while the vector FIFO and its two-entry write stage cannot take another
-vector. A FIFO read takes the macro's only port, so the write stage can fill for a cycle while the
-FIFO is far from full, and vec_tready can then be low for up to two cycles. dec_tvalid is high while
-the output queue holds a beat.
+vector. The FIFO and its write stage hold 256 vectors together. A FIFO read takes the macro's only
+port, so the write stage can fill for a cycle while the FIFO is far from full, and vec_tready can
+then be low for up to two cycles. dec_tvalid is high while the output queue holds a beat.
 
 The two input streams must be driven independently. Without vectors the block accepts three
 chunks with matrices and the configuration beat of a fourth, and then holds chan_tready low until
@@ -240,7 +240,9 @@ wherever a sender departs from the normal stream.
      - They never meet, because each side owns one bank between swaps.
    * - status beat and a decision for the output queue
      - The status beat enters in a cycle without a decision, after its chunk's last decision and
-       before the next chunk's first, which comes at least P cycles after the last.
+       before the next chunk's first, which comes at least P cycles after the last. It enters in
+       the cycle after the chunk's last decision, or in the first later cycle in which the queue
+       has room.
    * - beat entering and head leaving the output queue in one cycle
      - Both happen.
    * - configuration beat while matrix beats are due
@@ -297,7 +299,8 @@ stay low for at least three rising edges.
   pipeline, the output queue and a waiting status beat. Decisions that have not transferred are
   lost.
 - In the first cycle after the reset, the one that begins at edge R+2, chan_tready and vec_tready
-  are high unless east_stall is high, so a beat offered in that cycle transfers at edge R+3.
+  are high unless east_stall was high in the cycle before, so a beat offered in that cycle
+  transfers at edge R+3.
   dec_tvalid stays low until the first decision.
 - After a reset no chunk is open. The first channel beat should be a configuration beat (a matrix
   beat is stray), and the first vector belongs to the first chunk configured after the reset.
@@ -309,16 +312,18 @@ Test mode and scan
 ==================
 
 Functional operation holds scan_en and test_mode at 0. With test_mode at 1 the synchroniser is
-bypassed, and the reset follows rst_n without delay.
+bypassed, and the reset acts at the next edge. With E and R as in Reset, the internal reset is
+then active, and chan_tready, vec_tready and dec_tvalid are low, from the cycle after edge E to the
+cycle that ends at edge R, so a beat offered in the cycle that begins at R transfers at edge R+1.
 
 With scan_en at 1 every scan flop shifts and every clock gate is open, whatever rst_n does, because
 the reset acts through the flops' functional inputs. Chain i runs from west_scan[i] through its
 flops to the lock-up latch u_ctrl/u_lockup_i and on to east_scan[i]. The latch is open while clk
 is low, so east_scan[i] changes only after a falling edge and holds through the next rising edge,
 where the east neighbour samples it. A bit sampled from west_scan[i] at edge t therefore enters
-the neighbour's chain at edge t + N_i, where N_i is the chain's flop count (specification, Test). Before the
-chains are stitched, N_i is zero and east_scan[i] follows west_scan[i] through the latch alone. In
-functional operation east_scan carries the last flop of each chain and has no function.
+the neighbour's chain at edge t + N_i, where N_i is the chain's flop count (specification, Test).
+Before the chains are stitched, each latch's D is tied low, so east_scan is 0. In functional
+operation east_scan carries the last flop of each chain and has no function.
 
 
 Test cases
