@@ -119,8 +119,9 @@ that y = H x + n holds with x at the levels. The noise variance field carries N0
 squared, as the interface specification states.
 
 A rescale by s bits is rhu(v, s) = (v + 2^(s-1)) >> s with an arithmetic shift. It rounds a tie
-towards plus infinity, so -2.5 becomes -2. A complex product is summed in full (ac - bd) and
-rounded once per part. sat_w clips to the signed range of w bits.
+towards plus infinity, so -2.5 becomes -2. Square roots and the reciprocal are not rescales, and
+they round down. A complex product is summed in full (ac - bd) and rounded once per part. sat_w
+clips to the signed range of w bits.
 
 Word lengths
 ------------
@@ -139,7 +140,8 @@ column norm n            34 u    2^-26    at most 192, below 2^34 LSB
 Q1                       16 s    2^-14    entries of a unit vector
 R                        16 s    2^-10    bounded by the column norm, below 2^14 LSB. r_kk is at most
                                           14,187, so its clamp at 2^15 - 1 never acts
-reciprocal inv_k         24 u    2^-20    exact for norms above 1/16, saturated below
+reciprocal inv_k         24 u    2^-20    exact for column lengths above 1/16 (n above 2^18 LSB),
+                                          saturated at and below, where the layer's estimate shrinks
 rotated vector y~        20 s    2^-10    no larger than the norm of y, at most 362, below 2^19 LSB
 back-substitution t      22 s    2^-10    at most 2^19 + 2 x 2^19 for any 16-bit R and clamped estimate
 MMSE estimate            13 s    2^-8     clamped to +-(M+1), so at most 2048
@@ -203,7 +205,7 @@ u_ctrl            ctrl            chain registers, lock-up latches u_lockup_0 to
                                   issue, bank swap
 u_ingest          ingest          channel stream, configuration, sigma, matrix assembly
 u_chanbuf         chanbuf         channel buffer, u_ram_0 to u_ram_2
-u_qr              qr              sorted QR in 118 cycles a matrix, behind its own clock gate
+u_qr              qr              sorted QR, a matrix every 119 cycles, behind its own clock gate
 u_bank            bank            u_ram_a0 to a6 (bank A), u_ram_b0 to b6 (bank B), bank select,
                                   read registers
 u_vecfifo         vecfifo         vector FIFO, u_ram and its write stage
@@ -303,7 +305,8 @@ Detection issues a vector when all of these hold:
 
 - at least P cycles have passed since the previous issue,
 - the FIFO holds a vector and the detection bank holds its chunk,
-- the output queue has more free entries than vectors in flight plus one,
+- the output queue has more free entries than beats in flight plus one (Output queue and status
+  beats),
 - the registered stall is low.
 
 The FIFO read and the bank read of words 0 to 3 of matrix n/2 happen in the issue cycle, and
@@ -318,19 +321,21 @@ the chunk and adds the vec_tlast flag to its descriptor.
 Output queue and status beats
 -----------------------------
 
-Decisions leave through an output queue whose head is the dec_tdata register. The issue rule keeps
-one free entry beyond the needs of every vector in flight, so dec_tready low never loses or repeats
-a decision and never has to reach the pipeline within a cycle.
+Decisions leave through an output queue whose head is the dec_tdata register. The queue has 16
+entries and the output register. Beats in flight are the decisions issued and not yet queued, and
+each chunk's status beat from the issue of the chunk's last vector. A status beat that waits in its
+own register holds an entry. The issue rule keeps one free entry beyond every beat in flight, so
+dec_tready low never loses or repeats a beat and never has to reach the pipeline within a cycle.
 
-A chunk's status beat enters the queue after the chunk's last decision and before the next chunk's
-first. It waits in its own register until an entry is free, and the reserved entry guarantees one.
-Because issues are at least P cycles apart, the status beat has at least P - 1 cycles to enter
-before the next decision arrives.
+A chunk's status beat enters the queue in the cycle after the chunk's last decision, or in the
+first later cycle in which the queue has room. Because issues are at least P cycles apart, it
+enters before the next chunk's first decision.
 
 For the reserve not to slow issue while dec_tready stays high, the queue must hold at least
-floor(D/P) + 2 entries, counting the head register, where D is the latency from FIFO read to
-output register. With the built latency (D = 32 + P) that is 8 entries at 10 lanes and 9 at 12
-lanes. The queue has 16 entries and the output register.
+floor((D + 1)/P) + 3 entries, counting the output register, where D is the latency from FIFO read
+to output register. At an issue, floor((D + 1)/P) decisions and one status beat can be in flight,
+and the new vector and the reserve take two more. With the built latency (D = 32 + P) that is 9
+entries at 10 lanes and 10 at 12 lanes.
 
 Where two requests meet on one address or resource, the outcome is given in the interface
 specification (Requests that meet).
@@ -375,10 +380,13 @@ testbench's ``READ_OFFSET``). The measured column comes from each unit's ``LATEN
 
 Sustained throughput is one vector every P cycles, so 1000 P cycles per thousand vectors. The goal
 allows 1% more (cycles per thousand vectors times LANES at most 60,600). It holds while the FIFO
-has vectors, dec_tready is high and no stall is seen. Detection spends 13 x 2 x P >= 130 cycles
-on a matrix, which covers qr's 120. A chunk of odd length L has one half-used matrix and needs
-120 (L+1)/2 cycles of qr against 13 L P of detection, which still holds for every L of at least 12
-at every lane count. Shorter odd chunks can be limited by qr.
+has vectors, dec_tready is high and no stall is seen. qr takes 119 cycles a matrix and 14 more at
+each chunk, so where qr sets the pace, chunks of M matrices start every 119 M + 14 cycles. A chunk
+of L subcarriers needs 119 ceil(L/2) + 14 cycles of qr against 13 L P of detection. Detection
+sets the pace for every L of at least 12 at every lane count up to 12, except L = 13 at 12 lanes.
+There, back-to-back chunks need 7 x 119 + 14 = 847 cycles of qr against 13 x 13 x 5 = 845 of
+detection, so each chunk's first decision comes 7 cycles after the previous chunk's last, not
+P = 5, and throughput is 0.24% lower. Shorter chunks can be limited by qr.
 
 
 Clocks and modes
@@ -406,9 +414,10 @@ Clocks and modes
   their last result, P + 4 cycles in all (10 at 10 lanes), and low in every other cycle. Under a
   sustained load each window lasts past the next start, so the lane gates close only in gaps of the
   vector stream and while detection is idle.
-- The chain registers sit beside the east edge, so the east outputs leave from short paths and the
-  west inputs cross the block. Two abutted copies then need the input path of one and the output
-  path of the other to fit in 740.7 - 22 ps, which the flat timing of two copies checks.
+- The chain registers sit at the west inputs, so the inputs' own paths are a few microns and the
+  east outputs cross the block. Two abutted copies then need the output path of one and the input
+  path of the other to fit in 740.7 - 22 ps, which the flat timing of two copies checks
+  (Floorplan, South band).
 
 
 Floorplan
@@ -515,10 +524,11 @@ South band
   the word's registers already sit beside them.
 - The chain passes slot, stall and chunk through one register each. It sits at the west input,
   and the east output crosses the width from it. Either side of the register has the 480 ps that
-  the 260 ps budget leaves, and the crossing takes well under half of that. Registering at the
-  input keeps the input's own path to a few microns, which suits a budget that the neighbouring
-  copy sets. west_scan[i] enters the first flop of chain i, which the scan stitch takes as the
-  band's flop nearest the pin.
+  the 260 ps budget leaves. The sending copy's repair stops once its output budget is met, so the
+  crossing takes most of its 480 ps, and two abutted copies keep 17.5 ps of chain setup at SS
+  (release run of dd2c953). Registering at the input keeps the input's own path to a few microns,
+  which suits a budget that the neighbouring copy sets. west_scan[i] enters the first flop of
+  chain i, which the scan stitch takes as the band's flop nearest the pin.
 
 Pins are on the south edge (M5) and on the west and east edges (M4), in the order and at the
 positions that the interface specification gives.
