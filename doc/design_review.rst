@@ -187,15 +187,15 @@ in ``model/test_model.py``.
      - Every LEF pin and supply shape is compared with the GDS's shapes and labels.
      - LEF read-back check and its mutant target
    * - AR-1
-     - qr took 115 cycles a matrix after its norms were compared a cycle after their sums (118
-       after its first projection moved a cycle later), against 112. With a configuration beat, a
-       chunk of two matrices and a second configuration beat, chan_tready came back 3 cycles later
-       and the first decision left 3 cycles later than at release 1.1 (6 at 118). Every data beat
-       was equal.
+     - qr started a matrix every 116 cycles after its norms were compared a cycle after their sums
+       (119 after its first projection moved a cycle later), against 113. With a configuration
+       beat, a chunk of two matrices and a second configuration beat, chan_tready came back 3
+       cycles later and the first decision left 3 cycles later than at release 1.1 (6 at 119).
+       Every data beat was equal.
      - minor
-     - None in the RTL. The requirements give qr 120 cycles a matrix, and the throughput and
-       latency derivations use 120. The specification now gives 118 cycles, and the interface
-       specification gives no cycle count for chan_tready after a chunk.
+     - None in the RTL. The requirements give qr 120 cycles a matrix. The specification gives 119
+       cycles a matrix and 14 a chunk and derives the pace of short chunks from them, and the
+       interface specification gives no cycle count for chan_tready after a chunk.
      - top-level testbench (latency 38, throughput 6,000), comparison of the decision and status
        beats with the RTL of release 1.1 (all equal), qr testbench
    * - AR-2

@@ -148,7 +148,8 @@ qr (38,497 to 26,497 cells in the block, 37,075 to 26,064 alone):
 - The projections are held by position (three, not four), the noise units hold three and two
   entries, and the first stage of each row's multiplier sums its two lower and two upper partial
   products (two adders and 52 registers fewer a row).
-- qr now takes 118 of its 120 cycles a matrix (112 before).
+- qr now starts a matrix every 119 of its 120 cycles (113 before), and its words come 118 cycles
+  after the start (112 before).
 
 Lanes (38,585 to 30,299 cells for ten, and 1,381 in u_select), expand and minsearch:
 
@@ -250,8 +251,8 @@ unit now:
   every lane.
 - qr (26,500): 12 row multipliers of 18 x 18 bits (about 10,800 cells), a reciprocal recurrence
   of three 55-bit trials a digit (about 2,400) and about 2,400 stored bits. The serial chain of
-  norm, compare, digits, q, projections and updates takes 118 of the 120 cycles, so the
-  multipliers cannot be shared further.
+  norm, compare, digits, q, projections and updates takes 118 cycles, and qr starts a matrix every
+  119 of its 120, so the multipliers cannot be shared further.
 - expand (12,500): 28 level multipliers, 84% used, and 3,829 registers, of which the bank of
   per-point terms (1,539) must hold for P cycles and the slots (1,430) serve the previous vector
   while the next arrives.

@@ -17,9 +17,9 @@ dd2c953 change only the records and the documents (README, specifications, integ
 
 Release 1.2 is the area recovery. Every unit's RTL was reworked without changing the function:
 results stay bit-exact to the model, the decision latency stays 38 cycles, and every port behaves
-as before but for the timing that follows from qr, which now takes 118 of the 120 cycles it may
-take a matrix (112 at 1.1). The block synthesizes to 100,719 cells against 127,596 (21% fewer, and
-still 23% above the planned 82,000 after three attempts, runs/area_recovery.rst) and routes to
+as before but for the timing that follows from qr, which now starts a matrix every 119 of the 120
+cycles it may take (113 at 1.1). The block synthesizes to 100,719 cells against 127,596 (21%
+fewer, and still 23% above the planned 82,000 after three attempts, runs/area_recovery.rst) and routes to
 123,497 on a 354.24 x 177.12 um outline (62,743 um2 against 69,014). The scan chains are stitched
 clock gate by clock gate, which took 2,453 hold buffers off the RTL of 1.1, and the first layout of
 the new RTL asked for three flow fixes (runs/layout_1_2.rst). The RTL changes were read and run
@@ -153,7 +153,14 @@ constraints and the routing check on the routed layout are left to make signoff
   that drives those pins through another cell must time them again.
 - The setup margin is 11.2 ps at SS at release 1.2 (12.4 ps at 1.1), worst in the lanes'
   stage 3 (e2_2_n into partial3).
-- qr takes 118 of the 120 cycles a matrix that the requirements allow (112 at 1.1).
+- qr starts a matrix every 119 of the 120 cycles that the requirements allow (113 at 1.1). At 12
+  lanes, back-to-back chunks of 13 subcarriers are paced by qr, 0.24% below one vector every P
+  cycles (specification, Latency and throughput).
+- The issue credit compares free entries with the beats in flight plus two in $clog2(DEPTH + 2)
+  bits, so it can wrap at small queue depths: a scratch probe with a depth of 6 lost 15 of 130
+  decisions under backpressure. Depths below 8 are already too small to keep issue at pace, and
+  at the built depth of 16 the compare would need 30 beats in flight, against at most 8
+  (runs/port_timing_probe.rst).
 - The layout DRC deck samples windows of the die: three draws on the 1.2 layout covered 236 of
   the 722 tiles, five on the 1.1 layout 352. The row's DRC covers a 20 um strip across
   one shared edge, and no LVS has run across an abutment.
